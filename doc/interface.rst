@@ -1,0 +1,299 @@
+Laitila-VAS interface
+=====================
+
+Laitila-VAS is the vertex-attribute shading scheduler of one render slice.
+During binned replay it takes up to four vertex references per cycle, returns
+the 256-bit shaded attributes of each referenced vertex, and launches shading
+for vertices that it does not hold yet.  This document specifies everything
+that can be seen at the block's ports and registers.  The plan (Laitila-VAS
+plan) derives the sizes and budgets used here.
+
+Clocks and resets
+-----------------
+
+========== ========= =======================================================
+Port       Direction Description
+========== ========= =======================================================
+gpu_clk    in        main clock, 850 MHz (1.176 ns)
+cfg_clk    in        register port clock, 200 MHz, asynchronous to gpu_clk
+gpu_rst_n  in        render slice reset, active low, asynchronous assertion
+cfg_rst_n  in        register port reset, active low, asynchronous assertion
+========== ========= =======================================================
+
+Each reset is released inside the block through its own two-stage
+synchronizer and one distribution register, so the logic behind gpu_rst_n
+leaves reset on the third rising edge of gpu_clk after gpu_rst_n rises.  Until
+then the gpu_clk logic is in reset, and:
+
+* every ready, valid and credit output of the block is low,
+* fe_ref, sc_attr and ts_close inputs are ignored,
+* a register access waits for reg_ack until the reset has ended.
+
+gpu_rst_n is the render slice's reset.  The front end, the shader cores and the
+tile scheduler are reset with the block, and their transfers that were
+outstanding before the reset are void.  A gpu_clk reset alone clears the cache,
+the pending tables, the park store, the tile table state, all queues and all
+counters.  After it ends the block grants its initial credits one per cycle,
+starting in the first cycle out of reset:
+
+* eight attribute credits on sc_attr_credit (the depth of the attribute buffer),
+* 128 tile credits on ts_tile_credit.
+
+The shader cores and the tile scheduler restart with no credits, so no transfer
+can reach logic that is still in reset, whatever the skew between the
+neighbours' own reset synchronizers.
+
+A cfg_clk reset alone ends any register access in progress on the cfg_clk
+side.  reg_ack falls, the request seen by the gpu_clk side falls, and the
+gpu_clk side returns to idle without starting another access.  A write whose
+request had already reached the gpu_clk side may or may not have taken effect.
+The cache keeps running.
+
+Scan
+----
+
+=============== ========= =====================================================
+Port            Direction Description
+=============== ========= =====================================================
+scan_en         in        shift enable, also the test enable of every clock gate
+scan_mode       in        test mode, bypasses the reset synchronizers
+scan_in[27:0]   in        chain inputs
+scan_out[27:0]  out       chain outputs
+=============== ========= =====================================================
+
+Both are 0 in functional mode.  In shift mode both are 1, and both clocks run at
+100 MHz.  Chains never mix clock domains or levels.
+
+============ ======================== ============
+Chains       Level                    Clock
+============ ======================== ============
+0 to 15      bank b takes 4b to 4b+3  gpu_clk
+16 to 19     park-and-launch          gpu_clk
+20 to 26     top                      gpu_clk
+27           top                      cfg_clk
+============ ======================== ============
+
+Replay references (west)
+------------------------
+
+Four ports, p = 0 to 3, valid/ready.  A transfer takes place on a rising edge
+of gpu_clk where valid and ready are both high.  fe_ref<p>_ready comes from a
+register.  Data must be held while valid is high and ready is low.
+
+==================== ========= ================================
+Port                 Direction Description
+==================== ========= ================================
+fe_ref<p>_valid      in        a reference is offered
+fe_ref<p>_data[63:0] in        the reference
+fe_ref<p>_ready      out       the port accepts a reference
+==================== ========= ================================
+
+=========== ====== ===================================================
+Bits        Field  Description
+=========== ====== ===================================================
+[19:0]      vertex vertex index
+[27:20]     draw   draw ID
+[34:28]     tile   tile slot, issued by the tile scheduler
+[63:35]     rtag   return tag, returned unchanged
+=========== ====== ===================================================
+
+The vertex key is {draw, vertex} (28 bits).  Two references with the same key
+name the same vertex.  The tile slot must belong to a tile that the scheduler
+has issued and not yet closed.
+
+A port stalls only when the request queue of its own reference's bank is full.
+References of one port to one bank are handled in order.  References of
+different ports in the same cycle enter a bank's queue in port order, port 0
+first.
+
+Bank hash
+~~~~~~~~~
+
+The key is mixed by an invertible fold, and the bank is taken from the mixed
+key::
+
+    mixed[27:14] = key[27:14]
+    mixed[13:0]  = key[13:0] ^ key[27:14]
+    bank         = mixed[1:0]
+    rest         = mixed[27:2]
+    set          = rest mod SETS
+    tag          = rest div SETS
+
+SETS is SLOTS / 4 (64 at the built size of 256 vertex slots per bank).  The tag
+is exact for every SETS from 48 to 64, so a hit always returns the referenced
+vertex.
+
+Attribute returns (west)
+------------------------
+
+=================== ========= =========================================
+Port                Direction Description
+=================== ========= =========================================
+fe_ret<p>_valid     out       a return is offered
+fe_ret<p>_data[255:0] out     the vertex's attributes
+fe_ret<p>_tag[28:0] out       the rtag of the reference
+fe_ret<p>_ready     in        the front end takes the return
+=================== ========= =========================================
+
+Every accepted reference gets exactly one return, on the port that it came in
+on, carrying its rtag and the attributes that the shader cores returned for its
+vertex.  Data and tag are held while valid is high and ready is low.  Returns
+on one port are in no fixed order, with one exception: references that waited
+for the same launch return in the order in which they reached their bank.
+
+A hit without contention reaches the port's output register six cycles after
+the reference was captured in the port's input register.
+
+Shading launch (north)
+----------------------
+
+======================= ========= =======================================
+Port                    Direction Description
+======================= ========= =======================================
+sc_launch_valid         out       a launch is offered
+sc_launch_data[63:0]    out       the launch
+sc_launch_ready         in        the shader cores take the launch
+======================= ========= =======================================
+
+=========== ======== ===========================================================
+Bits        Field    Description
+=========== ======== ===========================================================
+[27:0]      key      vertex key to shade
+[33:28]     sc_tag   {bank[1:0], entry[3:0]}, to be returned with the attributes
+[63:34]     reserved zero
+=========== ======== ===========================================================
+
+Valid/ready as for the replay ports; the data is held while valid is high and
+ready is low.  The block launches a vertex when a reference finds it neither
+cached nor in flight.  While a launch is outstanding, further references to the
+same vertex wait for it, so a vertex is never launched twice at once.  A vertex
+can be launched again after it has been evicted.
+
+Attribute return (north)
+------------------------
+
+===================== ========= =========================================
+Port                  Direction Description
+===================== ========= =========================================
+sc_attr_valid         in        an attribute return
+sc_attr_data[255:0]   in        the shaded attributes
+sc_attr_tag[5:0]      in        the sc_tag of the launch
+sc_attr_credit        out       one credit, for one cycle
+===================== ========= =========================================
+
+The link is credited.  The shader cores send a return only while they hold a
+credit, and each return uses one.  The block grants a credit for every return
+that leaves its attribute buffer.  The shader cores return exactly one
+attribute return for each launch, in any order.
+
+A return whose sc_tag names no pending launch of that bank is dropped.  It is
+counted in STRAYS, and its credit is granted again like any other.
+
+Tile sideband (east)
+--------------------
+
+===================== ========= ==================================================
+Port                  Direction Description
+===================== ========= ==================================================
+ts_close_valid        in        a tile is closed
+ts_close_tile[6:0]    in        its tile slot
+ts_tile_credit        out       one tile credit, for one cycle
+===================== ========= ==================================================
+
+The tile scheduler issues tile slots in order, modulo 128, one for each credit
+that it holds.  It closes a tile once every reference of that tile has been
+accepted on the replay ports, in any order and at most one close per cycle.
+There is no ready: a close is taken in every cycle out of reset.  Each issued
+tile must be closed exactly once.
+
+Tiles retire in order: a tile retires once it and every older tile are closed,
+at most one tile per cycle.  Each retire returns one tile credit.  A retire
+makes every vertex slot that was last referenced by the retired tile (or an
+older one) eligible for eviction, once its waiting references have been
+returned.  A tile can close while its references are still in flight or parked
+inside the block, so a retire does not wait for them.
+
+Register port (south)
+---------------------
+
+=============== ========= ================================================
+Port            Direction Description
+=============== ========= ================================================
+reg_req         in        access request
+reg_we          in        1 for a write
+reg_addr[15:0]  in        byte address, bits [1:0] are ignored
+reg_wdata[31:0] in        write data
+reg_ack         out       access done
+reg_rdata[31:0] out       read data, valid while reg_ack is high
+=============== ========= ================================================
+
+All of these are on cfg_clk.  An access is a four-phase handshake: the master
+raises reg_req with reg_we, reg_addr and reg_wdata stable, the block raises
+reg_ack, the master lowers reg_req, and the block lowers reg_ack.  The master
+holds address and data from the rise of reg_req to the fall of reg_ack, and
+starts the next access only after reg_ack has fallen.  A new access may start in
+the first cfg_clk cycle after cfg_rst_n is released.
+
+============ ========= ======== ============================================================
+Address      Name      Access   Description
+============ ========= ======== ============================================================
+0x0000       ID        RO       0x5641_5301
+0x0004       STATUS    RO       [7:0] sequence of the next tile to retire, [11:8] banks ready
+0x0008       SCRATCH   RW       32 bits, reset to 0
+0x0010       REFS      RO       references accepted, wraps
+0x0014       LAUNCHES  RO       launches accepted by the shader cores, wraps
+0x0018       PARKS     RO       references parked to wait for a launch, wraps
+0x001C       STRAYS    RW       attribute returns dropped; any write clears it
+0x0020       RETIRES   RO       tiles retired, wraps
+0x1000 + 8s  TILE s    RO       record of tile slot s: low word, then high word at +4
+============ ========= ======== ============================================================
+
+Other addresses read 0 and ignore writes; writes to RO registers are ignored.
+Counters and SCRATCH are on gpu_clk and are cleared by gpu_rst_n.
+
+A tile record is written when the tile retires.  It holds the running totals at
+that moment: [21:0] REFS, [42:22] LAUNCHES and [63:43] PARKS, each taken modulo
+its field.  Consecutive tiles' records give each tile's counts.  A record reads
+as undefined until its slot has retired once after power-up.
+
+A gpu_clk reset in the middle of an access holds reg_ack low until the reset
+has ended.  The access is then carried out, so a write can take effect twice
+and a read returns the value after reset.
+
+Concurrent events
+-----------------
+
+Where two requests meet on one address or resource, the outcome is as follows.
+
+================================================ =================================================================
+Case                                             Outcome
+================================================ =================================================================
+Two ports reference one new vertex in one cycle  The lower port is handled first and launches; the other parks on
+                                                 that launch.  One launch, two returns.
+Back-to-back references to one new vertex        The second parks on the first one's launch.  One launch.
+A reference meets its vertex's attribute return  It hits if it reaches the bank's check stage after the attribute
+                                                 write, and otherwise parks and is returned with the others.
+                                                 No reference is lost or returned twice.
+A reference between the tag and attribute writes It parks, and is returned by the wake of that launch.
+Eviction of a slot against a hit on it           The check stage decides.  A reference that finds the slot
+                                                 reassigned is handled as a miss or a park.
+A tile close against references still in flight  The close is taken.  The slots that those references touch later
+                                                 are marked retired at once.
+Two closes of different tiles in one stream      Order is free; tiles still retire in order.
+A retire cascade                                 One tile retires per cycle while the oldest open tile is closed.
+A park store, queue or table full                References stall at the replay ports; nothing is dropped.
+Attribute return with an unknown sc_tag          Dropped, counted in STRAYS, credit granted.
+Register access against a gpu_clk reset          reg_ack waits for the end of the reset.
+Register access against a cfg_clk reset          The access ends; the gpu_clk side returns to idle.
+Tile record read against a retire                The retire's write goes first; the read waits one cycle.
+================================================ =================================================================
+
+Throughput
+----------
+
+Each bank accepts one reference per cycle, less one cycle for each attribute
+write that it takes.  With references spread evenly over the banks, the block
+accepts four references per cycle less those bank cycles.  The park store
+writes one parked reference and reads one woken reference per cycle, so the
+rule holds while parks average at most one per cycle over the block.  At most
+one launch leaves per cycle and one attribute return enters per cycle.

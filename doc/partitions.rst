@@ -1,0 +1,240 @@
+Partition interfaces
+====================
+
+The block has three levels: vas_bank (placed four times), vas_park (placed
+once) and vas_top.  Every partition output comes from a register and every
+partition input goes to a register placed close to its pin, except clock,
+reset and scan.  Each one-cycle pulse below is high for exactly one cycle per
+event.  The package vas_pkg holds every width and depth named here.
+
+Reset
+-----
+
+vas_top synchronizes gpu_rst_n (vas_reset_sync) and drives rst_n of every
+partition from one register per partition.  Each partition uses rst_n as a
+synchronous reset, so all gpu_clk logic leaves reset in the same cycle.  Every
+registered output is 0 in reset.  Every credit counter takes its initial value
+in reset.
+
+Bank requests (vas_top to vas_bank)
+-----------------------------------
+
+=========== ========= ====== =========================================================
+Signal      Direction Width  Description
+=========== ========= ====== =========================================================
+req_valid   to bank   1      a reference, captured by the bank input register
+req_key     to bank   28     vertex key
+req_seq     to bank   8      tile sequence {generation, tile slot}
+req_rtag    to bank   29     return tag
+req_port    to bank   2      replay port
+req_ready   to top    1      registered; the top may send in this cycle
+=========== ========= ====== =========================================================
+
+The bank accepts every reference sent while req_ready is high.  It holds two
+entries (input register and skid), and req_ready is high in a cycle only if
+both cannot be full at the end of it.  The top computes the sequence when the
+reference is captured in the replay input register: tile slot s is in
+generation g if s lies at or after the retire pointer's slot in the retire
+pointer's lap, and in the next generation otherwise.
+
+Bank pipeline admission
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A reference enters cycle 2 from the bank's input entries only when no
+attribute write is waiting to enter as a bubble and the bank can reserve one
+of each of the following for it.  A reservation that cycle 4 does not use is
+released there.
+
+================= ======= ================================================= ============================
+Pool              Size    Used by                                           Returned by
+================= ======= ================================================= ============================
+return credits    8       a hit (and a wake, without reservation)           ret_credit
+pending entries   16      a miss                                            entry freed
+launch credits    4       a miss                                            launch_credit
+park credits      8       a park, a miss (its own quad), a list close       park_credit
+record credits    112     a park, a miss                                    each wake_valid received
+================= ======= ================================================= ============================
+
+A bubble reserves one park credit for its list close when it enters cycle 2.
+The check stage therefore never stalls, and cycle 4 always has what it needs.
+
+Bank returns (vas_bank to vas_top)
+----------------------------------
+
+=========== ========= ====== ===================================================
+Signal      Direction Width  Description
+=========== ========= ====== ===================================================
+ret_valid   to top    1      a return, from the bank output register
+ret_data    to top    256    attributes
+ret_rtag    to top    29     return tag
+ret_port    to top    2      replay port
+ret_credit  to bank   1      pulse: the top freed one entry of this bank's queue
+=========== ========= ====== ===================================================
+
+The top holds a return queue of RET_QUEUE_DEPTH (8) entries per bank, and the
+bank holds as many credits.  The top may pass an empty queue by.  It returns a
+credit for every return that leaves the queue or passes it by.
+
+Launches (vas_bank to vas_park)
+-------------------------------
+
+============== ========= ===== ============================================
+Signal         Direction Width Description
+============== ========= ===== ============================================
+launch_valid   to park   1     a miss to shade
+launch_key     to park   28    vertex key
+launch_entry   to park   4     pending entry
+launch_credit  to bank   1     pulse: one launch queue entry freed
+============== ========= ===== ============================================
+
+vas_park holds a launch queue of LAUNCH_QUEUE_DEPTH (4) per bank.  Its launch
+arbiter takes the queues round robin, one launch per cycle, and forms
+sc_launch_data from the key and {bank, entry}.
+
+Parks and list closes (vas_bank to vas_park)
+--------------------------------------------
+
+============= ========= ===== ====================================================
+Signal        Direction Width Description
+============= ========= ===== ====================================================
+park_valid    to park   1     a park or a list close
+park_close    to park   1     1 for a list close, 0 for a park
+park_entry    to park   4     pending entry (list) of the bank
+park_rtag     to park   29    return tag (park)
+park_port     to park   2     replay port (park)
+park_tile     to park   7     tile slot (park)
+park_credit   to bank   1     pulse: one park queue entry freed
+============= ========= ===== ====================================================
+
+vas_park holds a park queue of PARK_QUEUE_DEPTH (8) per bank and handles each
+queue in order.  A park appends a record to the entry's list.  A list close
+tells vas_park that no more parks will come for that list in this use of the
+entry, so vas_park may walk it.  A bank sends a park for every miss (its own
+quad) and every reference that finds its vertex in flight, and a list close
+when the attribute write's bubble passes cycle 4 for that entry.
+
+The park store holds 512 records in two 256x64 SRAMs (even and odd records).
+Every list ends in an empty record that is already allocated, so a park is one
+write (fill the tail record, link a new empty one) and a wake is one read.
+The 64 empty records leave 448, and each bank owns 112 of them as record
+credits, so a bank's park queue never waits for a free record.
+
+Record layout: [28:0] rtag, [30:29] port, [37:31] tile slot, [46:38] next
+record, other bits zero.
+
+Attribute writes (vas_park to vas_bank)
+---------------------------------------
+
+=========== ========= ===== =============================================================
+Signal      Direction Width Description
+=========== ========= ===== =============================================================
+attr_valid  to bank   1     pulse: an attribute return for this bank
+attr_entry  to bank   4     pending entry (sc_tag[3:0])
+attr_data   to bank   256   attributes; one copy for banks 0 and 2, one for banks 1 and 3
+attr_done   to park   1     pulse: the bank's wake register is free again
+=========== ========= ===== =============================================================
+
+vas_park holds the credited attribute buffer (ATTR_BUFFER_DEPTH, 8 entries).
+It sends the oldest buffered return whose bank is idle, at most one per cycle,
+and grants sc_attr_credit as the entry leaves the buffer.  A bank is idle from
+reset and from each attr_done until vas_park sends it the next attribute
+write, so a bank's wake register is never overwritten while woken quads still
+need it.
+
+The bank loads attr_data into its wake register and handles the write in one
+of two ways:
+
+* The entry is active.  The bank inserts one bubble into its pipeline.  At
+  cycle 2 the bubble writes the tag SRAM of the entry's way (if the entry has a
+  slot).  At cycle 4 it writes both attribute SRAMs from the wake register,
+  marks the slot shaded, stops the entry matching, and sends the entry's list
+  close.  The entry stays reserved until its last woken quad has left the
+  bank.  attr_done follows that quad.
+* The entry is not active (a stray return).  The bank drops the data, pulses
+  stray, and pulses attr_done.
+
+Wakes (vas_park to vas_bank)
+----------------------------
+
+============ ========= ===== ===================================================
+Signal       Direction Width Description
+============ ========= ===== ===================================================
+wake_valid   to bank   1     a woken quad
+wake_rtag    to bank   29    return tag
+wake_port    to bank   2     replay port
+wake_last    to bank   1     the last quad of the list
+wake_credit  to park   1     pulse: one wake queue entry freed
+============ ========= ===== ===================================================
+
+After a list close, vas_park walks the list from its head, one record per
+cycle, and sends each quad to the bank in park order.  The walk stops at the
+tail's empty record, which stays as the list's only record.  vas_park holds
+WAKE_QUEUE_DEPTH (4) wake credits per bank.  The bank puts each wake in its
+wake queue and sends it on its return output, with the wake register's data,
+in a cycle in which its output stage holds no hit and it has a return credit.
+Every list holds at least the quad of the miss that opened it.
+
+Each wake received returns one record credit to the bank, and each woken quad
+that leaves the bank lowers its slot's reference count.
+
+Retire (vas_top to vas_bank)
+----------------------------
+
+============= ========= ===== ==============================================
+Signal        Direction Width Description
+============= ========= ===== ==============================================
+retire_valid  to bank   1     pulse: a tile retired
+retire_seq    to bank   8     its sequence {generation, tile slot}
+============= ========= ===== ==============================================
+
+The bank keeps a copy of the retire pointer (the sequence after the last
+retired one, 0 after reset).  On a retire it sets the retired flag of every
+slot whose stamp equals retire_seq.  A reference that reaches cycle 4
+restamps its slot (hit or allocation) and sets the flag to whether its own
+sequence is already retired, that is, lies within the 128 sequences before
+the retire pointer.
+
+Status (to vas_top)
+-------------------
+
+=========== ====== =======================================================
+Signal      Width  Description
+=========== ====== =======================================================
+stray       1      pulse from a bank: an attribute return was dropped
+stat_launch 1      pulse from vas_park: sc_launch was accepted
+stat_park   1      pulse from vas_park: a park was written to the store
+=========== ====== =======================================================
+
+Bank state
+----------
+
+================== ====== ===============================================================
+Per slot           Bits   Description
+================== ====== ===============================================================
+state              2      free, in flight, shaded
+count              9      woken quads still to return (parks in, wakes out)
+stamp              8      sequence of the newest reference
+retired            1      the stamp's tile has retired
+================== ====== ===============================================================
+
+A way may be allocated when its slot is free, or shaded with a zero count and
+the retired flag set.  The lowest such way of the set is taken.  With no such
+way, the miss takes a pending entry without a slot, and its attributes go only
+to the quads that wait for it.
+
+================== ====== ===============================================================
+Per pending entry  Bits   Description
+================== ====== ===============================================================
+state              2      free, active (matching), draining (walk in progress)
+key                28     vertex key
+has_slot           1      a slot was allocated
+way                2      allocated way
+set                6      set
+================== ====== ===============================================================
+
+Cycle 3 compares the reference's key with the active entries.  Cycle 4
+corrects that match against an entry allocated by the reference just ahead
+(compare with the last allocation's key) and against entries that stopped
+matching since (the match must still be active).  A hit needs the way's tag to
+match (cycle 3) and the slot to be shaded (cycle 4).  Checking state, count,
+stamp and pending table and updating them take cycle 4 alone.
