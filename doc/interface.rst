@@ -22,7 +22,8 @@ cfg_rst_n  in        register port reset, active low, asynchronous assertion
 
 Each reset is released inside the block through its own two-stage
 synchronizer and one distribution register, so the logic behind gpu_rst_n
-leaves reset on the third rising edge of gpu_clk after gpu_rst_n rises.  Until
+leaves reset on the third rising edge of gpu_clk after gpu_rst_n rises (the
+fourth if gpu_rst_n rises within the synchronizer's setup window).  Until
 then the gpu_clk logic is in reset, and:
 
 * every ready, valid and credit output of the block is low,
@@ -103,8 +104,10 @@ has issued and not yet closed.
 
 A port stalls only when the request queue of its own reference's bank is full.
 References of one port to one bank are handled in order.  References of
-different ports in the same cycle enter a bank's queue in port order, port 0
-first.
+different ports in the same cycle enter a bank's queue in port order.  When the
+queue has room for fewer references than are offered to it, a round-robin
+pointer of that bank chooses which ports enter, starting after the last port
+that entered, so no port is starved.
 
 Bank hash
 ~~~~~~~~~
@@ -126,14 +129,14 @@ vertex.
 Attribute returns (west)
 ------------------------
 
-=================== ========= =========================================
-Port                Direction Description
-=================== ========= =========================================
-fe_ret<p>_valid     out       a return is offered
-fe_ret<p>_data[255:0] out     the vertex's attributes
-fe_ret<p>_tag[28:0] out       the rtag of the reference
-fe_ret<p>_ready     in        the front end takes the return
-=================== ========= =========================================
+===================== ========= =========================================
+Port                  Direction Description
+===================== ========= =========================================
+fe_ret<p>_valid       out       a return is offered
+fe_ret<p>_data[255:0] out       the vertex's attributes
+fe_ret<p>_tag[28:0]   out       the rtag of the reference
+fe_ret<p>_ready       in        the front end takes the return
+===================== ========= =========================================
 
 Every accepted reference gets exactly one return, on the port that it came in
 on, carrying its rtag and the attributes that the shader cores returned for its
@@ -182,7 +185,8 @@ sc_attr_credit        out       one credit, for one cycle
 ===================== ========= =========================================
 
 The link is credited.  The shader cores send a return only while they hold a
-credit, and each return uses one.  The block grants a credit for every return
+credit, and each return uses one.  A credit can be used from the cycle after
+the one in which sc_attr_credit was high.  The block grants a credit for every return
 that leaves its attribute buffer.  The shader cores return exactly one
 attribute return for each launch, in any order.
 
@@ -238,7 +242,7 @@ the first cfg_clk cycle after cfg_rst_n is released.
 Address      Name      Access   Description
 ============ ========= ======== ============================================================
 0x0000       ID        RO       0x5641_5301
-0x0004       STATUS    RO       [7:0] sequence of the next tile to retire, [11:8] banks ready
+0x0004       STATUS    RO       [7:0] sequence of the next tile to retire, [8+b] req_ready of bank b
 0x0008       SCRATCH   RW       32 bits, reset to 0
 0x0010       REFS      RO       references accepted, wraps
 0x0014       LAUNCHES  RO       launches accepted by the shader cores, wraps
@@ -297,3 +301,11 @@ accepts four references per cycle less those bank cycles.  The park store
 writes one parked reference and reads one woken reference per cycle, so the
 rule holds while parks average at most one per cycle over the block.  At most
 one launch leaves per cycle and one attribute return enters per cycle.
+
+Each bank has one wake register, so it takes its next attribute write only
+after every reference woken by the previous one has been returned.  A bank
+therefore takes at most one attribute write every 10 + k cycles, where k is
+the number of references that waited for the previous write (the plan counts
+these cycles).  The rule above holds while attribute writes stay within that
+bound, which at one waiting reference per launch is about one write per 11
+cycles per bank, or about 9% of four references per cycle.

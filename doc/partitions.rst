@@ -50,7 +50,7 @@ Pool              Size    Used by                                           Retu
 ================= ======= ================================================= ============================
 return credits    8       a hit (and a wake, without reservation)           ret_credit
 pending entries   16      a miss                                            entry freed
-launch credits    4       a miss                                            launch_credit
+launch credits    8       a miss                                            launch_credit
 park credits      8       a park, a miss (its own quad), a list close       park_credit
 record credits    112     a park, a miss                                    each wake_valid received
 ================= ======= ================================================= ============================
@@ -87,7 +87,7 @@ launch_entry   to park   4     pending entry
 launch_credit  to bank   1     pulse: one launch queue entry freed
 ============== ========= ===== ============================================
 
-vas_park holds a launch queue of LAUNCH_QUEUE_DEPTH (4) per bank.  Its launch
+vas_park holds a launch queue of LAUNCH_QUEUE_DEPTH (8) per bank.  Its launch
 arbiter takes the queues round robin, one launch per cycle, and forms
 sc_launch_data from the key and {bank, entry}.
 

@@ -42,7 +42,7 @@ package vas_pkg;
   localparam int REQ_QUEUE_DEPTH = 8;
   localparam int RET_QUEUE_DEPTH = 8;
   localparam int PARK_QUEUE_DEPTH = 8;
-  localparam int LAUNCH_QUEUE_DEPTH = 4;
+  localparam int LAUNCH_QUEUE_DEPTH = 8;
   localparam int WAKE_QUEUE_DEPTH = 4;
   localparam int ATTR_BUFFER_DEPTH = 8;
   localparam int TILES = 128;
