@@ -58,4 +58,755 @@ module vas_bank
   output logic                   stray
 );
 
+  localparam int WAY_BITS = $clog2(WAYS);
+  localparam int COUNT_BITS = 9;
+  localparam logic [1:0] SLOT_FREE = 2'd0;
+  localparam logic [1:0] SLOT_IN_FLIGHT = 2'd1;
+  localparam logic [1:0] SLOT_SHADED = 2'd2;
+
+  function automatic logic [SET_BITS-1:0] set_of(input logic [KEY_BITS-1:0] key);
+    logic [REST_BITS-1:0] rest;
+    rest = REST_BITS'(mix_key(key) >> 2);
+    return SET_BITS'(rest % REST_BITS'(SETS));
+  endfunction
+
+  function automatic logic [TAG_BITS-1:0] tag_of(input logic [KEY_BITS-1:0] key);
+    logic [REST_BITS-1:0] rest;
+    rest = REST_BITS'(mix_key(key) >> 2);
+    return TAG_BITS'(rest / REST_BITS'(SETS));
+  endfunction
+
+  function automatic logic [WAY_BITS-1:0] lowest_way(input logic [WAYS-1:0] ways);
+    logic [WAY_BITS-1:0] index;
+    index = '0;
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (ways[way]) begin
+        index = WAY_BITS'(way);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [ENTRY_BITS-1:0] encode_entry(input logic [ENTRIES-1:0] one_hot);
+    logic [ENTRY_BITS-1:0] index;
+    index = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      index = index | ({ENTRY_BITS{one_hot[entry]}} & ENTRY_BITS'(entry));
+    end
+    return index;
+  endfunction
+
+  // local reset
+  logic reset_n;
+
+  always_ff @(posedge gpu_clk) begin
+    reset_n <= rst_n;
+  end
+
+  // chains are stitched in layout
+  assign scan_out = '0;
+
+  // pin registers
+  logic                  ret_credit_q;
+  logic                  launch_credit_q;
+  logic                  park_credit_q;
+  logic                  retire_valid_q;
+  logic [SEQ_BITS-1:0]   retire_seq_q;
+
+  always_ff @(posedge gpu_clk) begin
+    if (!reset_n) begin
+      ret_credit_q <= 1'b0;
+      launch_credit_q <= 1'b0;
+      park_credit_q <= 1'b0;
+      retire_valid_q <= 1'b0;
+    end else begin
+      ret_credit_q <= ret_credit;
+      launch_credit_q <= launch_credit;
+      park_credit_q <= park_credit;
+      retire_valid_q <= retire_valid;
+    end
+  end
+
+  always_ff @(posedge gpu_clk) begin
+    retire_seq_q <= retire_seq;
+  end
+
+  // input register and skid entry
+  logic                  head_valid;
+  logic [KEY_BITS-1:0]   head_key;
+  logic [SEQ_BITS-1:0]   head_seq;
+  logic [RTAG_BITS-1:0]  head_rtag;
+  logic [1:0]            head_port;
+  logic                  admit;
+
+  vas_bank_input u_input (
+    .clk        (gpu_clk),
+    .reset_n    (reset_n),
+    .req_valid  (req_valid),
+    .req_key    (req_key),
+    .req_seq    (req_seq),
+    .req_rtag   (req_rtag),
+    .req_port   (req_port),
+    .req_ready  (req_ready),
+    .pop        (admit),
+    .head_valid (head_valid),
+    .head_key   (head_key),
+    .head_seq   (head_seq),
+    .head_rtag  (head_rtag),
+    .head_port  (head_port)
+  );
+
+  // attribute write capture and wake register
+  logic                  attr_pending;
+  logic [ENTRY_BITS-1:0] attr_entry_q;
+  logic [ATTR_BITS-1:0]  wake_data;
+  logic                  wake_data_clk;
+  logic                  bubble_go;
+  logic                  stray_go;
+
+  vas_clock_gate u_wake_data_gate (
+    .clk         (gpu_clk),
+    .enable      (attr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (wake_data_clk)
+  );
+
+  always_ff @(posedge wake_data_clk) begin
+    wake_data <= attr_data;
+  end
+
+  always_ff @(posedge gpu_clk) begin
+    if (attr_valid) begin
+      attr_entry_q <= attr_entry;
+    end
+  end
+
+  always_ff @(posedge gpu_clk) begin
+    if (!reset_n) begin
+      attr_pending <= 1'b0;
+    end else begin
+      attr_pending <= attr_valid | (attr_pending & !bubble_go & !stray_go);
+    end
+  end
+
+  // pending entries
+  logic [ENTRIES-1:0]    entry_active;
+  logic [ENTRY_BITS-1:0] entry_lowest_free;
+  logic [ENTRIES-1:0]    match;
+  logic                  match_has_slot;
+  logic [WAY_BITS-1:0]   match_way;
+  logic                  lookup_active;
+  logic [KEY_BITS-1:0]   lookup_key;
+  logic                  lookup_has_slot;
+  logic [WAY_BITS-1:0]   lookup_way;
+  logic [SET_BITS-1:0]   lookup_set;
+  logic                  activate;
+  logic                  drain;
+  logic                  vacate;
+  logic [KEY_BITS-1:0]   compare_key;
+  logic [KEY_BITS-1:0]   check_key;
+  logic [SET_BITS-1:0]   check_set;
+  logic [ENTRY_BITS-1:0] check_entry;
+  logic                  allocate_slot;
+  logic [WAY_BITS-1:0]   allocate_way;
+  logic [ENTRY_BITS-1:0] walk_entry;
+  logic                  walk_has_slot;
+
+  vas_bank_entries #(
+    .WAY_BITS (WAY_BITS)
+  ) u_entries (
+    .clk               (gpu_clk),
+    .reset_n           (reset_n),
+    .match_key         (compare_key),
+    .match             (match),
+    .match_has_slot    (match_has_slot),
+    .match_way         (match_way),
+    .lookup_entry      (attr_entry_q),
+    .lookup_active     (lookup_active),
+    .lookup_key        (lookup_key),
+    .lookup_has_slot   (lookup_has_slot),
+    .lookup_way        (lookup_way),
+    .lookup_set        (lookup_set),
+    .active            (entry_active),
+    .lowest_free       (entry_lowest_free),
+    .activate          (activate),
+    .activate_entry    (entry_lowest_free),
+    .activate_key      (check_key),
+    .activate_has_slot (allocate_slot),
+    .activate_way      (allocate_way),
+    .activate_set      (check_set),
+    .drain             (drain),
+    .drain_entry       (check_entry),
+    .vacate            (vacate),
+    .vacate_entry      (walk_entry)
+  );
+
+  // reservation pools
+  localparam int RETURN_WIDTH = $clog2(RET_QUEUE_DEPTH + 1);
+  localparam int PENDING_WIDTH = $clog2(ENTRIES + 1);
+  localparam int LAUNCH_WIDTH = $clog2(LAUNCH_QUEUE_DEPTH + 1);
+  localparam int PARK_WIDTH = $clog2(PARK_QUEUE_DEPTH + 1);
+  localparam int RECORD_WIDTH = $clog2(RECORD_SHARE + 1);
+
+  logic [RETURN_WIDTH-1:0]  return_count;
+  logic [PENDING_WIDTH-1:0] pending_count;
+  logic [LAUNCH_WIDTH-1:0]  launch_count;
+  logic [PARK_WIDTH-1:0]    park_count;
+  logic [RECORD_WIDTH-1:0]  record_count;
+  logic                     return_available;
+  logic                     return_plenty;
+  logic                     park_available;
+  logic                     reserve_ok;
+  logic                     admit_return;
+  logic                     wake_go;
+  logic                     wake_received;
+  logic                     wake_head_valid;
+  logic [RTAG_BITS-1:0]     wake_head_rtag;
+  logic [1:0]               wake_head_port;
+  logic                     wake_head_last;
+  logic                     check_valid;
+  logic                     check_hit;
+  logic                     check_miss;
+
+  vas_bank_pool #(
+    .SIZE (RET_QUEUE_DEPTH)
+  ) u_return_pool (
+    .clk      (gpu_clk),
+    .reset_n  (reset_n),
+    .used     (2'(admit) + 2'(wake_go)),
+    .returned (2'(ret_credit_q) + 2'(check_valid & !check_hit)),
+    .count    (return_count)
+  );
+
+  vas_bank_pool #(
+    .SIZE (ENTRIES)
+  ) u_pending_pool (
+    .clk      (gpu_clk),
+    .reset_n  (reset_n),
+    .used     (2'(admit)),
+    .returned (2'(check_valid & !check_miss) + 2'(vacate)),
+    .count    (pending_count)
+  );
+
+  vas_bank_pool #(
+    .SIZE (LAUNCH_QUEUE_DEPTH)
+  ) u_launch_pool (
+    .clk      (gpu_clk),
+    .reset_n  (reset_n),
+    .used     (2'(admit)),
+    .returned (2'(check_valid & !check_miss) + 2'(launch_credit_q)),
+    .count    (launch_count)
+  );
+
+  vas_bank_pool #(
+    .SIZE (PARK_QUEUE_DEPTH)
+  ) u_park_pool (
+    .clk      (gpu_clk),
+    .reset_n  (reset_n),
+    .used     (2'(admit | bubble_go)),
+    .returned (2'(check_hit) + 2'(park_credit_q)),
+    .count    (park_count)
+  );
+
+  vas_bank_pool #(
+    .SIZE (RECORD_SHARE)
+  ) u_record_pool (
+    .clk      (gpu_clk),
+    .reset_n  (reset_n),
+    .used     (2'(admit)),
+    .returned (2'(check_hit) + 2'(wake_received)),
+    .count    (record_count)
+  );
+
+  assign return_available = (return_count != '0);
+  assign return_plenty = (return_count > RETURN_WIDTH'(1));
+  assign park_available = (park_count != '0);
+  assign reserve_ok = (pending_count != '0) & (launch_count != '0) & park_available & (record_count != '0);
+
+  // admission to cycle 2
+  logic                  return_hit;
+
+  assign stray_go = attr_pending & !lookup_active;
+  assign bubble_go = attr_pending & lookup_active & park_available;
+
+  assign wake_go = wake_head_valid & !return_hit & return_available;
+  assign admit_return = return_plenty | (return_available & !wake_go);
+  assign admit = head_valid & !attr_pending & admit_return & reserve_ok;
+
+  // cycle 2: set, tag and tag read, or the bubble's tag write
+  logic [SET_BITS-1:0]   head_set;
+  logic [TAG_BITS-1:0]   head_tag;
+  logic [TAG_BITS-1:0]   lookup_tag;
+  logic [SET_BITS-1:0]   tag_addr;
+  logic [WAYS-1:0]       tag_ce;
+  logic [WAYS-1:0][TAG_BITS-1:0] tag_rdata;
+
+  assign head_set = set_of(head_key);
+  assign head_tag = tag_of(head_key);
+  assign lookup_tag = tag_of(lookup_key);
+  assign tag_addr = attr_pending ? lookup_set : head_set;
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_tag
+    assign tag_ce[way] = admit | (bubble_go & lookup_has_slot & (lookup_way == WAY_BITS'(way)));
+
+    vas_sram_64x21 u_tag (
+      .clk   (gpu_clk),
+      .ce    (tag_ce[way]),
+      .we    (attr_pending),
+      .addr  (tag_addr),
+      .wdata (lookup_tag),
+      .rdata (tag_rdata[way])
+    );
+  end
+
+  logic                  compare_valid;
+  logic                  compare_bubble;
+  logic [SEQ_BITS-1:0]   compare_seq;
+  logic [RTAG_BITS-1:0]  compare_rtag;
+  logic [1:0]            compare_port;
+  logic [SET_BITS-1:0]   compare_set;
+  logic [TAG_BITS-1:0]   compare_tag;
+  logic [ENTRY_BITS-1:0] compare_entry;
+  logic                  compare_has_slot;
+  logic [WAY_BITS-1:0]   compare_way;
+
+  always_ff @(posedge gpu_clk) begin
+    if (!reset_n) begin
+      compare_valid <= 1'b0;
+      compare_bubble <= 1'b0;
+    end else begin
+      compare_valid <= admit;
+      compare_bubble <= bubble_go;
+    end
+  end
+
+  always_ff @(posedge gpu_clk) begin
+    compare_key <= head_key;
+    compare_seq <= head_seq;
+    compare_rtag <= head_rtag;
+    compare_port <= head_port;
+    compare_set <= tag_addr;
+    compare_tag <= head_tag;
+    compare_entry <= attr_entry_q;
+    compare_has_slot <= lookup_has_slot;
+    compare_way <= lookup_way;
+  end
+
+  // cycle 3: tag and pending compares, slot read of the set
+  logic [WAYS-1:0]                 way_hit;
+  logic [WAYS-1:0][1:0]            read_state;
+  logic [WAYS-1:0][COUNT_BITS-1:0] read_count;
+  logic [WAYS-1:0]                 read_retired;
+  logic [WAYS-1:0]                 read_count_zero;
+  logic [SEQ_BITS-1:0]             retire_pointer;
+  logic [SEQ_BITS-1:0]             retire_pointer_next;
+  logic [SEQ_BITS-1:0]             retire_distance;
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_compare
+    assign way_hit[way] = compare_valid & (tag_rdata[way] == compare_tag);
+    assign read_count_zero[way] = (read_count[way] == '0);
+  end
+
+  // a sequence is retired when it lies in the 128 before the retire pointer
+  assign retire_pointer_next = retire_valid_q ? retire_seq_q + 1'b1 : retire_pointer;
+  assign retire_distance = retire_pointer_next - compare_seq;
+
+  always_ff @(posedge gpu_clk) begin
+    if (!reset_n) begin
+      retire_pointer <= '0;
+    end else begin
+      retire_pointer <= retire_pointer_next;
+    end
+  end
+
+  logic                            check_bubble;
+  logic [SEQ_BITS-1:0]             check_seq;
+  logic [RTAG_BITS-1:0]            check_rtag;
+  logic [1:0]                      check_port;
+  logic                            check_has_slot;
+  logic [WAY_BITS-1:0]             check_way;
+  logic [WAYS-1:0]                 check_way_hit;
+  logic [ENTRIES-1:0]              check_match;
+  logic                            check_match_has_slot;
+  logic [WAY_BITS-1:0]             check_match_way;
+  logic [WAYS-1:0][1:0]            check_state;
+  logic [WAYS-1:0][COUNT_BITS-1:0] check_count;
+  logic [WAYS-1:0]                 check_count_zero;
+  logic [WAYS-1:0]                 check_retired;
+  logic                            check_same_key;
+  logic                            check_same_set;
+  logic                            check_retired_now;
+  logic                            check_retired_next;
+
+  always_ff @(posedge gpu_clk) begin
+    if (!reset_n) begin
+      check_valid <= 1'b0;
+      check_bubble <= 1'b0;
+    end else begin
+      check_valid <= compare_valid;
+      check_bubble <= compare_bubble;
+    end
+  end
+
+  always_ff @(posedge gpu_clk) begin
+    check_key <= compare_key;
+    check_seq <= compare_seq;
+    check_rtag <= compare_rtag;
+    check_port <= compare_port;
+    check_set <= compare_set;
+    check_entry <= compare_entry;
+    check_has_slot <= compare_has_slot;
+    check_way <= compare_way;
+    check_way_hit <= way_hit;
+    check_match <= match;
+    check_match_has_slot <= match_has_slot;
+    check_match_way <= match_way;
+    check_state <= read_state;
+    check_count <= read_count;
+    check_count_zero <= read_count_zero;
+    check_retired <= read_retired;
+    check_same_key <= (compare_key == check_key);
+    check_same_set <= (compare_set == check_set);
+    check_retired_now <= (retire_distance != '0) & (retire_distance <= SEQ_BITS'(TILES));
+    check_retired_next <= (retire_distance < SEQ_BITS'(TILES));
+  end
+
+  // cycle 4
+  // the slot read was taken one cycle early, so the previous cycle's update
+  // is forwarded here, and the same registers write the slot table a cycle
+  // later to keep the table's fan-out out of this stage
+  logic                            forward_state_valid;
+  logic                            forward_count_valid;
+  logic                            forward_stamp_valid;
+  logic [SET_BITS-1:0]             forward_set;
+  logic [WAY_BITS-1:0]             forward_way;
+  logic [SEQ_BITS-1:0]             forward_stamp;
+  logic [1:0]                      forward_state;
+  logic [COUNT_BITS-1:0]           forward_count;
+  logic                            forward_retired;
+  logic                            forward_count_zero;
+  logic [WAYS-1:0]                 forward;
+  logic [WAYS-1:0][1:0]            view_state;
+  logic [WAYS-1:0][COUNT_BITS-1:0] view_count;
+  logic [WAYS-1:0]                 view_count_zero;
+  logic [WAYS-1:0]                 view_retired;
+  logic [WAYS-1:0]                 view_shaded;
+  logic [WAYS-1:0]                 view_allocatable;
+
+  assign forward_count_zero = (forward_count == '0);
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_view
+    assign forward[way] = check_same_set & (forward_way == WAY_BITS'(way));
+    assign view_state[way] = (forward[way] & forward_state_valid) ? forward_state : check_state[way];
+    assign view_count[way] = (forward[way] & forward_count_valid) ? forward_count : check_count[way];
+    assign view_count_zero[way] = (forward[way] & forward_count_valid) ? forward_count_zero : check_count_zero[way];
+    assign view_retired[way] = (forward[way] & forward_stamp_valid) ? forward_retired : check_retired[way];
+    assign view_shaded[way] = (view_state[way] == SLOT_SHADED);
+    assign view_allocatable[way] = (view_state[way] == SLOT_FREE) | (view_shaded[way] & view_count_zero[way] & view_retired[way]);
+  end
+
+  // pending match, corrected for the allocation just ahead and for entries
+  // that stopped matching since cycle 3
+  logic                  allocated_valid;
+  logic [ENTRY_BITS-1:0] allocated_entry;
+  logic                  allocated_has_slot;
+  logic [WAY_BITS-1:0]   allocated_way;
+  logic [ENTRIES-1:0]    pending_entries;
+  logic                  follows_allocation;
+  logic                  pending_any;
+  logic [ENTRY_BITS-1:0] pending_entry;
+  logic                  pending_has_slot;
+  logic [WAY_BITS-1:0]   pending_way;
+
+  assign pending_entries = check_match & entry_active;
+  assign follows_allocation = allocated_valid & check_same_key;
+  assign pending_any = follows_allocation | (|pending_entries);
+  assign pending_entry = follows_allocation ? allocated_entry : encode_entry(pending_entries);
+  assign pending_has_slot = follows_allocation ? allocated_has_slot : check_match_has_slot;
+  assign pending_way = follows_allocation ? allocated_way : check_match_way;
+
+  // decision
+  logic [WAYS-1:0]       hit_ways;
+  logic                  hit_any;
+  logic [WAY_BITS-1:0]   hit_way;
+  logic                  check_park;
+  logic                  allocate_any;
+  logic                  park_slot;
+
+  assign hit_ways = check_way_hit & view_shaded;
+  assign hit_any = |hit_ways;
+  assign hit_way = lowest_way(hit_ways);
+
+  assign check_hit = check_valid & hit_any;
+  assign check_park = check_valid & !hit_any & pending_any;
+  assign check_miss = check_valid & !hit_any & !pending_any;
+
+  assign allocate_any = |view_allocatable;
+  assign allocate_way = lowest_way(view_allocatable);
+  assign allocate_slot = check_miss & allocate_any;
+  assign park_slot = check_park & pending_has_slot;
+
+  // slot update
+  logic                  update_state;
+  logic                  update_count;
+  logic                  update_stamp;
+  logic [WAY_BITS-1:0]   update_way;
+  logic [1:0]            new_state;
+  logic [COUNT_BITS-1:0] new_count;
+  logic [COUNT_BITS-1:0] park_count_read;
+  logic [COUNT_BITS-1:0] park_count_forward;
+  logic                  park_forwarded;
+  logic                  new_retired;
+  logic                  walk_active;
+  logic                  walk_valid;
+  logic                  wake_now;
+  logic                  wake_update;
+  logic [SLOT_BITS-1:0]  walk_slot;
+  logic [COUNT_BITS-1:0] walk_count;
+
+  assign update_state = allocate_slot | (check_bubble & check_has_slot);
+  assign update_count = allocate_slot | park_slot;
+  assign update_stamp = check_hit | park_slot | allocate_slot;
+
+  always_comb begin
+    if (check_bubble) begin
+      update_way = check_way;
+    end else if (hit_any) begin
+      update_way = hit_way;
+    end else if (pending_any) begin
+      update_way = pending_way;
+    end else begin
+      update_way = allocate_way;
+    end
+  end
+
+  assign new_state = check_bubble ? SLOT_SHADED : SLOT_IN_FLIGHT;
+
+  // both park counts are formed in parallel, and the count is used only by
+  // a park or an allocation, so the early pending match selects it
+  assign park_count_read = check_count[pending_way] + 1'b1;
+  assign park_count_forward = forward_count + 1'b1;
+  assign park_forwarded = forward_count_valid & forward[pending_way];
+  always_comb begin
+    if (!pending_any) begin
+      new_count = COUNT_BITS'(1);
+    end else if (park_forwarded) begin
+      new_count = park_count_forward;
+    end else begin
+      new_count = park_count_read;
+    end
+  end
+
+  // a retire in this cycle counts against the new stamp
+  assign new_retired = retire_valid_q ? check_retired_next : check_retired_now;
+
+  assign wake_now = wake_go & walk_has_slot;
+
+  vas_bank_slots #(
+    .WAY_BITS   (WAY_BITS),
+    .COUNT_BITS (COUNT_BITS),
+    .FREE_STATE (SLOT_FREE)
+  ) u_slots (
+    .clk          (gpu_clk),
+    .reset_n      (reset_n),
+    .read_set     (compare_set),
+    .read_state   (read_state),
+    .read_count   (read_count),
+    .read_retired (read_retired),
+    .update_state (forward_state_valid),
+    .update_count (forward_count_valid),
+    .update_stamp (forward_stamp_valid),
+    .update_set   (forward_set),
+    .update_way   (forward_way),
+    .new_state    (forward_state),
+    .new_count    (forward_count),
+    .new_stamp    (forward_stamp),
+    .new_retired  (forward_retired),
+    .walk_valid   (walk_valid),
+    .walk_slot    (walk_slot),
+    .walk_count   (walk_count),
+    .wake_now     (wake_now),
+    .wake_update  (wake_update),
+    .retire_valid (retire_valid_q),
+    .retire_seq   (retire_seq_q)
+  );
+
+  always_ff @(posedge gpu_clk) begin
+    if (!reset_n) begin
+      forward_state_valid <= 1'b0;
+      forward_count_valid <= 1'b0;
+      forward_stamp_valid <= 1'b0;
+      allocated_valid <= 1'b0;
+    end else begin
+      forward_state_valid <= update_state;
+      forward_count_valid <= update_count;
+      forward_stamp_valid <= update_stamp;
+      allocated_valid <= check_miss;
+    end
+  end
+
+  always_ff @(posedge gpu_clk) begin
+    forward_set <= check_set;
+    forward_way <= update_way;
+    forward_stamp <= check_seq;
+    forward_state <= new_state;
+    forward_count <= new_count;
+    forward_retired <= new_retired;
+    allocated_entry <= entry_lowest_free;
+    allocated_has_slot <= allocate_any;
+    allocated_way <= allocate_way;
+  end
+
+  // pending table update
+  assign activate = check_miss;
+  assign drain = check_bubble;
+  assign vacate = wake_go & wake_head_last;
+
+  // list walk of the written entry
+  always_ff @(posedge gpu_clk) begin
+    if (!reset_n) begin
+      walk_active <= 1'b0;
+      wake_update <= 1'b0;
+    end else begin
+      walk_active <= (check_bubble & check_has_slot) | (walk_active & !vacate);
+      wake_update <= wake_now;
+    end
+  end
+
+  // the table's copy of the count lags the last wake by one cycle
+  assign walk_valid = walk_active | wake_update;
+
+  always_ff @(posedge gpu_clk) begin
+    if (check_bubble) begin
+      walk_entry <= check_entry;
+      walk_has_slot <= check_has_slot;
+      walk_slot <= {check_set, check_way};
+      walk_count <= view_count[check_way];
+    end else if (wake_now) begin
+      walk_count <= walk_count - 1'b1;
+    end
+  end
+
+  // attribute SRAMs, read by a hit and written by the bubble
+  logic                  attr_ce;
+  logic [WAY_BITS-1:0]   attr_way;
+  logic [SLOT_BITS-1:0]  attr_addr;
+  logic [ATTR_BITS-1:0]  attr_rdata;
+
+  assign attr_ce = check_hit | (check_bubble & check_has_slot);
+  assign attr_way = check_bubble ? check_way : hit_way;
+  assign attr_addr = {check_set, attr_way};
+
+  vas_sram_256x128 u_attr_low (
+    .clk   (gpu_clk),
+    .ce    (attr_ce),
+    .we    (check_bubble),
+    .addr  (attr_addr),
+    .wdata (wake_data[ATTR_BITS/2-1:0]),
+    .rdata (attr_rdata[ATTR_BITS/2-1:0])
+  );
+
+  vas_sram_256x128 u_attr_high (
+    .clk   (gpu_clk),
+    .ce    (attr_ce),
+    .we    (check_bubble),
+    .addr  (attr_addr),
+    .wdata (wake_data[ATTR_BITS-1:ATTR_BITS/2]),
+    .rdata (attr_rdata[ATTR_BITS-1:ATTR_BITS/2])
+  );
+
+  // launch and park outputs
+  always_ff @(posedge gpu_clk) begin
+    if (!reset_n) begin
+      launch_valid <= 1'b0;
+      launch_key <= '0;
+      launch_entry <= '0;
+      park_valid <= 1'b0;
+      park_close <= 1'b0;
+      park_entry <= '0;
+      park_rtag <= '0;
+      park_port <= '0;
+      park_tile <= '0;
+    end else begin
+      launch_valid <= check_miss;
+      launch_key <= check_key;
+      launch_entry <= entry_lowest_free;
+      park_valid <= check_miss | check_park | check_bubble;
+      park_close <= check_bubble;
+      park_rtag <= check_rtag;
+      park_port <= check_port;
+      park_tile <= check_seq[TILE_BITS-1:0];
+      if (check_bubble) begin
+        park_entry <= check_entry;
+      end else if (check_park) begin
+        park_entry <= pending_entry;
+      end else begin
+        park_entry <= entry_lowest_free;
+      end
+    end
+  end
+
+  // cycle 5: hit data or a woken quad to the output register
+  logic [RTAG_BITS-1:0]  return_rtag;
+  logic [1:0]            return_port;
+
+  always_ff @(posedge gpu_clk) begin
+    if (!reset_n) begin
+      return_hit <= 1'b0;
+    end else begin
+      return_hit <= check_hit;
+    end
+  end
+
+  always_ff @(posedge gpu_clk) begin
+    return_rtag <= check_rtag;
+    return_port <= check_port;
+  end
+
+  vas_bank_wake_queue u_wake_queue (
+    .clk        (gpu_clk),
+    .reset_n    (reset_n),
+    .wake_valid (wake_valid),
+    .wake_rtag  (wake_rtag),
+    .wake_port  (wake_port),
+    .wake_last  (wake_last),
+    .received   (wake_received),
+    .pop        (wake_go),
+    .head_valid (wake_head_valid),
+    .head_rtag  (wake_head_rtag),
+    .head_port  (wake_head_port),
+    .head_last  (wake_head_last)
+  );
+
+  vas_bank_output u_output (
+    .clk       (gpu_clk),
+    .reset_n   (reset_n),
+    .scan_en   (scan_en),
+    .hit       (return_hit),
+    .hit_data  (attr_rdata),
+    .hit_rtag  (return_rtag),
+    .hit_port  (return_port),
+    .wake      (wake_go),
+    .wake_data (wake_data),
+    .wake_rtag (wake_head_rtag),
+    .wake_port (wake_head_port),
+    .ret_valid (ret_valid),
+    .ret_data  (ret_data),
+    .ret_rtag  (ret_rtag),
+    .ret_port  (ret_port)
+  );
+
+  // handshakes back to the park-and-launch side
+  always_ff @(posedge gpu_clk) begin
+    if (!reset_n) begin
+      attr_done <= 1'b0;
+      stray <= 1'b0;
+      wake_credit <= 1'b0;
+    end else begin
+      attr_done <= vacate | stray_go;
+      stray <= stray_go;
+      wake_credit <= wake_go;
+    end
+  end
+
 endmodule
