@@ -21,9 +21,9 @@ cfg_rst_n  in        register port reset, active low, asynchronous assertion
 ========== ========= =======================================================
 
 Each reset is released inside the block through its own two-stage
-synchronizer and one distribution register, so the logic behind gpu_rst_n
-leaves reset on the third rising edge of gpu_clk after gpu_rst_n rises (the
-fourth if gpu_rst_n rises within the synchronizer's setup window).  Until
+synchronizer and then one or two distribution registers, so the gpu_clk logic
+has left reset by the fourth rising edge of gpu_clk after gpu_rst_n rises (the
+fifth if gpu_rst_n rises within the synchronizer's setup window).  Until
 then the gpu_clk logic is in reset, and:
 
 * every ready, valid and credit output of the block is low,

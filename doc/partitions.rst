@@ -11,8 +11,11 @@ Reset
 -----
 
 vas_top synchronizes gpu_rst_n (vas_reset_sync) and drives rst_n of every
-partition from one register per partition.  Each partition uses rst_n as a
-synchronous reset, so all gpu_clk logic leaves reset in the same cycle.  Every
+partition from one register per partition.  Each partition registers rst_n
+once more near its pin and uses that register as its synchronous reset, so the
+partitions leave reset one cycle after the top's own logic.  Nothing crosses a
+partition boundary in that cycle: the banks' req_ready is still low, and no
+tile can close before the first tile credit has been granted and used.  Every
 registered output is 0 in reset.  Every credit counter takes its initial value
 in reset.
 
@@ -32,7 +35,7 @@ req_ready   to top    1      registered; the top may send in this cycle
 
 The bank accepts every reference sent while req_ready is high.  It holds two
 entries (input register and skid), and req_ready is high in a cycle only if
-both cannot be full at the end of it.  The top computes the sequence when the
+at most one entry is full at its start.  The top computes the sequence when the
 reference is captured in the replay input register: tile slot s is in
 generation g if s lies at or after the retire pointer's slot in the retire
 pointer's lap, and in the next generation otherwise.
