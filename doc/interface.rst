@@ -190,8 +190,11 @@ the one in which sc_attr_credit was high.  The block grants a credit for every r
 that leaves its attribute buffer.  The shader cores return exactly one
 attribute return for each launch, in any order.
 
-A return whose sc_tag names no pending launch of that bank is dropped.  It is
-counted in STRAYS, and its credit is granted again like any other.
+A return whose sc_tag names no pending launch of that bank when it is
+delivered to the bank is dropped.  It is counted in STRAYS, and its credit is
+granted again like any other.  The tag cannot tell a stray from the return of a
+later launch that uses the same pending entry, so the shader cores must never
+send a return for a launch that they do not hold.
 
 Tile sideband (east)
 --------------------
@@ -212,8 +215,8 @@ tile must be closed exactly once.
 
 Tiles retire in order: a tile retires once it and every older tile are closed,
 at most one tile per cycle.  Each retire returns one tile credit.  A retire
-makes every vertex slot that was last referenced by the retired tile (or an
-older one) eligible for eviction, once its waiting references have been
+makes every vertex slot whose newest referencing tile is the retired tile (or
+an older one) eligible for eviction, once its waiting references have been
 returned.  A tile can close while its references are still in flight or parked
 inside the block, so a retire does not wait for them.
 
@@ -308,4 +311,7 @@ therefore takes at most one attribute write every 10 + k cycles, where k is
 the number of references that waited for the previous write (the plan counts
 these cycles).  The rule above holds while attribute writes stay within that
 bound, which at one waiting reference per launch is about one write per 11
-cycles per bank, or about 9% of four references per cycle.
+cycles per bank, or about 9% of four references per cycle.  A woken reference that
+has lost the bank's output to hits for eight cycles stops the bank's references
+for the cycles it needs to leave, which costs at most a few bank cycles per
+woken reference in a stream of hits.

@@ -180,6 +180,12 @@ Every list holds at least the quad of the miss that opened it.
 Each wake received returns one record credit to the bank, and each woken quad
 that leaves the bank lowers its slot's reference count.
 
+A steady stream of hits could keep a woken quad off the output without end.
+The bank counts the cycles in which the oldest wake loses the output to a hit.
+Once the count reaches WAKE_WAIT_LIMIT (8), the bank admits no reference into
+cycle 2 until that wake has left, and a waiting wake takes a free return credit
+ahead of a reference admitted in the same cycle.
+
 Retire (vas_top to vas_bank)
 ----------------------------
 
@@ -191,11 +197,31 @@ retire_seq    to bank   8     its sequence {generation, tile slot}
 ============= ========= ===== ==============================================
 
 The bank keeps a copy of the retire pointer (the sequence after the last
-retired one, 0 after reset).  On a retire it sets the retired flag of every
-slot whose stamp equals retire_seq.  A reference that reaches cycle 4
-restamps its slot (hit or allocation) and sets the flag to whether its own
-sequence is already retired, that is, lies within the 128 sequences before
-the retire pointer.
+retired one, 0 after reset).  A sequence is retired when it lies within the 128
+sequences before the pointer, and open otherwise.  On a retire the bank sets
+the retired flag of every slot whose stamp equals retire_seq.
+
+A reference that reaches cycle 4 with sequence q updates the stamp of the slot
+that it hits, allocates, or parks on (the slot of the pending entry) as
+follows:
+
+* An allocation writes q, with the flag set if q is retired.
+* A hit or a park with q open writes q and clears the flag, if the flag is set
+  or q is not older than the stamp (modulo 256, as seen from the retire
+  pointer).  A late reference of an older tile thus never hides a newer one.
+* A hit or a park with q retired leaves stamp and flag as they are.
+
+When a retire reaches the bank in the cycle in which cycle 4 writes a stamp,
+cycle 4 tests q against the pointer after that retire, and the broadcast
+compares against the stamp after the write.  vas_top sends a tile's credit on
+ts_tile_credit no earlier than the cycle in which every bank's pointer has
+taken that tile's retire, so a reissued tile slot always reaches the banks as
+an open sequence.
+
+A reference that waits in its bank while 128 or more later tiles retire is
+taken for an open tile.  Its slot can then be allocated only after the same
+sequence value retires again, at most 256 retires later.  Data, ownership and
+progress are not affected.
 
 Status (to vas_top)
 -------------------
