@@ -1,0 +1,1480 @@
+module vas_tb;
+
+  import vas_pkg::*;
+  import vas_tb_pkg::*;
+
+  localparam int HOT = 32;
+  localparam int SCRIPT_WORDS = 8192;
+  localparam longint QUIET_TIMEOUT = 20000;
+  localparam longint DRAIN_TIMEOUT = 40000;
+
+  localparam int PROFILE_WORKLOAD = 1;
+  localparam int PROFILE_NARROW = 2;
+  localparam int PROFILE_WIDE = 3;
+  localparam int PROFILE_PARKS_AT_BOUND = 4;
+  localparam int PROFILE_PARKS_ABOVE = 5;
+
+  // clocks and resets
+
+  real gpu_period;
+  logic gpu_clk;
+  logic cfg_clk;
+  logic gpu_rst_n;
+  logic cfg_rst_n;
+  longint cycle;
+  longint cfg_cycle;
+
+  initial begin
+    gpu_period = 1.176;
+    void'($value$plusargs("period_ns=%f", gpu_period));
+    gpu_clk = 1'b0;
+    forever #(gpu_period / 2.0) gpu_clk = ~gpu_clk;
+  end
+
+  initial begin
+    cfg_clk = 1'b0;
+    #0.37;
+    forever #2.5 cfg_clk = ~cfg_clk;
+  end
+
+  initial begin
+    cycle = 0;
+    cfg_cycle = 0;
+    gpu_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+  end
+
+  always @(posedge gpu_clk) cycle <= cycle + 1;
+  always @(posedge cfg_clk) cfg_cycle <= cfg_cycle + 1;
+
+  // dut
+
+  logic [PORTS-1:0]                fe_valid;
+  logic [PORTS-1:0][REF_BITS-1:0]  fe_data;
+  logic [PORTS-1:0]                fe_ready;
+  logic [PORTS-1:0]                ret_valid;
+  logic [PORTS-1:0][ATTR_BITS-1:0] ret_data;
+  logic [PORTS-1:0][RTAG_BITS-1:0] ret_tag;
+  logic [PORTS-1:0]                ret_ready;
+  logic [PORTS-1:0]                model_valid;
+  logic [PORTS-1:0][REF_BITS-1:0]  model_data;
+  logic [PORTS-1:0]                fire;
+  logic [PORTS-1:0][TILE_BITS-1:0] fire_tile;
+
+  logic                   sc_launch_valid;
+  logic [LAUNCH_BITS-1:0] sc_launch_data;
+  logic                   sc_launch_ready;
+  logic                   sc_attr_valid;
+  logic [ATTR_BITS-1:0]   sc_attr_data;
+  logic [SC_TAG_BITS-1:0] sc_attr_tag;
+  logic                   sc_attr_credit;
+  logic                   model_attr_valid;
+  logic [ATTR_BITS-1:0]   model_attr_data;
+  logic [SC_TAG_BITS-1:0] model_attr_tag;
+
+  logic                   ts_close_valid;
+  logic [TILE_BITS-1:0]   ts_close_tile;
+  logic                   ts_tile_credit;
+  logic                   model_close_valid;
+  logic [TILE_BITS-1:0]   model_close_tile;
+
+  logic                   reg_req;
+  logic                   reg_we;
+  logic [15:0]            reg_addr;
+  logic [31:0]            reg_wdata;
+  logic                   reg_ack;
+  logic [31:0]            reg_rdata;
+
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  // inputs driven while the block is held in reset, which it must ignore
+  logic                   junk;
+  logic [REF_BITS-1:0]    junk_word;
+
+  assign fe_valid = junk ? '1 : model_valid;
+  assign fe_data = junk ? {PORTS{junk_word}} : model_data;
+  assign sc_attr_valid = junk ? 1'b1 : model_attr_valid;
+  assign sc_attr_data = junk ? {4{junk_word}} : model_attr_data;
+  assign sc_attr_tag = junk ? junk_word[5:0] : model_attr_tag;
+  assign ts_close_valid = junk ? 1'b1 : model_close_valid;
+  assign ts_close_tile = junk ? junk_word[12:6] : model_close_tile;
+
+  assign fire = fe_valid & fe_ready;
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      fire_tile[p] = fe_data[p][TILE_LSB +: TILE_BITS];
+
+  vas_top dut (
+    .gpu_clk         (gpu_clk),
+    .cfg_clk         (cfg_clk),
+    .gpu_rst_n       (gpu_rst_n),
+    .cfg_rst_n       (cfg_rst_n),
+    .fe_ref0_valid   (fe_valid[0]),
+    .fe_ref0_data    (fe_data[0]),
+    .fe_ref0_ready   (fe_ready[0]),
+    .fe_ref1_valid   (fe_valid[1]),
+    .fe_ref1_data    (fe_data[1]),
+    .fe_ref1_ready   (fe_ready[1]),
+    .fe_ref2_valid   (fe_valid[2]),
+    .fe_ref2_data    (fe_data[2]),
+    .fe_ref2_ready   (fe_ready[2]),
+    .fe_ref3_valid   (fe_valid[3]),
+    .fe_ref3_data    (fe_data[3]),
+    .fe_ref3_ready   (fe_ready[3]),
+    .fe_ret0_valid   (ret_valid[0]),
+    .fe_ret0_data    (ret_data[0]),
+    .fe_ret0_tag     (ret_tag[0]),
+    .fe_ret0_ready   (ret_ready[0]),
+    .fe_ret1_valid   (ret_valid[1]),
+    .fe_ret1_data    (ret_data[1]),
+    .fe_ret1_tag     (ret_tag[1]),
+    .fe_ret1_ready   (ret_ready[1]),
+    .fe_ret2_valid   (ret_valid[2]),
+    .fe_ret2_data    (ret_data[2]),
+    .fe_ret2_tag     (ret_tag[2]),
+    .fe_ret2_ready   (ret_ready[2]),
+    .fe_ret3_valid   (ret_valid[3]),
+    .fe_ret3_data    (ret_data[3]),
+    .fe_ret3_tag     (ret_tag[3]),
+    .fe_ret3_ready   (ret_ready[3]),
+    .sc_launch_valid (sc_launch_valid),
+    .sc_launch_data  (sc_launch_data),
+    .sc_launch_ready (sc_launch_ready),
+    .sc_attr_valid   (sc_attr_valid),
+    .sc_attr_data    (sc_attr_data),
+    .sc_attr_tag     (sc_attr_tag),
+    .sc_attr_credit  (sc_attr_credit),
+    .ts_close_valid  (ts_close_valid),
+    .ts_close_tile   (ts_close_tile),
+    .ts_tile_credit  (ts_tile_credit),
+    .reg_req         (reg_req),
+    .reg_we          (reg_we),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .scan_en         (1'b0),
+    .scan_mode       (1'b0),
+    .scan_in         ('0),
+    .scan_out        (scan_out)
+  );
+
+  // neighbour models, reset with the render slice
+
+  vas_tb_frontend u_fe0 (
+    .clk(gpu_clk), .rst_n(gpu_rst_n), .cycle(cycle), .tile_credit(ts_tile_credit),
+    .ref_valid(model_valid[0]), .ref_data(model_data[0]), .ref_ready(fe_ready[0]),
+    .ret_valid(ret_valid[0]), .ret_ready(ret_ready[0])
+  );
+
+  vas_tb_frontend u_fe1 (
+    .clk(gpu_clk), .rst_n(gpu_rst_n), .cycle(cycle), .tile_credit(ts_tile_credit),
+    .ref_valid(model_valid[1]), .ref_data(model_data[1]), .ref_ready(fe_ready[1]),
+    .ret_valid(ret_valid[1]), .ret_ready(ret_ready[1])
+  );
+
+  vas_tb_frontend u_fe2 (
+    .clk(gpu_clk), .rst_n(gpu_rst_n), .cycle(cycle), .tile_credit(ts_tile_credit),
+    .ref_valid(model_valid[2]), .ref_data(model_data[2]), .ref_ready(fe_ready[2]),
+    .ret_valid(ret_valid[2]), .ret_ready(ret_ready[2])
+  );
+
+  vas_tb_frontend u_fe3 (
+    .clk(gpu_clk), .rst_n(gpu_rst_n), .cycle(cycle), .tile_credit(ts_tile_credit),
+    .ref_valid(model_valid[3]), .ref_data(model_data[3]), .ref_ready(fe_ready[3]),
+    .ret_valid(ret_valid[3]), .ret_ready(ret_ready[3])
+  );
+
+  vas_tb_shader u_shader (
+    .clk(gpu_clk), .rst_n(gpu_rst_n), .cycle(cycle),
+    .launch_valid(sc_launch_valid), .launch_data(sc_launch_data), .launch_ready(sc_launch_ready),
+    .attr_valid(model_attr_valid), .attr_data(model_attr_data), .attr_tag(model_attr_tag),
+    .attr_credit(sc_attr_credit)
+  );
+
+  vas_tb_tiles u_tiles (
+    .clk(gpu_clk), .rst_n(gpu_rst_n), .cycle(cycle),
+    .close_valid(model_close_valid), .close_tile(model_close_tile), .tile_credit(ts_tile_credit),
+    .ref_fire(fire), .ref_tile(fire_tile)
+  );
+
+  vas_tb_regs u_regs (
+    .clk(cfg_clk), .rst_n(cfg_rst_n), .gpu_cycle(cycle),
+    .req(reg_req), .we(reg_we), .addr(reg_addr), .wdata(reg_wdata), .ack(reg_ack), .rdata(reg_rdata)
+  );
+
+  vas_tb_scoreboard u_score (
+    .clk(gpu_clk), .rst_n(gpu_rst_n), .cycle(cycle),
+    .ref_valid(fe_valid), .ref_data(fe_data), .ref_ready(fe_ready),
+    .ret_valid(ret_valid), .ret_data(ret_data), .ret_tag(ret_tag), .ret_ready(ret_ready)
+  );
+
+  // errors and verdict
+
+  int errors;
+  bit verbose;
+  bit access_result;
+  bit write_done;
+  string test;
+  int seed;
+  longint cycle_limit;
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("BENCH FAIL: %s at cycle %0d: %s", test, cycle, text);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_score.errors + u_shader.errors + u_tiles.errors + u_regs.errors;
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    total = total_errors();
+    $display("%s: %0d cycles, %0d references accepted, %0d returned, %0d launches", test, cycle,
+             u_score.accepted, u_score.returned, u_shader.launches);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %s, %0d errors", test, total);
+    $finish;
+  endtask
+
+  // stop after many errors, and at the cycle limit
+  initial begin
+    forever begin
+      @(negedge gpu_clk);
+      if (total_errors() >= 20)
+        finish_run();
+      if (cycle_limit > 0 && cycle >= cycle_limit) begin
+        fail($sformatf("watchdog: the run did not end within %0d cycles", cycle_limit));
+        finish_run();
+      end
+    end
+  end
+
+  // reset monitors
+
+  longint gpu_low_edges;
+  longint gpu_since_release;
+  longint first_attr_credit;
+  longint first_tile_credit;
+  int attr_credit_run;
+  int tile_credit_run;
+  bit credit_check_done;
+  longint cfg_low_edges;
+
+  initial begin
+    gpu_low_edges = 0;
+    gpu_since_release = 0;
+    cfg_low_edges = 0;
+    credit_check_done = 1'b1;
+    errors = 0;
+    junk = 1'b0;
+    junk_word = '0;
+    cycle_limit = 0;
+  end
+
+  always @(negedge gpu_clk)
+    junk_word <= {$urandom, $urandom};
+
+  // no output may offer or accept a transfer while the gpu_clk logic is in reset.  The partitions
+  // take reset through the synchronizer, the top's distribution register and their own register,
+  // so their outputs are low from the fourth edge after gpu_rst_n falls, and every output stays
+  // low through the fourth edge after it rises.  At power-up gpu_rst_n is low from time zero
+  // without a falling edge, so the synchronizer clears only on the first clock edge and the check
+  // starts one edge later.
+  bit powered;
+  initial powered = 1'b0;
+
+  always @(posedge gpu_clk) begin
+    if (!gpu_rst_n) begin
+      gpu_low_edges++;
+      gpu_since_release = 0;
+    end else begin
+      if (gpu_low_edges > 0) begin
+        gpu_since_release = 1;
+        first_attr_credit = -1;
+        first_tile_credit = -1;
+        attr_credit_run = 0;
+        tile_credit_run = 0;
+        credit_check_done = 1'b0;
+      end else if (gpu_since_release > 0) begin
+        gpu_since_release++;
+      end
+      gpu_low_edges = 0;
+    end
+
+    if (gpu_rst_n)
+      powered = 1'b1;
+    if (gpu_low_edges >= (powered ? 4 : 5) || (gpu_since_release >= 1 && gpu_since_release <= 4)) begin
+      if (fe_ready != '0 || ret_valid != '0 || sc_launch_valid || sc_attr_credit || ts_tile_credit)
+        fail($sformatf("an output offers or accepts a transfer in reset (edge %0d %s gpu_rst_n %s): fe_ref ready %b, fe_ret valid %b, launch valid %b, attribute credit %b, tile credit %b",
+                       gpu_low_edges > 0 ? gpu_low_edges : gpu_since_release, gpu_low_edges > 0 ? "since" : "after",
+                       gpu_low_edges > 0 ? "fell" : "rose", fe_ready, ret_valid, sc_launch_valid, sc_attr_credit,
+                       ts_tile_credit));
+    end
+
+    // initial credits: one per cycle from the first cycle out of reset, eight and 128 in a row.
+    // The top leaves reset on the third edge and the partitions on the fourth, so the first
+    // credit is seen on edge 5 or 6, or 7 when the release meets the synchronizer's setup window.
+    if (!credit_check_done && gpu_since_release > 4) begin
+      if (sc_attr_credit) begin
+        if (first_attr_credit < 0)
+          first_attr_credit = gpu_since_release;
+        if (attr_credit_run >= 0 && gpu_since_release == first_attr_credit + attr_credit_run)
+          attr_credit_run++;
+      end
+      if (ts_tile_credit) begin
+        if (first_tile_credit < 0)
+          first_tile_credit = gpu_since_release;
+        if (gpu_since_release == first_tile_credit + tile_credit_run)
+          tile_credit_run++;
+      end
+      if (gpu_since_release == 160) begin
+        credit_check_done = 1'b1;
+        if (first_attr_credit < 5 || first_attr_credit > 7)
+          fail($sformatf("first attribute credit at edge %0d after reset release, expected edge 5 to 7",
+                         first_attr_credit));
+        if (first_tile_credit < 5 || first_tile_credit > 7)
+          fail($sformatf("first tile credit at edge %0d after reset release, expected edge 5 to 7",
+                         first_tile_credit));
+        if (attr_credit_run < ATTR_BUFFER_DEPTH)
+          fail($sformatf("only %0d initial attribute credits came on consecutive cycles, expected %0d",
+                         attr_credit_run, ATTR_BUFFER_DEPTH));
+        if (tile_credit_run < TILES)
+          fail($sformatf("only %0d initial tile credits came on consecutive cycles, expected %0d",
+                         tile_credit_run, TILES));
+      end
+    end
+  end
+
+  // a cfg_clk reset ends the access: reg_ack low from the third cfg_clk edge of the reset
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      cfg_low_edges++;
+      if (cfg_low_edges >= 3 && reg_ack)
+        fail("reg_ack high during a cfg_clk reset");
+    end else begin
+      cfg_low_edges = 0;
+    end
+  end
+
+  // port activity for debugging (+trace)
+  bit trace;
+  initial trace = $test$plusargs("trace");
+  always @(posedge gpu_clk)
+    if (trace && (fe_valid != '0 || ret_valid != '0 || sc_attr_valid || sc_attr_credit || ts_close_valid ||
+                  ts_tile_credit))
+      $display("trace %0d: ref valid %b ready %b banks %0d%0d%0d%0d, ret valid %b ready %b, attribute valid %b credit %b, close %b %0d, tile credit %b",
+               cycle, fe_valid, fe_ready, bank_of(fe_data[3][KEY_BITS-1:0]), bank_of(fe_data[2][KEY_BITS-1:0]),
+               bank_of(fe_data[1][KEY_BITS-1:0]), bank_of(fe_data[0][KEY_BITS-1:0]), ret_valid, ret_ready,
+               sc_attr_valid, sc_attr_credit, ts_close_valid, ts_close_tile, ts_tile_credit);
+
+  // window counters for the throughput figures
+
+  bit count_on;
+  longint window_cycles;
+  longint window_refs;
+  longint window_attrs;
+
+  initial begin
+    count_on = 1'b0;
+    window_cycles = 0;
+    window_refs = 0;
+    window_attrs = 0;
+  end
+
+  always @(posedge gpu_clk)
+    if (count_on) begin
+      window_cycles++;
+      window_refs += $countones(fire);
+      window_attrs += longint'(sc_attr_valid);
+    end
+
+  // front-end access by port number
+
+  function automatic void push_ref(input int port, input logic [REF_BITS-1:0] data, input longint release_cycle,
+                                   input bit on_credit = 1'b0);
+    case (port)
+      0: u_fe0.push(data, release_cycle, on_credit);
+      1: u_fe1.push(data, release_cycle, on_credit);
+      2: u_fe2.push(data, release_cycle, on_credit);
+      default: u_fe3.push(data, release_cycle, on_credit);
+    endcase
+  endfunction
+
+  function automatic int fe_pending(input int port);
+    case (port)
+      0: return u_fe0.pending();
+      1: return u_fe1.pending();
+      2: return u_fe2.pending();
+      default: return u_fe3.pending();
+    endcase
+  endfunction
+
+  function automatic bit offered_to_bank(input int port, input int bank);
+    offer_t items[$];
+    case (port)
+      0: items = u_fe0.offers;
+      1: items = u_fe1.offers;
+      2: items = u_fe2.offers;
+      default: items = u_fe3.offers;
+    endcase
+    foreach (items[i])
+      if (bank_of(items[i].data[KEY_LSB +: KEY_BITS]) == 2'(bank))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic longint fe_last_accept(input int port);
+    case (port)
+      0: return u_fe0.last_accept_cycle;
+      1: return u_fe1.last_accept_cycle;
+      2: return u_fe2.last_accept_cycle;
+      default: return u_fe3.last_accept_cycle;
+    endcase
+  endfunction
+
+  function automatic void set_offer(input int percent);
+    u_fe0.offer_pct = percent;
+    u_fe1.offer_pct = percent;
+    u_fe2.offer_pct = percent;
+    u_fe3.offer_pct = percent;
+  endfunction
+
+  function automatic void set_ret_ready(input logic [3:0] mask, input int percent);
+    if (mask[0]) u_fe0.ret_pct = percent;
+    if (mask[1]) u_fe1.ret_pct = percent;
+    if (mask[2]) u_fe2.ret_pct = percent;
+    if (mask[3]) u_fe3.ret_pct = percent;
+  endfunction
+
+  function automatic int offers_pending();
+    return fe_pending(0) + fe_pending(1) + fe_pending(2) + fe_pending(3);
+  endfunction
+
+  function automatic void set_shader(input int mode, input int low, input int high, input int ready);
+    u_shader.mode = mode;
+    u_shader.delay_min = low;
+    u_shader.delay_max = high;
+    u_shader.ready_pct = ready;
+    if (mode == SHADER_AUTO)
+      u_shader.release_all(cycle);
+  endfunction
+
+  // generated traffic
+
+  bit traffic_on;
+  int profile;
+  int miss_period;
+  logic [BANKS-1:0] bank_mask;
+  int port_count[PORTS];
+  int rtag_count[PORTS];
+  int new_tag[BANKS];
+  logic [KEY_BITS-1:0] recent[BANKS];
+  bit recent_valid[BANKS];
+  int bank_count[BANKS];
+  int group_left[BANKS];
+  logic [KEY_BITS-1:0] group_key[BANKS];
+
+  initial begin
+    traffic_on = 1'b0;
+    profile = PROFILE_WIDE;
+    miss_period = 16;
+    void'($value$plusargs("miss_period=%d", miss_period));
+    bank_mask = '1;
+    for (int p = 0; p < PORTS; p++) begin
+      port_count[p] = 0;
+      rtag_count[p] = 0;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      new_tag[b] = 1000;
+      recent[b] = '0;
+      recent_valid[b] = 1'b0;
+      bank_count[b] = 0;
+      group_left[b] = 0;
+      group_key[b] = '0;
+    end
+  end
+
+  // hot keys sit in the low 16 sets and new keys in the others, so misses never evict them
+  function automatic logic [KEY_BITS-1:0] hot_key(input int bank, input int index);
+    return join_key(bank, index % 16, 1 + index / 16);
+  endfunction
+
+  function automatic logic [KEY_BITS-1:0] new_key(input int bank);
+    new_tag[bank]++;
+    return join_key(bank, 16 + $urandom_range(SETS - 17, 0), new_tag[bank]);
+  endfunction
+
+  function automatic logic [RTAG_BITS-1:0] next_rtag(input int port);
+    rtag_count[port]++;
+    return {rtag_count[port][RTAG_BITS-3:0], port[1:0]};
+  endfunction
+
+  function automatic int random_bank();
+    int bank;
+    do
+      bank = $urandom_range(BANKS - 1, 0);
+    while (!bank_mask[bank]);
+    return bank;
+  endfunction
+
+  function automatic logic [KEY_BITS-1:0] traffic_key(input int port);
+    int bank;
+    int roll;
+    roll = $urandom_range(999, 0);
+    case (profile)
+      // every 16th reference of a bank misses and the next two park on it, so that a bank's
+      // attribute writes stay within one per 10 + 3 cycles (+miss_period changes the 16)
+      PROFILE_WORKLOAD: begin
+        bank = (port + port_count[port]) % BANKS;
+        port_count[port]++;
+        bank_count[bank]++;
+        if (bank_count[bank] % miss_period == 0) begin
+          recent[bank] = new_key(bank);
+          recent_valid[bank] = 1'b1;
+          return recent[bank];
+        end
+        if (bank_count[bank] % miss_period <= 2 && recent_valid[bank])
+          return recent[bank];
+        return hot_key(bank, $urandom_range(HOT - 1, 0));
+      end
+      PROFILE_NARROW: begin
+        bank = random_bank();
+        if (roll < 100)
+          return new_key(bank);
+        return join_key(bank, $urandom_range(2, 0), $urandom_range(7, 0));
+      end
+      PROFILE_PARKS_AT_BOUND, PROFILE_PARKS_ABOVE: begin
+        int period;
+        int size;
+        period = profile == PROFILE_PARKS_AT_BOUND ? 40 : 20;
+        size = profile == PROFILE_PARKS_AT_BOUND ? 9 : 16;
+        bank = (port + port_count[port]) % BANKS;
+        port_count[port]++;
+        bank_count[bank]++;
+        if (group_left[bank] > 0) begin
+          group_left[bank]--;
+          return group_key[bank];
+        end
+        if (bank_count[bank] % period == 0) begin
+          group_key[bank] = new_key(bank);
+          group_left[bank] = size - 1;
+          return group_key[bank];
+        end
+        return hot_key(bank, $urandom_range(HOT - 1, 0));
+      end
+      default: begin
+        bank = random_bank();
+        if (roll < 50)
+          return new_key(bank);
+        return join_key(bank, $urandom_range(15, 0), $urandom_range(3, 0));
+      end
+    endcase
+  endfunction
+
+  function automatic void offer(input int port, input logic [KEY_BITS-1:0] key, input longint release_cycle);
+    int tile;
+    tile = u_tiles.current;
+    u_tiles.note_offer(tile);
+    push_ref(port, ref_word(key, TILE_BITS'(tile), next_rtag(port)), release_cycle);
+  endfunction
+
+  always @(negedge gpu_clk)
+    if (traffic_on && gpu_rst_n && u_tiles.current >= 0)
+      for (int p = 0; p < PORTS; p++)
+        if (fe_pending(p) < 2)
+          offer(p, traffic_key(p), 0);
+
+  // waits
+
+  task automatic gpu_cycles(input longint count);
+    repeat (count) @(negedge gpu_clk);
+  endtask
+
+  function automatic bit block_quiet();
+    return offers_pending() == 0 && model_valid == '0 && ret_valid == '0 && !sc_launch_valid &&
+           u_shader.idle() && u_tiles.requests.size() == 0 && !model_close_valid && !ts_tile_credit &&
+           !sc_attr_credit;
+  endfunction
+
+  task automatic wait_quiet(input longint count);
+    longint calm;
+    longint start;
+    calm = 0;
+    start = cycle;
+    while (calm < count) begin
+      @(negedge gpu_clk);
+      calm = block_quiet() ? calm + 1 : 0;
+      if (cycle - start > QUIET_TIMEOUT) begin
+        fail($sformatf("the block did not go quiet within %0d cycles (%0d references outstanding, %0d offers waiting, %0d launches held)",
+                       QUIET_TIMEOUT, u_score.outstanding(), offers_pending(), u_shader.held_count()));
+        $display("  offers %0d, offer valid %b, returns valid %b, launch valid %b, shader idle %b, closes waiting %0d, close valid %b, tile credit %b, attribute credit %b",
+                 offers_pending(), model_valid, ret_valid, sc_launch_valid, u_shader.idle(), u_tiles.requests.size(),
+                 model_close_valid, ts_tile_credit, sc_attr_credit);
+        if (u_tiles.requests.size() > 0)
+          $display("  next close: tile %0d, %0d references of it not accepted", u_tiles.requests[0].slot,
+                   u_tiles.unaccepted[u_tiles.requests[0].slot]);
+        u_score.list_outstanding(8);
+        return;
+      end
+    end
+  endtask
+
+  task automatic drain();
+    longint start;
+    start = cycle;
+    while (u_score.outstanding() > 0 || offers_pending() > 0) begin
+      @(negedge gpu_clk);
+      if (cycle - start > DRAIN_TIMEOUT) begin
+        fail($sformatf("%0d references not returned and %0d not accepted after %0d cycles",
+                       u_score.outstanding(), offers_pending(), DRAIN_TIMEOUT));
+        u_score.list_outstanding(8);
+        return;
+      end
+    end
+    wait_quiet(16);
+  endtask
+
+  task automatic wait_offers();
+    longint start;
+    start = cycle;
+    while (offers_pending() > 0) begin
+      @(negedge gpu_clk);
+      if (cycle - start > DRAIN_TIMEOUT) begin
+        fail($sformatf("%0d references still not accepted after %0d cycles", offers_pending(), DRAIN_TIMEOUT));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_tile_credit();
+    longint start;
+    start = cycle;
+    while (u_tiles.credits == 0) begin
+      @(negedge gpu_clk);
+      if (cycle - start > QUIET_TIMEOUT) begin
+        fail("no tile credit to open a tile");
+        return;
+      end
+    end
+  endtask
+
+  // register access with a check
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask = '1);
+    logic [31:0] value;
+    u_regs.read(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, value, expected, mask));
+  endtask
+
+  // counters against the bench's own counts, with the block idle
+  task automatic check_counters(input logic [31:0] strays);
+    logic [31:0] refs;
+    logic [31:0] launches;
+    logic [31:0] parks;
+    longint retires;
+    retires = u_tiles.credits_received - TILES;
+    expect_register(REG_REFS, 32'(u_score.accepted));
+    expect_register(REG_LAUNCHES, 32'(u_shader.launches));
+    expect_register(REG_STRAYS, strays);
+    expect_register(REG_RETIRES, 32'(retires));
+    expect_register(REG_STATUS, {20'h0, 4'hF, 8'(retires)});
+    u_regs.read(REG_PARKS, parks);
+    if (parks < u_shader.launches || parks > u_score.accepted)
+      fail($sformatf("PARKS reads %0d, outside %0d launches to %0d references", parks, u_shader.launches,
+                     u_score.accepted));
+    if (u_tiles.credits_received != TILES + u_tiles.retirable)
+      fail($sformatf("%0d tile credits for %0d tiles closed in order", u_tiles.credits_received,
+                     u_tiles.retirable));
+    if (u_shader.credits != ATTR_BUFFER_DEPTH)
+      fail($sformatf("the shader model holds %0d attribute credits when idle, expected %0d", u_shader.credits,
+                     ATTR_BUFFER_DEPTH));
+  endtask
+
+  // reset sequences
+
+  task automatic release_gpu_reset();
+    @(negedge gpu_clk);
+    gpu_rst_n = 1'b1;
+  endtask
+
+  task automatic power_up();
+    gpu_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    gpu_cycles(8);
+    #1.3;
+    cfg_rst_n = 1'b1;
+    gpu_cycles(2);
+    release_gpu_reset();
+  endtask
+
+  task automatic wait_initial_credits();
+    longint start;
+    start = cycle;
+    while (u_tiles.credits_received < TILES || u_shader.credits_received < ATTR_BUFFER_DEPTH) begin
+      @(negedge gpu_clk);
+      if (cycle - start > 400) begin
+        fail($sformatf("initial credits missing: %0d tile and %0d attribute credits after 400 cycles",
+                       u_tiles.credits_received, u_shader.credits_received));
+        return;
+      end
+    end
+  endtask
+
+  task automatic warm_hot_keys();
+    u_tiles.auto_mode = 1'b0;
+    if (u_tiles.current < 0) begin
+      wait_tile_credit();
+      void'(u_tiles.open_tile());
+    end
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < HOT; i++)
+        offer((b + i) % PORTS, hot_key(b, i), 0);
+    drain();
+  endtask
+
+  // the tile scheduler model stops opening tiles with the traffic, so that the block can go quiet
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    u_tiles.auto_mode = 1'b0;
+  endtask
+
+  task automatic start_traffic();
+    traffic_on = 1'b1;
+    u_tiles.auto_mode = 1'b1;
+  endtask
+
+  task automatic close_open_tiles();
+    u_tiles.auto_mode = 1'b0;
+    wait_offers();
+    for (int s = 0; s < TILES; s++)
+      if (u_tiles.is_open[s])
+        u_tiles.request_close(s, 0);
+    wait_quiet(16);
+  endtask
+
+  // workload: bank use and hit latency
+
+  task automatic test_workload();
+    logic [31:0] parks_start;
+    logic [31:0] parks_end;
+    logic [31:0] launches_start;
+    logic [31:0] launches_end;
+    longint window;
+    longint worst;
+    longint stalls;
+    int samples;
+    real use_pct;
+
+    cycle_limit = 40000;
+    power_up();
+    wait_initial_credits();
+    u_tiles.tile_length = 48;
+    set_shader(SHADER_AUTO, 2, 10, 100);
+    set_offer(100);
+    set_ret_ready('1, 100);
+    gpu_cycles(4);
+    warm_hot_keys();
+
+    // steady windows with every port offering every cycle (review R1, R7, R8).  The figure is
+    // the lowest of three windows, each started from an idle block, because a window can settle
+    // into a state in which the attribute buffer stays full.
+    profile = PROFILE_WORKLOAD;
+    use_pct = 1000.0;
+    stalls = 0;
+    for (int round = 0; round < 3; round++) begin
+      longint round_stalls;
+      real round_pct;
+      start_traffic();
+      gpu_cycles(300);
+      u_regs.read(REG_PARKS, parks_start);
+      u_regs.read(REG_LAUNCHES, launches_start);
+      window = 1500;
+      window_cycles = 0;
+      window_refs = 0;
+      window_attrs = 0;
+      round_stalls = u_shader.stall_cycles;
+      count_on = 1'b1;
+      gpu_cycles(window);
+      count_on = 1'b0;
+      round_stalls = u_shader.stall_cycles - round_stalls;
+      u_regs.read(REG_PARKS, parks_end);
+      u_regs.read(REG_LAUNCHES, launches_end);
+      round_pct = 100.0 * real'(window_refs + window_attrs) / (4.0 * real'(window_cycles));
+      $display("workload window %0d: %0d cycles, %0d references, %0d attribute writes, about %0.2f parks and %0.2f launches per cycle, %0d cycles of credit stall, bank cycle use %0.2f%%",
+               round, window_cycles, window_refs, window_attrs, real'(parks_end - parks_start) / real'(window + 60),
+               real'(launches_end - launches_start) / real'(window + 60), round_stalls, round_pct);
+      if (round_pct < use_pct)
+        use_pct = round_pct;
+      stalls += round_stalls;
+      stop_traffic();
+      drain();
+    end
+    $display("FIGURE bank_cycle_use_pct %0.2f", use_pct);
+
+    // isolated hits: the input register captures on the accepting edge and the output register
+    // six cycles later, and its valid is first seen one edge after that, so one cycle is removed
+    worst = -1;
+    samples = 0;
+    for (int i = 0; i < 16; i++) begin
+      int port;
+      logic [KEY_BITS-1:0] key;
+      logic [RTAG_BITS-1:0] rtag;
+      longint launches;
+      longint start;
+      port = i % PORTS;
+      key = hot_key((i / 4 + i) % BANKS, i);
+      launches = u_shader.launches;
+      rtag = next_rtag(port);
+      u_tiles.note_offer(u_tiles.current);
+      push_ref(port, ref_word(key, TILE_BITS'(u_tiles.current), rtag), 0);
+      start = cycle;
+      while (u_score.last_tag[port] != rtag || u_score.last_cycle[port] < start) begin
+        @(negedge gpu_clk);
+        if (cycle - start > 200) begin
+          fail($sformatf("isolated hit on port %0d did not return", port));
+          break;
+        end
+      end
+      if (u_shader.launches == launches) begin
+        samples++;
+        if (u_score.last_latency[port] - 1 > worst)
+          worst = u_score.last_latency[port] - 1;
+      end
+      gpu_cycles(12);
+    end
+    $display("isolated hits: %0d samples", samples);
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    if (samples < 8)
+      fail("fewer than 8 isolated hits were hits");
+    // review R7: with writes inside the stated bound the attribute credits never run out
+    if (stalls != 0)
+      fail($sformatf("the shader model waited %0d cycles for an attribute credit in the window", stalls));
+    if (use_pct < 99.9)
+      fail($sformatf("bank cycle use %0.2f%% is below the goal of 99.9%%", use_pct));
+    if (worst > 8)
+      fail($sformatf("hit latency %0d cycles is above the limit of 8", worst));
+
+    close_open_tiles();
+    drain();
+    check_counters(0);
+  endtask
+
+  // random traffic with backpressure on every interface
+
+  task automatic stray_phase(input int count);
+    longint start;
+    // keep bank 3 free of pending launches so that the tags below name none; eight or more over
+    // the run must leave the credits intact (review row 15)
+    bank_mask = 4'b0111;
+    start = cycle;
+    forever begin
+      bit busy;
+      @(negedge gpu_clk);
+      busy = 1'b0;
+      foreach (u_shader.held[i])
+        if (u_shader.held[i].tag[5:4] == 2'd3)
+          busy = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        foreach (u_score.waiting[p][tag])
+          if (bank_of(u_score.waiting[p][tag].key) == 2'd3)
+            busy = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        if (offered_to_bank(p, 3))
+          busy = 1'b1;
+      if (!busy && cycle - start > 40)
+        break;
+      if (cycle - start > DRAIN_TIMEOUT) begin
+        fail("bank 3 did not go idle for the stray returns");
+        break;
+      end
+    end
+    for (int i = 0; i < count; i++) begin
+      u_shader.send_stray(SC_TAG_BITS'(6'h30 + $urandom_range(15, 0)), cycle);
+      gpu_cycles(20);
+    end
+    gpu_cycles(30);
+    bank_mask = '1;
+  endtask
+
+  // review row 25: every port sends to one bank; the bank's round-robin entry must serve them all
+  task automatic hot_bank_phase();
+    longint earlier[PORTS];
+    longint taken[PORTS];
+    longint total;
+    earlier[0] = u_fe0.accepted;
+    earlier[1] = u_fe1.accepted;
+    earlier[2] = u_fe2.accepted;
+    earlier[3] = u_fe3.accepted;
+    bank_mask = 4'b0001;
+    set_offer(100);
+    gpu_cycles(300);
+    taken[0] = u_fe0.accepted - earlier[0];
+    taken[1] = u_fe1.accepted - earlier[1];
+    taken[2] = u_fe2.accepted - earlier[2];
+    taken[3] = u_fe3.accepted - earlier[3];
+    total = taken[0] + taken[1] + taken[2] + taken[3];
+    $display("random: one hot bank, references accepted per port %0d %0d %0d %0d", taken[0], taken[1], taken[2],
+             taken[3]);
+    for (int p = 0; p < PORTS; p++)
+      if (taken[p] * 8 < total)
+        fail($sformatf("port %0d got %0d of %0d references into one busy bank", p, taken[p], total));
+    bank_mask = '1;
+  endtask
+
+  // review R8: hits and wakes from every bank return to one busy port
+  task automatic hot_port_phase();
+    u_fe0.offer_pct = 100;
+    u_fe1.offer_pct = 10;
+    u_fe2.offer_pct = 10;
+    u_fe3.offer_pct = 10;
+    set_ret_ready(4'b0001, 60);
+    gpu_cycles(300);
+  endtask
+
+  task automatic test_random();
+    int strays;
+    logic [31:0] refs_seen;
+    cycle_limit = 60000;
+    power_up();
+    wait_initial_credits();
+    profile = seed % 2 == 1 ? PROFILE_NARROW : PROFILE_WIDE;
+    u_tiles.tile_length = 16 + $urandom_range(48, 0);
+    u_tiles.auto_mode = 1'b1;
+    set_shader(SHADER_AUTO, 1, 60, 70);
+    set_offer(70);
+    set_ret_ready('1, 60);
+    gpu_cycles(4);
+    start_traffic();
+    strays = 0;
+    refs_seen = 0;
+    for (int phase = 0; phase < 8; phase++) begin
+      logic [31:0] refs;
+      set_offer(30 + $urandom_range(70, 0));
+      set_ret_ready(4'b0001, 10 + $urandom_range(90, 0));
+      set_ret_ready(4'b0010, 10 + $urandom_range(90, 0));
+      set_ret_ready(4'b0100, 10 + $urandom_range(90, 0));
+      set_ret_ready(4'b1000, 10 + $urandom_range(90, 0));
+      set_shader(SHADER_AUTO, 1 + $urandom_range(4, 0), 10 + $urandom_range(90, 0),
+                 20 + $urandom_range(80, 0));
+      u_tiles.tile_length = 8 + $urandom_range(56, 0);
+      if (phase % 3 == 1) begin
+        stray_phase(3);
+        strays += 3;
+      end
+      if (phase == 2)
+        hot_bank_phase();
+      if (phase == 6)
+        hot_port_phase();
+      gpu_cycles(300);
+      u_regs.read(REG_REFS, refs);
+      if (refs < refs_seen || refs > u_score.accepted)
+        fail($sformatf("REFS reads %0d during traffic, after %0d and with %0d accepted", refs, refs_seen,
+                       u_score.accepted));
+      refs_seen = refs;
+    end
+    stop_traffic();
+    set_ret_ready('1, 100);
+    set_shader(SHADER_AUTO, 1, 20, 100);
+    drain();
+    close_open_tiles();
+    drain();
+    check_counters(strays);
+    $display("random: %0d stray returns, %0d tiles retired", strays, u_tiles.credits_received - TILES);
+  endtask
+
+  // park bound: one park per cycle, then above it (review R3)
+
+  task automatic test_parks();
+    logic [31:0] parks_start;
+    logic [31:0] parks_end;
+    longint start;
+    longint span;
+    real rate;
+    real use_pct;
+
+    cycle_limit = 40000;
+    power_up();
+    wait_initial_credits();
+    u_tiles.tile_length = 48;
+    set_shader(SHADER_AUTO, 2, 10, 100);
+    set_offer(100);
+    set_ret_ready('1, 100);
+    gpu_cycles(4);
+    warm_hot_keys();
+
+    // groups of one miss and eight references that park on it, 9 of every 40 references
+    set_shader(SHADER_AUTO, 40, 60, 100);
+    profile = PROFILE_PARKS_AT_BOUND;
+    start_traffic();
+    gpu_cycles(300);
+    u_regs.read(REG_PARKS, parks_start);
+    start = cycle;
+    window_cycles = 0;
+    window_refs = 0;
+    window_attrs = 0;
+    count_on = 1'b1;
+    gpu_cycles(1500);
+    count_on = 1'b0;
+    u_regs.read(REG_PARKS, parks_end);
+    span = cycle - start;
+    rate = real'(parks_end - parks_start) / real'(span);
+    use_pct = 100.0 * real'(window_refs + window_attrs) / (4.0 * real'(window_cycles));
+    // each woken quad that loses the bank output to hits for WAKE_WAIT_LIMIT cycles costs its bank
+    // a few cycles, which the throughput rule allows, so bank use here is printed and not held
+    // to the workload's goal
+    $display("parks at the bound: %0.3f parks per cycle, bank cycle use %0.2f%%", rate, use_pct);
+    if (rate > 1.0)
+      fail($sformatf("the at-bound traffic parked %0.3f per cycle, above the bound it should test", rate));
+
+    // groups of one miss and fifteen parks, 16 of every 20 references: the park store sets the pace
+    profile = PROFILE_PARKS_ABOVE;
+    gpu_cycles(300);
+    u_regs.read(REG_PARKS, parks_start);
+    start = cycle;
+    gpu_cycles(1500);
+    u_regs.read(REG_PARKS, parks_end);
+    span = cycle - start;
+    rate = real'(parks_end - parks_start) / real'(span);
+    $display("parks above the bound: %0.3f parks per cycle", rate);
+    if (rate < 0.9 || rate > 1.03)
+      fail($sformatf("park rate %0.3f per cycle above the bound, expected one per cycle", rate));
+    stop_traffic();
+    set_shader(SHADER_AUTO, 2, 10, 100);
+    drain();
+    close_open_tiles();
+    drain();
+    check_counters(0);
+  endtask
+
+  // gpu_clk reset alone, in mid-traffic
+
+  task automatic gpu_reset_in_traffic(input int hold_cycles);
+    #(gpu_period * 0.3);
+    gpu_rst_n = 1'b0;
+    gpu_cycles(3);
+    junk = 1'b1;
+    gpu_cycles(hold_cycles);
+    junk = 1'b0;
+    gpu_rst_n = 1'b1;
+  endtask
+
+  task automatic test_gpu_reset();
+    logic [31:0] value;
+    logic [KEY_BITS-1:0] key;
+    logic [SC_TAG_BITS-1:0] stale;
+
+    cycle_limit = 40000;
+
+    // review row 16: the first tile closes in the first cycle the scheduler can act, and the
+    // initial credits come only after the block's reset ends (checked by the reset monitor)
+    u_tiles.close_at_first_credit = 1'b1;
+    power_up();
+    while (gpu_since_release < 4)
+      @(negedge gpu_clk);
+    expect_register(REG_SCRATCH, 32'h0);
+    u_tiles.close_at_first_credit = 1'b0;
+    wait_initial_credits();
+    wait_quiet(20);
+    if (u_tiles.credits_received != TILES + 1)
+      fail($sformatf("%0d tile credits after the first tile closed, expected %0d", u_tiles.credits_received,
+                     TILES + 1));
+    expect_register(REG_RETIRES, 32'd1);
+    expect_register(REG_STATUS, 32'h0000_0F01);
+    expect_register(REG_TILE_BASE, 32'h0);
+    expect_register(REG_TILE_BASE + 16'd4, 32'h0);
+
+    // traffic, then a slice reset with a register write in flight (review R6)
+    u_tiles.tile_length = 32;
+    u_tiles.auto_mode = 1'b1;
+    set_shader(SHADER_AUTO, 2, 40, 80);
+    set_offer(80);
+    set_ret_ready('1, 80);
+    profile = PROFILE_WIDE;
+    start_traffic();
+    u_regs.write(REG_SCRATCH, 32'hCAFE_0001);
+    gpu_cycles(1200);
+    stale = 6'h3F;
+    foreach (u_shader.held[i])
+      if (u_shader.held[i].tag[5:4] == 2'd3)
+        stale = u_shader.held[i].tag;
+    write_done = 1'b0;
+    fork
+      begin
+        u_regs.write(REG_SCRATCH, 32'h5EED_0002);
+        write_done = 1'b1;
+      end
+    join_none
+    while (!reg_req)
+      @(negedge gpu_clk);
+    stop_traffic();
+    gpu_reset_in_traffic(12);
+
+    // after release: the first reference offered with the first tile credit, and a return whose
+    // launch was voided by the reset, sent on the first attribute credit, which the block must
+    // count as a stray (review row 17)
+    stop_traffic();
+    key = join_key(0, 20, 77);
+    u_tiles.issue_at_first_credit = 1'b1;
+    u_tiles.unaccepted[0] = 1;
+    push_ref(0, ref_word(key, 7'd0, next_rtag(0)), 0, 1'b1);
+    u_shader.send_stray(stale, 0);
+    wait_initial_credits();
+    u_tiles.issue_at_first_credit = 1'b0;
+    while (!write_done)
+      @(negedge gpu_clk);
+    u_regs.read(REG_SCRATCH, value);
+    if (value != 32'h5EED_0002)
+      fail($sformatf("SCRATCH reads %h after a write that waited through the reset, expected 5eed0002", value));
+    drain();
+    expect_register(REG_STRAYS, 32'd1);
+    expect_register(REG_REFS, 32'd1);
+    start_traffic();
+    gpu_cycles(800);
+
+    // second reset with no access in flight; a reference and a register access in the first cycle
+    stop_traffic();
+    gpu_reset_in_traffic(8);
+    key = join_key(1, 21, 78);
+    u_tiles.issue_at_first_credit = 1'b1;
+    u_tiles.unaccepted[0] = 1;
+    push_ref(1, ref_word(key, 7'd0, next_rtag(1)), 0, 1'b1);
+    while (gpu_since_release < 4)
+      @(negedge gpu_clk);
+    expect_register(REG_SCRATCH, 32'h0);
+    wait_initial_credits();
+    u_tiles.issue_at_first_credit = 1'b0;
+    start_traffic();
+    gpu_cycles(600);
+    stop_traffic();
+    drain();
+    close_open_tiles();
+    drain();
+    check_counters(0);
+  endtask
+
+  // cfg_clk reset alone, in mid-traffic
+
+  task automatic cfg_reset_pulse(input int cfg_cycles);
+    #1.1;
+    cfg_rst_n = 1'b0;
+    repeat (cfg_cycles) @(posedge cfg_clk);
+    #1.3;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic test_cfg_reset();
+    logic [31:0] value;
+    logic [31:0] refs;
+    bit ok;
+
+    cycle_limit = 40000;
+    power_up();
+    wait_initial_credits();
+    u_tiles.tile_length = 32;
+    u_tiles.auto_mode = 1'b1;
+    set_shader(SHADER_AUTO, 2, 30, 80);
+    set_offer(80);
+    set_ret_ready('1, 80);
+    profile = PROFILE_WIDE;
+    start_traffic();
+    gpu_cycles(200);
+    u_regs.write(REG_SCRATCH, 32'h1111_1111);
+    expect_register(REG_SCRATCH, 32'h1111_1111);
+
+    // reset with a write on its way, then an access in the first cfg_clk cycle after release
+    fork
+      begin
+        access_result = 1'b1;
+        u_regs.access(1'b1, REG_SCRATCH, 32'h2222_2222, value, ok);
+        access_result = ok;
+      end
+      begin
+        do
+          @(posedge cfg_clk);
+        while (!reg_req);
+        cfg_reset_pulse(4);
+      end
+    join
+    if (access_result)
+      fail("a register write completed across a cfg_clk reset");
+    u_regs.read(REG_SCRATCH, value);
+    if (value != 32'h1111_1111 && value != 32'h2222_2222)
+      fail($sformatf("SCRATCH reads %h after the cfg_clk reset, expected the old or the new value", value));
+
+    // reset while reg_ack is high
+    fork
+      begin
+        u_regs.access(1'b0, REG_ID, '0, value, ok);
+      end
+      begin
+        do
+          @(posedge cfg_clk);
+        while (!reg_ack);
+        cfg_reset_pulse(3);
+      end
+    join
+    expect_register(REG_ID, ID_VALUE);
+
+    // reset while idle, then a write in the first cycle
+    gpu_cycles(100);
+    cfg_reset_pulse(2);
+    u_regs.write(REG_SCRATCH, 32'h3333_3333);
+    expect_register(REG_SCRATCH, 32'h3333_3333);
+    u_regs.read(REG_REFS, refs);
+    if (refs > u_score.accepted || refs == 0)
+      fail($sformatf("REFS reads %0d after the cfg_clk resets with %0d accepted", refs, u_score.accepted));
+    gpu_cycles(300);
+    stop_traffic();
+    drain();
+    close_open_tiles();
+    drain();
+    check_counters(0);
+  endtask
+
+  // directed scripts from the reference model (tb/vectors, written by model/vas_ref_vectors.py)
+
+  logic [127:0] script [SCRIPT_WORDS];
+  longint mark_credits;
+
+  task automatic run_script(input string path);
+    longint base;
+    int pc;
+    cycle_limit = 30000;
+    for (int i = 0; i < SCRIPT_WORDS; i++)
+      script[i] = '0;
+    $readmemh(path, script);
+    power_up();
+    wait_initial_credits();
+    set_shader(SHADER_AUTO, 2, 12, 100);
+    set_offer(100);
+    set_ret_ready('1, 100);
+    base = cycle + 2;
+    mark_credits = 0;
+    for (pc = 0; pc < SCRIPT_WORDS; pc++) begin
+      logic [127:0] w;
+      logic [7:0] op;
+      logic [1:0] port;
+      longint delay;
+      logic [KEY_BITS-1:0] key;
+      logic [15:0] address;
+      logic [31:0] a;
+      logic [31:0] b;
+      logic [31:0] c;
+      logic [31:0] value;
+      string text;
+      w = script[pc];
+      op = w[127:120];
+      port = w[119:118];
+      delay = longint'(w[117:110]);
+      key = w[109:82];
+      address = w[111:96];
+      c = w[95:64];
+      a = w[63:32];
+      b = w[31:0];
+      if (total_errors() > 0 && !verbose)
+        break;
+      case (op)
+        8'h00: break;
+        8'h01: begin
+          u_tiles.note_offer(int'(w[81:75]));
+          push_ref(int'(port), ref_word(key, w[81:75], w[74:46]), base + delay);
+        end
+        8'h02: begin
+          if (!b[0])
+            wait_offers();
+          base = cycle + 2;
+        end
+        8'h03: gpu_cycles(longint'(b));
+        8'h04: wait_quiet(longint'(b));
+        8'h05: drain();
+        8'h06: set_shader(int'(b[7:0]), int'(a[15:0]), int'(a[31:16]), int'(c));
+        8'h07: begin
+          if (!u_shader.release_key(key, base + delay))
+            fail($sformatf("script word %0d: the shader model holds no launch of key %h", pc, key));
+        end
+        8'h09: begin
+          if (u_shader.held_count() != int'(b))
+            fail($sformatf("script word %0d: %0d launches outstanding, expected %0d", pc, u_shader.held_count(), b));
+        end
+        8'h0A: begin
+          u_shader.mark();
+          mark_credits = u_tiles.credits_received;
+        end
+        8'h0B: begin
+          if (u_shader.launches - u_shader.mark_launches != longint'(b))
+            fail($sformatf("script word %0d: %0d launches since the mark, expected %0d", pc,
+                           u_shader.launches - u_shader.mark_launches, b));
+        end
+        8'h0C: u_shader.send_stray(b[5:0], base + delay);
+        8'h0D: begin
+          int slot;
+          wait_tile_credit();
+          slot = u_tiles.open_tile();
+          if (slot != int'(b))
+            fail($sformatf("script word %0d: opened tile %0d, the script expects %0d", pc, slot, b));
+        end
+        8'h0E: u_tiles.request_close(int'(b[6:0]), base + delay);
+        8'h0F: begin
+          u_regs.read(address, value);
+          if (verbose)
+            $display("%s: cycle %0d register %h reads %h", test, cycle, address, value);
+          if ((value & c) < a || (value & c) > b)
+            fail($sformatf("script word %0d: register %h reads %h, expected %h to %h under mask %h", pc,
+                           address, value, a, b, c));
+        end
+        8'h10: u_regs.write(address, b);
+        8'h11: set_ret_ready(c[3:0], int'(b));
+        8'h12: begin
+          if (!u_score.in_order(int'(port), a[RTAG_BITS-1:0], b[RTAG_BITS-1:0], text))
+            fail($sformatf("script word %0d: port %0d returns out of park order: %s", pc, port, text));
+        end
+        8'h13: begin
+          longint count;
+          count = u_tiles.credits_received - mark_credits;
+          if (count != longint'(b))
+            fail($sformatf("script word %0d: %0d tile credits since the mark, expected %0d", pc, count, b));
+          else if (a[0] && b > 1 && u_tiles.credit_span(int'(b)) != longint'(b))
+            fail($sformatf("script word %0d: %0d tile credits took %0d cycles, expected one per cycle", pc, b,
+                           u_tiles.credit_span(int'(b))));
+        end
+        8'h14: begin
+          if (u_shader.credits != int'(b))
+            fail($sformatf("script word %0d: the shader model holds %0d credits, expected %0d", pc,
+                           u_shader.credits, b));
+        end
+        8'h15: $display("%s: step %0d at cycle %0d", test, b, cycle);
+        8'h16: begin
+          if (verbose)
+            $display("%s: key %h (bank %0d set %0d tag %0d) launched %0d times since the mark, expected %0d", test, key,
+                     bank_of(key), set_of(key), tag_of(key), u_shader.key_count(key), b);
+          if (u_shader.key_count(key) != int'(b))
+            fail($sformatf("script word %0d: key %h launched %0d times since the mark, expected %0d", pc, key,
+                           u_shader.key_count(key), b));
+        end
+        8'h17: begin
+          if (u_score.outstanding() != int'(b))
+            fail($sformatf("script word %0d: %0d references outstanding, expected %0d", pc,
+                           u_score.outstanding(), b));
+        end
+        8'h18: begin
+          for (int p = 0; p < PORTS; p++)
+            if (b[p] && fe_pending(p) == 0)
+              fail($sformatf("script word %0d: port %0d is not held off", pc, p));
+        end
+        8'h19: begin
+          longint first;
+          wait_offers();
+          first = -1;
+          for (int p = 0; p < PORTS; p++)
+            if (b[p]) begin
+              if (first < 0)
+                first = fe_last_accept(p);
+              else if (fe_last_accept(p) != first)
+                fail($sformatf("script word %0d: references offered together were accepted in different cycles (port %0d at %0d, %0d)",
+                               pc, p, fe_last_accept(p), first));
+            end
+        end
+        8'h1A: begin
+          u_regs.read(address, value);
+          if (value != a && value != b)
+            fail($sformatf("script word %0d: register %h reads %h, expected %h or %h", pc, address, value, a, b));
+        end
+        8'h1B: begin
+          // one return with all banks idle: its credit must be usable for the ninth send
+          longint sent;
+          sent = u_shader.strays_sent;
+          u_shader.send_stray(6'h3F, cycle);
+          while (u_shader.strays_sent == sent)
+            @(negedge gpu_clk);
+          sent = u_shader.last_send_cycle;
+          wait_quiet(20);
+          $display("%s: attribute credit loop %0d cycles", test, u_shader.last_credit_cycle - sent);
+          if (u_shader.last_credit_cycle - sent > longint'(b))
+            fail($sformatf("script word %0d: attribute credit loop of %0d cycles, longer than the %0d credits cover",
+                           pc, u_shader.last_credit_cycle - sent, b));
+        end
+        8'h1C: begin
+          longint first_send;
+          longint sent;
+          sent = u_shader.strays_sent;
+          for (int i = 0; i < int'(b); i++)
+            u_shader.send_stray(SC_TAG_BITS'({i[1:0], 4'hF}), cycle);
+          while (u_shader.strays_sent == sent)
+            @(negedge gpu_clk);
+          first_send = u_shader.last_send_cycle;
+          wait_quiet(20);
+          $display("%s: %0d stray returns in %0d cycles", test, b, u_shader.last_send_cycle - first_send + 1);
+        end
+        8'h1D: $display("%s: shader model holds %0d attribute credits and %0d launches, %0d references outstanding",
+                        test, u_shader.credits, u_shader.held_count(), u_score.outstanding());
+        8'h1E: $display("%s: port %0d rtag %h returned %0d cycles after the base", test, port, b,
+                        u_score.returned_at(int'(port), b[RTAG_BITS-1:0]) - base);
+        8'h1F: begin
+          longint at;
+          at = u_score.returned_at(int'(port), a[RTAG_BITS-1:0]);
+          if (at < 0 || at - base > longint'(b))
+            fail($sformatf("script word %0d: port %0d rtag %h returned %0d cycles after the base, expected at most %0d",
+                           pc, port, a, at < 0 ? -1 : at - base, b));
+        end
+        default: fail($sformatf("script word %0d: unknown operation %h", pc, op));
+      endcase
+    end
+    if (pc >= SCRIPT_WORDS)
+      fail("script has no end");
+  endtask
+
+  // attribute function and hash against the reference model's samples
+
+  task automatic check_samples();
+    logic [383:0] samples [64];
+    for (int i = 0; i < 64; i++)
+      samples[i] = '0;
+    $readmemh("tb/vectors/attr_samples.hex", samples);
+    for (int i = 0; i < 64; i++) begin
+      logic [KEY_BITS-1:0] key;
+      key = samples[i][383-4 -: KEY_BITS];
+      if (samples[i][351:320] != 32'(bank_of(key)) || samples[i][319:288] != 32'(set_of(key)) ||
+          samples[i][287:256] != 32'(tag_of(key)) || samples[i][255:0] != attributes(key) ||
+          join_key(bank_of(key), set_of(key), tag_of(key)) != key)
+        fail($sformatf("sample %0d (key %h) disagrees with the reference model", i, key));
+    end
+  endtask
+
+  initial begin
+    test = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    verbose = $test$plusargs("verbose");
+    $display("test %s, seed %0d, gpu_clk period %0.3f ns", test, seed, gpu_period);
+    check_samples();
+    case (test)
+      "workload": test_workload();
+      "random": test_random();
+      "parks": test_parks();
+      "gpu_reset": test_gpu_reset();
+      "cfg_reset": test_cfg_reset();
+      // concurrent events, review R2, R4, R7, R8, R9, R12 and rows 13, 14, 15 and 18
+      "hazards": run_script("tb/vectors/hazards.hex");
+      // review R5 and the queue depths of R11: every queue and table full at once
+      "full": run_script("tb/vectors/full.hex");
+      "regs": run_script("tb/vectors/regs.hex");
+      "script": begin
+        string path;
+        path = "";
+        void'($value$plusargs("script=%s", path));
+        run_script(path);
+      end
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
