@@ -1,0 +1,27 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and M5 straps for the top's own rows, M8 and M9 over everything
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $plan_strap_width -spacing $plan_strap_spacing \
+  -pitch $plan_strap_pitch -offset $plan_strap_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# partitions bring their M6 straps as pins, which the M9 straps above join
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {vas_bank vas_park} -halo 0.0
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.078
+
+# the tile table memory, as in the partitions
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram.*} -halo 1.0
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,85 @@
+set platform $::env(LAYOUT_PLATFORM)
+set level $::env(LAYOUT_LEVEL)
+set layout_dir $::env(LAYOUT_DIR)
+file mkdir $layout_dir
+set_thread_count 4
+
+# technology, cells and memories
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+set memories {fakeram7_64x21 fakeram_256x128 fakeram_256x64 fakeram7_128x64}
+foreach memory $memories {
+  read_lef $platform/lef/$memory.lef
+}
+set block_lefs [expr {[info exists ::env(LAYOUT_BLOCK_LEFS)] ? $::env(LAYOUT_BLOCK_LEFS) : {}}]
+foreach lef $block_lefs {
+  read_lef $lef
+}
+
+# slow corner
+foreach flavor {LVT RVT SLVT} {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}_SS_nldm_2*.lib*]] {
+    read_liberty $lib
+  }
+}
+foreach memory $memories {
+  read_liberty $platform/lib/NLDM/$memory.lib
+}
+set block_libs [expr {[info exists ::env(LAYOUT_BLOCK_LIBS)] ? $::env(LAYOUT_BLOCK_LIBS) : {}}]
+foreach lib $block_libs {
+  read_liberty $lib
+}
+
+proc load_netlist {} {
+  read_verilog $::env(LAYOUT_NETLIST)
+  link_design $::level
+}
+
+proc load_constraints {} {
+  read_sdc $::env(LAYOUT_SDC)
+  source $::platform/setRC.tcl
+
+  # The platform gives the supply layers no resistance, which stops any drop analysis of the
+  # top's grid; these are the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4E-03
+  set_layer_rc -layer M9 -resistance 8.9E-03
+
+  # Weak cells crowd the pins, RVT is no flavour of this design, and DFFHQx4 has no scan twin.
+  set_dont_use [get_lib_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* *_ASAP7_75t_R DFFHQx4_* SDF* ICG* DFFL* DHL* DLL*}]
+}
+
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set ordered {}
+  foreach entry [lsort -dictionary -index 0 $found] {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
+}
+
+proc place_block {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+proc snap {value step} {
+  return [expr {round(floor($value / $step + 1e-6) * $step * 1000) / 1000.0}]
+}
+
+# Checks and reports that only the tool in use offers come from the tool include's hook file;
+# without one these points do nothing.
+proc hook {name args} {
+  if {[info procs tool_$name] ne ""} {
+    tool_$name {*}$args
+  }
+}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
