@@ -307,7 +307,8 @@ one launch leaves per cycle and one attribute return enters per cycle.
 
 Each bank holds the attributes of at most two returns whose waiting
 references are still to be returned, so it takes a third attribute write only
-after every reference woken by the oldest one has been returned.  The rule above
+after one of the two has finished: every reference that it woke has been
+returned, or at once for a stray.  The rule above
 holds while attribute writes stay within that bound.  A woken reference that
 has lost the bank's output to hits for eight cycles stops the bank's references
 for the cycles it needs to leave, which costs at most a few bank cycles per
