@@ -214,8 +214,8 @@ follows:
 
 * An allocation writes q, with the flag set if q is retired.
 * A hit or a park with q open writes q and clears the flag, if the flag is set
-  or q is not older than the stamp (modulo 256, as seen from the retire
-  pointer).  A late reference of an older tile thus never hides a newer one.
+  or q is not older than the stamp (modulo 256, counted from the retire
+  pointer before that cycle's retire).  A late reference of an older tile thus never hides a newer one.
 * A hit or a park with q retired leaves stamp and flag as they are.
 
 When a retire reaches the bank in the cycle in which cycle 4 writes a stamp,
@@ -272,5 +272,7 @@ Cycle 3 compares the reference's key with the active entries.  Cycle 4
 corrects that match against an entry allocated by the reference just ahead
 (compare with the last allocation's key) and against entries that stopped
 matching since (the match must still be active).  A hit needs the way's tag to
-match (cycle 3) and the slot to be shaded (cycle 4).  Checking state, count,
-stamp and pending table and updating them take cycle 4 alone.
+match (cycle 3) and the slot to be shaded (cycle 4).  Cycle 3 also reads the
+stamps of the set and compares them with the reference's sequence, and cycle 4
+corrects that compare for a stamp written by the reference just ahead.
+Checking state, count and pending table and updating them take cycle 4 alone.

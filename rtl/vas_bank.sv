@@ -87,6 +87,18 @@ module vas_bank
     return index;
   endfunction
 
+  // Counting from base, seq is not older than stamp when stamp lies in the
+  // circular span from base to seq. Stamp is compared only with registered
+  // values, which leaves less logic after the slot read than two subtractions.
+  function automatic logic not_older(input logic [SEQ_BITS-1:0] seq, input logic [SEQ_BITS-1:0] stamp,
+                                     input logic [SEQ_BITS-1:0] base);
+    logic from_base;
+    logic up_to_seq;
+    from_base = (stamp >= base);
+    up_to_seq = (stamp <= seq);
+    return (base <= seq) ? (from_base & up_to_seq) : (from_base | up_to_seq);
+  endfunction
+
   function automatic logic [ENTRY_BITS-1:0] encode_entry(input logic [ENTRIES-1:0] one_hot);
     logic [ENTRY_BITS-1:0] index;
     index = '0;
@@ -324,14 +336,33 @@ module vas_bank
   assign reserve_ok = (pending_count != '0) & (launch_count != '0) & park_available & (record_count != '0);
 
   // admission to cycle 2
+  localparam int WAIT_BITS = $clog2(WAKE_WAIT_LIMIT + 1);
+
   logic                  return_hit;
+  logic                  wake_lost;
+  logic                  wake_hold;
+  logic [WAIT_BITS-1:0]  wake_wait;
 
   assign stray_go = attr_pending & !lookup_active;
   assign bubble_go = attr_pending & lookup_active & park_available;
 
   assign wake_go = wake_head_valid & !return_hit & return_available;
   assign admit_return = return_plenty | (return_available & !wake_go);
-  assign admit = head_valid & !attr_pending & admit_return & reserve_ok;
+  assign admit = head_valid & !attr_pending & !wake_hold & admit_return & reserve_ok;
+
+  // oldest wake held off the output by hits
+  assign wake_lost = wake_head_valid & return_hit;
+  assign wake_hold = (wake_wait == WAIT_BITS'(WAKE_WAIT_LIMIT));
+
+  always_ff @(posedge gpu_clk) begin
+    if (!reset_n) begin
+      wake_wait <= '0;
+    end else if (wake_go) begin
+      wake_wait <= '0;
+    end else if (wake_lost && wake_wait != WAIT_BITS'(WAKE_WAIT_LIMIT)) begin
+      wake_wait <= wake_wait + 1'b1;
+    end
+  end
 
   // cycle 2: set, tag and tag read, or the bubble's tag write
   logic [SET_BITS-1:0]   head_set;
@@ -398,13 +429,20 @@ module vas_bank
   logic [WAYS-1:0][COUNT_BITS-1:0] read_count;
   logic [WAYS-1:0]                 read_retired;
   logic [WAYS-1:0]                 read_count_zero;
+  logic [WAYS-1:0][SEQ_BITS-1:0]   read_stamp;
+  logic [WAYS-1:0]                 read_newer;
   logic [SEQ_BITS-1:0]             retire_pointer;
   logic [SEQ_BITS-1:0]             retire_pointer_next;
   logic [SEQ_BITS-1:0]             retire_distance;
 
+  // The age compare counts from the pointer before any retire of cycles 3
+  // and 4. A stamp that retires in cycle 3 has its flag set by cycle 4, and
+  // an open reference must still replace one that retires in cycle 4, which
+  // a count from the pointer after that retire would get backwards.
   for (genvar way = 0; way < WAYS; way++) begin : g_compare
     assign way_hit[way] = compare_valid & (tag_rdata[way] == compare_tag);
     assign read_count_zero[way] = (read_count[way] == '0);
+    assign read_newer[way] = not_older(compare_seq, read_stamp[way], retire_pointer);
   end
 
   // a sequence is retired when it lies in the 128 before the retire pointer
@@ -437,6 +475,8 @@ module vas_bank
   logic                            check_same_set;
   logic                            check_retired_now;
   logic                            check_retired_next;
+  logic [WAYS-1:0]                 check_newer;
+  logic                            check_ahead_newer;
 
   always_ff @(posedge gpu_clk) begin
     if (!reset_n) begin
@@ -469,6 +509,8 @@ module vas_bank
     check_same_set <= (compare_set == check_set);
     check_retired_now <= (retire_distance != '0) & (retire_distance <= SEQ_BITS'(TILES));
     check_retired_next <= (retire_distance < SEQ_BITS'(TILES));
+    check_newer <= read_newer;
+    check_ahead_newer <= not_older(compare_seq, check_seq, retire_pointer);
   end
 
   // cycle 4
@@ -492,6 +534,8 @@ module vas_bank
   logic [WAYS-1:0]                 view_retired;
   logic [WAYS-1:0]                 view_shaded;
   logic [WAYS-1:0]                 view_allocatable;
+  logic [WAYS-1:0]                 view_newer;
+  logic [WAYS-1:0]                 view_restampable;
 
   assign forward_count_zero = (forward_count == '0);
 
@@ -503,6 +547,8 @@ module vas_bank
     assign view_retired[way] = (forward[way] & forward_stamp_valid) ? forward_retired : check_retired[way];
     assign view_shaded[way] = (view_state[way] == SLOT_SHADED);
     assign view_allocatable[way] = (view_state[way] == SLOT_FREE) | (view_shaded[way] & view_count_zero[way] & view_retired[way]);
+    assign view_newer[way] = (forward[way] & forward_stamp_valid) ? check_ahead_newer : check_newer[way];
+    assign view_restampable[way] = view_retired[way] | view_newer[way];
   end
 
   // pending match, corrected for the allocation just ahead and for entries
@@ -550,6 +596,7 @@ module vas_bank
   logic                  update_state;
   logic                  update_count;
   logic                  update_stamp;
+  logic                  restamp;
   logic [WAY_BITS-1:0]   update_way;
   logic [1:0]            new_state;
   logic [COUNT_BITS-1:0] new_count;
@@ -566,7 +613,9 @@ module vas_bank
 
   assign update_state = allocate_slot | (check_bubble & check_has_slot);
   assign update_count = allocate_slot | park_slot;
-  assign update_stamp = check_hit | park_slot | allocate_slot;
+  // a hit or a park keeps the newest open sequence, an allocation always writes
+  assign restamp = !new_retired & (hit_any ? view_restampable[hit_way] : view_restampable[pending_way]);
+  assign update_stamp = allocate_slot | ((check_hit | park_slot) & restamp);
 
   always_comb begin
     if (check_bubble) begin
@@ -613,6 +662,7 @@ module vas_bank
     .read_state   (read_state),
     .read_count   (read_count),
     .read_retired (read_retired),
+    .read_stamp   (read_stamp),
     .update_state (forward_state_valid),
     .update_count (forward_count_valid),
     .update_stamp (forward_stamp_valid),

@@ -13,6 +13,7 @@ module vas_bank_slots
   output logic [WAYS-1:0][1:0]             read_state,
   output logic [WAYS-1:0][COUNT_BITS-1:0]  read_count,
   output logic [WAYS-1:0]                  read_retired,
+  output logic [WAYS-1:0][SEQ_BITS-1:0]    read_stamp,
 
   // check stage update of the previous cycle
   input  logic                             update_state,
@@ -83,6 +84,7 @@ module vas_bank_slots
       end
     end
     assign read_retired[way] = (update_stamp & updated) ? update_retired : retired_next[index];
+    assign read_stamp[way] = (update_stamp & updated) ? new_stamp : stamp[index];
   end
 
   always_ff @(posedge clk) begin
