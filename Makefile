@@ -1,0 +1,108 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := help
+
+BUILD := build
+LEVELS := vas_bank vas_park vas_top
+
+# ASAP7 kit
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(KIT)/lib/NLDM
+KIT_LEF := $(KIT)/lef
+WIRE_RC := $(KIT)/setRC.tcl
+
+# Standard cells at SS. LVT is the base flavour. SLVT serves critical logic
+# only, so flip-flops, latches and clock gates come from the LVT library alone.
+SS_LIBS := \
+  $(KIT_LIB)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(KIT_LIB)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
+CELL_LEFS := \
+  $(KIT_LEF)/asap7_tech_1x_201209.lef \
+  $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# SRAM macros, by level
+MACROS_vas_bank := fakeram7_64x21 fakeram_256x128
+MACROS_vas_park := fakeram_256x64
+MACROS_vas_top := fakeram7_128x64
+macro_libs = $(foreach macro,$(MACROS_$(1)),$(KIT_LIB)/$(macro).lib)
+macro_lefs = $(foreach macro,$(MACROS_$(1)),$(KIT_LEF)/$(macro).lef)
+macro_models = $(foreach macro,$(MACROS_$(1)),rtl/sram_models/$(macro).sv)
+
+# RTL, package first, and the cell and SRAM models for simulation and lint
+RTL_PACKAGE := rtl/vas_pkg.sv
+RTL_SOURCES := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+RTL_MODELS := $(sort $(wildcard rtl/sram_models/*.sv rtl/cell_models/*.sv))
+
+# each level's files, by the module prefix. The top reads the partitions'
+# own files for their ports alone.
+RTL_SHARED := $(filter-out $(RTL_PACKAGE) rtl/vas_bank% rtl/vas_park% rtl/vas_top%,$(RTL_SOURCES))
+RTL_vas_bank := $(RTL_PACKAGE) $(RTL_SHARED) $(filter rtl/vas_bank%,$(RTL_SOURCES))
+RTL_vas_park := $(RTL_PACKAGE) $(RTL_SHARED) $(filter rtl/vas_park%,$(RTL_SOURCES))
+RTL_vas_top := $(RTL_PACKAGE) $(RTL_SHARED) $(filter rtl/vas_top%,$(RTL_SOURCES)) rtl/vas_bank.sv rtl/vas_park.sv
+
+# levels: the top takes both partitions as black boxes
+BLACKBOXES_vas_top := vas_bank vas_park
+RESETS_vas_bank := rst_n
+RESETS_vas_park := rst_n
+RESETS_vas_top := gpu_rst_n cfg_rst_n
+SDC_vas_bank := flow/sdc/vas_bank.sdc
+SDC_vas_park := flow/sdc/vas_park.sdc
+SDC_vas_top := flow/sdc/vas_top.sdc
+
+# A stage's stamp is named by a checksum over the names and contents of its
+# input files and over its settings, so it reruns when these change and never
+# for a file's date alone. key_command serves recipes that check the key again.
+key_command = { printf '%s\n' $(2); for file in $(1); do printf '%s\n' "$$file"; cat "$$file"; done; } | sha256sum | cut -c1-64
+content_key = $(shell $(call key_command,$(1),$(2)))
+
+include tools/tools.mk
+-include tools/layout.mk
+
+.PHONY: help synth synth-bank synth-park synth-top eq-bank lint model sim clean-synth rebuild
+
+help:
+	@echo "make synth          synthesis of every level (synth-bank, synth-park, synth-top)"
+	@echo "make eq-bank        equivalence of the bank's netlist with its RTL"
+	@echo "make lint           Verilator lint of all RTL"
+	@echo "make model          the protocol models (model/Makefile)"
+	@echo "make sim            the testbench (tb/run.sh)"
+	@echo "make clean-synth    remove the synthesis results"
+
+# synthesis
+synth: synth-bank synth-park synth-top
+synth-bank: $(SYNTH_STAMP_vas_bank)
+synth-park: $(SYNTH_STAMP_vas_park)
+synth-top: $(SYNTH_STAMP_vas_top)
+
+# equivalence
+eq-bank: $(EQ_STAMP)
+
+# lint from the top, which holds every module
+lint:
+	verilator --lint-only -Wall --top-module vas_top $(RTL_SOURCES) $(RTL_MODELS)
+
+# protocol models and testbench
+model:
+	@test -f model/Makefile || { echo "model/Makefile is missing, so no model ran" >&2; exit 1; }
+	$(MAKE) -C model
+
+sim:
+	@test -f tb/run.sh || { echo "tb/run.sh is missing, so no testbench ran" >&2; exit 1; }
+	bash tb/run.sh
+
+clean-synth:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth) $(EQ_DIR)
+
+# forces a stage whose result was removed
+rebuild:
