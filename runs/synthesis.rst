@@ -16,7 +16,7 @@ Results
 Cells are standard cells, without the SRAM macros and the partitions.  Every
 flip-flop but the top's four reset-synchronizer stages is later swapped for
 its scan twin SDFH (0.0729 um2 more each), which gives the area with scan.
-The estimated slack is gatesyn's estimate of the layout, with a late derate
+The estimated slack is the synthesis tool's estimate of the layout, with a late derate
 5% above sign-off's on paths between registers.  The ideal-clock slack counts
 wires by fan-out alone, before any repair.
 
