@@ -39,3 +39,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after placement"
+
+[[macro]]
+name = "vas_bank"
+
+[[macro]]
+name = "vas_park"
