@@ -134,31 +134,27 @@ Signal      Direction Width Description
 attr_valid  to bank   1     pulse: an attribute return for this bank
 attr_entry  to bank   4     pending entry (sc_tag[3:0])
 attr_data   to bank   256   attributes; one copy for banks 0 and 2, one for banks 1 and 3
-attr_done   to park   1     pulse: one of the bank's wake registers is free again
+attr_done   to park   1     pulse: the bank's wake register is free again
 =========== ========= ===== =============================================================
 
 vas_park holds the credited attribute buffer (ATTR_BUFFER_DEPTH, 8 entries).
-It sends the oldest buffered return whose bank has a free wake register, at
-most one per cycle, and grants sc_attr_credit as the entry leaves the buffer.
-Each bank has WAKE_REGISTERS (2) wake registers.  vas_park counts the writes
-outstanding at each bank: a write starts one, and each attr_done ends one, so
-a bank's wake register is never overwritten while woken quads still need it.
+It sends the oldest buffered return whose bank is idle, at most one per cycle,
+and grants sc_attr_credit as the entry leaves the buffer.  A bank is idle from
+reset and from each attr_done until vas_park sends it the next attribute
+write, so a bank's wake register is never overwritten while woken quads still
+need it.
 
-The bank loads attr_data into a free wake register, which the entry keeps
-until its attr_done, and handles the write in one of two ways:
+The bank loads attr_data into its wake register and handles the write in one
+of two ways:
 
 * The entry is active.  The bank inserts one bubble into its pipeline.  At
   cycle 2 the bubble writes the tag SRAM of the entry's way (if the entry has a
-  slot).  At cycle 4 it writes both attribute SRAMs from the entry's wake register,
+  slot).  At cycle 4 it writes both attribute SRAMs from the wake register,
   marks the slot shaded, stops the entry matching, and sends the entry's list
   close.  The entry stays reserved until its last woken quad has left the
   bank.  attr_done follows that quad.
 * The entry is not active (a stray return).  The bank drops the data, pulses
-  stray, and pulses attr_done, which frees that wake register again.
-
-With two registers, the bubble of one write leaves the output free for a woken
-quad of the other, so woken quads also use the bank cycles that attribute
-writes take.
+  stray, and pulses attr_done.
 
 Wakes (vas_park to vas_bank)
 ----------------------------
@@ -174,13 +170,10 @@ wake_credit  to park   1     pulse: one wake queue entry freed
 ============ ========= ===== ===================================================
 
 After a list close, vas_park walks the list from its head, one record per
-cycle, and sends each quad to the bank in park order.  It walks a bank's lists
-one at a time, in the order of their closes, so the bank takes each wake for
-the oldest of its entries whose walk has not ended, and wake_last moves it to
-the next.  The walk stops at the
+cycle, and sends each quad to the bank in park order.  The walk stops at the
 tail's empty record, which stays as the list's only record.  vas_park holds
 WAKE_QUEUE_DEPTH (4) wake credits per bank.  The bank puts each wake in its
-wake queue and sends it on its return output, with its entry's wake register's data,
+wake queue and sends it on its return output, with the wake register's data,
 in a cycle in which its output stage holds no hit and it has a return credit.
 Every list holds at least the quad of the miss that opened it.
 

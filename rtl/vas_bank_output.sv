@@ -1,27 +1,24 @@
 module vas_bank_output
   import vas_pkg::*;
-#(
-  parameter int REGISTER_BITS = 1
-) (
-  input  logic                                     clk,
-  input  logic                                     reset_n,
-  input  logic                                     scan_en,
+(
+  input  logic                 clk,
+  input  logic                 reset_n,
+  input  logic                 scan_en,
 
-  input  logic                                     hit,
-  input  logic [ATTR_BITS-1:0]                     hit_data,
-  input  logic [RTAG_BITS-1:0]                     hit_rtag,
-  input  logic [1:0]                               hit_port,
+  input  logic                 hit,
+  input  logic [ATTR_BITS-1:0] hit_data,
+  input  logic [RTAG_BITS-1:0] hit_rtag,
+  input  logic [1:0]           hit_port,
 
-  input  logic                                     wake,
-  input  logic [WAKE_REGISTERS-1:0][ATTR_BITS-1:0] wake_data,
-  input  logic [REGISTER_BITS-1:0]                 wake_register,
-  input  logic [RTAG_BITS-1:0]                     wake_rtag,
-  input  logic [1:0]                               wake_port,
+  input  logic                 wake,
+  input  logic [ATTR_BITS-1:0] wake_data,
+  input  logic [RTAG_BITS-1:0] wake_rtag,
+  input  logic [1:0]           wake_port,
 
-  output logic                                     ret_valid,
-  output logic [ATTR_BITS-1:0]                     ret_data,
-  output logic [RTAG_BITS-1:0]                     ret_rtag,
-  output logic [1:0]                               ret_port
+  output logic                 ret_valid,
+  output logic [ATTR_BITS-1:0] ret_data,
+  output logic [RTAG_BITS-1:0] ret_rtag,
+  output logic [1:0]           ret_port
 );
 
   logic load;
@@ -56,7 +53,7 @@ module vas_bank_output
       ret_rtag <= hit_rtag;
       ret_port <= hit_port;
     end else begin
-      ret_data <= wake_data[wake_register];
+      ret_data <= wake_data;
       ret_rtag <= wake_rtag;
       ret_port <= wake_port;
     end
