@@ -78,6 +78,7 @@ help:
 	@echo "make model          the protocol models (model/Makefile)"
 	@echo "make sim            the testbench (tb/run.sh)"
 	@echo "make clean-synth    remove the synthesis results"
+	@echo "make ci             the checks of every landing, with a summary in build/ci"
 
 # synthesis
 synth: synth-bank synth-park synth-top
@@ -106,3 +107,84 @@ clean-synth:
 
 # forces a stage whose result was removed
 rebuild:
+
+# Continuous integration. The steps run side by side, at most CI_JOBS at once.
+# The top's mutants take the longest, so its run gets the most cores, and the
+# three runs with mutants and one flow step stay near 12 threads. Each step
+# writes its time and result to build/ci/NAME.time, and the summary ends with
+# the count.
+CI_DIR := $(BUILD)/ci
+CI_JOBS := 4
+CI_CORES := 3
+CI_CORES_vas_bank := 3
+CI_CORES_vas_park := 2
+CI_CORES_vas_top := 4
+CI_STEPS := model $(foreach level,$(LEVELS),bench-$(level)) place equivalence floorplan floorplan-bad \
+  synthesis $(foreach level,$(LEVELS),early-$(level))
+CI_BAD_DIR := $(CI_DIR)/bad_floorplan
+
+ci_step = @mkdir -p $(CI_DIR); start=$$(date +%s); status=0; ( $(2) ) || status=$$?; \
+  printf '%-18s %6d s  %s\n' $(1) $$(( $$(date +%s) - start )) \
+    "$$(if [ $$status -eq 0 ]; then echo pass; else echo "FAIL (exit $$status)"; fi)" > $(CI_DIR)/$(1).time; \
+  cat $(CI_DIR)/$(1).time; \
+  exit $$status
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) -O $(addprefix ci-,$(CI_STEPS)) || status=$$?; \
+	passed=0; failed=0; \
+	echo; echo "step                 time  result"; \
+	for step in $(CI_STEPS); do \
+	  if [ -f $(CI_DIR)/$$step.time ]; then cat $(CI_DIR)/$$step.time; \
+	  else printf '%-18s %6s    %s\n' $$step - "not run"; fi; \
+	  if grep -q ' pass$$' $(CI_DIR)/$$step.time 2>/dev/null; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "total $$(( $$(date +%s) - start )) s"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
+
+ci-model:
+	$(call ci_step,model,python3 model/vas_ref_test.py)
+
+# the top's bench at every level, with mutants; tb/pending holds what is still open
+$(foreach level,$(LEVELS),ci-bench-$(level)):ci-bench-%:
+	$(call ci_step,bench-$*,signoff run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)mutants \
+	  --out $(CI_DIR)/$* -j $(CI_CORES_$*))
+
+# the bank through placement, and equivalence of its placed netlist
+ci-place:
+	$(call ci_step,place,$(MAKE) --no-print-directory place-vas_bank)
+
+ci-equivalence: ci-place
+	$(call ci_step,equivalence,$(MAKE) --no-print-directory eq-bank-placed)
+
+# floorplan and scan targets of the placed bank, and the check on a damaged copy
+ci-floorplan: ci-place
+	$(call ci_step,floorplan,python3 scripts/check_floorplan.py --level vas_bank \
+	  --def $(BUILD)/vas_bank/layout/place.def --lef $(LAYOUT_CELL_LEFS))
+
+ci-floorplan-bad: ci-place
+	$(call ci_step,floorplan-bad,mkdir -p $(CI_BAD_DIR) && \
+	  python3 tests/cases/bad_floorplan.py --level vas_bank --def $(BUILD)/vas_bank/layout/place.def \
+	    --out $(CI_BAD_DIR)/vas_bank.def && \
+	  { ! python3 scripts/check_floorplan.py --level vas_bank --def $(CI_BAD_DIR)/vas_bank.def \
+	      --lef $(LAYOUT_CELL_LEFS) > $(CI_BAD_DIR)/vas_bank.log; } && \
+	  for fault in $(BAD_FAULTS_vas_bank); do grep -q "^FAIL  $$fault" $(CI_BAD_DIR)/vas_bank.log \
+	    || { echo "the check missed '$$fault'"; exit 1; }; done && \
+	  grep '^FAIL' $(CI_BAD_DIR)/vas_bank.log)
+
+# early sign-off: the bank on its placed DEF, the others on their netlists
+ci-synthesis:
+	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth-park synth-top)
+
+ci-early-vas_bank: ci-place
+	$(call ci_step,early-vas_bank,signoff run signoff/vas_bank.toml --early $(BUILD)/vas_bank/layout/place.def \
+	  --out $(CI_DIR)/early_vas_bank -j $(CI_CORES))
+
+ci-early-vas_park ci-early-vas_top: ci-early-%: ci-synthesis
+	$(call ci_step,early-$*,signoff run signoff/$*.toml --early $(BUILD)/$*/synth/$*.v \
+	  --out $(CI_DIR)/early_$* -j $(CI_CORES))

@@ -1,6 +1,47 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_db $layout_dir/floorplan.odb
 
+# Macros must be fixed, turned by half turns only, and have every signal pin on a track of its
+# layer.  Overlaps and macros outside the die are left to check_placement.
+set misplaced {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend misplaced "$name is [$inst getPlacementStatus]"
+  }
+  if {[$inst getOrient] ni {R0 R180 MX MY}} {
+    lappend misplaced "$name is turned [$inst getOrient]"
+  }
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set tracks [$grid getGridY]
+      set center [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      set tracks [$grid getGridX]
+      set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    if {[lsearch -sorted -integer -exact $tracks $center] < 0} {
+      incr off_track
+    }
+  }
+  if {$off_track > 0} {
+    lappend misplaced "$name has $off_track signal pins off the tracks"
+  }
+}
+if {[llength $misplaced] > 0} {
+  error "illegal macros: [join $misplaced {, }]"
+}
+
 set density [dict get {vas_bank 0.60 vas_park 0.60 vas_top 0.70} $level]
 set scan_chains [dict get {
   vas_bank {gpu_clk {0 1 2 3}}
@@ -37,5 +78,6 @@ estimate_parasitics -placement
 
 write_db $layout_dir/place.odb
 write_def $layout_dir/place.def
+write_verilog $layout_dir/place.v
 
 source [file join [file dirname [info script]] report.tcl]
