@@ -95,7 +95,9 @@
     "fakeram7_64x21",
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "vas_bank",
+    "vas_park"
   ],
   "platform": "asap7",
   "flow": {

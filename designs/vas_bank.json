@@ -51,6 +51,8 @@
       "rtl/vas_top_req_queue.sv",
       "rtl/vas_top_ret_port.sv",
       "rtl/vas_top_ret_queue.sv",
+      "rtl/sram_models/fakeram7_128x64.sv",
+      "rtl/sram_models/fakeram_256x64.sv",
       "tb/vas_tb_pkg.sv",
       "tb/vas_tb.sv",
       "tb/vas_tb_frontend.sv",
