@@ -3,20 +3,43 @@ Laitila-VAS design review
 
 The plan was reviewed before design work against the requirements, by working
 concrete cases through it.  Rows R1 to R12 are the first review's findings.
-Rows 13 to 16 come from a second review of the plan, and rows 17 to 25 were
-found while the specification was written.  Every row names the bench run
-(test=NAME), Murphi model or layout run that covers it.  None has run yet, so
-every status is planned.
+Rows 13 to 16 come from a second review of the plan, rows 17 to 25 were found
+while the specification was written, and rows 26 to 33 were found by the
+Murphi models of the bank protocol (model/README.rst), each with its case in
+tests/cases.  Every row names the bench run (test=NAME in tb/run.sh), Murphi
+check or layout run that covers it, and gives its status on the committed
+RTL.
+
+The statuses come from these runs, all with SLOTS at 256:
+
+============================ ===================================================
+Run                          Result
+============================ ===================================================
+bash tb/run.sh               every run passes except test=workload, seed 1,
+                             which fails its credit-stall check (1,718 cycles
+                             waited for an attribute credit), with
+                             bank_cycle_use_pct 98.60 (goal at least 99.9) and
+                             hit_latency_cycles 6 (limit 8), listed in tb/pending
+make model                   all six Murphi checks pass, and each of the eleven
+                             counterexamples is found again with its rule taken
+                             out (model/README.rst)
+model/vas_ref_test.py        the reference model's ten self-tests pass
+runs/synthesis.rst           first synthesis of all three levels
+runs/place_vas_top.rst,      placement of the top and its first global route
+runs/groute_vas_top.rst
+runs/wake_registers.rst      trial of a second wake register per bank, reverted
+============================ ===================================================
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 30 20
+   :widths: 5 28 7 24 18 18
 
    * - Row
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - Status
    * - R1
      - With one register per port, a port that waits a cycle for a bank busy
        with an attribute write holds back its later references to other
@@ -25,7 +48,9 @@ every status is planned.
      - A request queue of 8 entries per bank at the top takes up to four
        references per cycle, and a port stalls only when its own reference's
        bank queue is full.
-     - test=workload, bank_cycle_use_pct with writes in the window (planned)
+     - test=workload, bank_cycle_use_pct with writes in the window
+     - Failed: bank_cycle_use_pct 98.60 against at least 99.9, listed in
+       tb/pending (row 21).
    * - R2
      - Single-port tag and attribute SRAMs are read two stages apart, so one
        stolen cycle cannot write both, and a tag SRAM addressed straight from
@@ -35,7 +60,10 @@ every status is planned.
        cycle 4 from the wake register. The set is registered before the tag
        SRAM, which gives a hit in 6 cycles.
      - Murphi pipeline model with a reference between the two writes,
-       test=hazards, test=workload hit_latency_cycles (planned)
+       test=hazards, test=workload hit_latency_cycles
+     - Passed: Murphi and test=hazards. test=workload measures
+       hit_latency_cycles 6 against the limit of 8, in a run that fails on
+       its credit check (R7).
    * - R3
      - A park that also rewrites the old tail's next pointer takes two store
        accesses and every park needs a wake read, so two single-port SRAMs
@@ -44,7 +72,8 @@ every status is planned.
      - Each list ends in an allocated empty record, so a park is one write
        and a wake one read. The specification bounds parks at one per cycle
        over the block.
-     - test=parks at the bound and above it, no quad lost (planned)
+     - test=parks at the bound and above it, no quad lost
+     - Passed: test=parks.
    * - R4
      - A slot whose count is not zero when its tile's retire is broadcast is
        skipped, and nothing frees it after its wakes. Most slots leak and
@@ -54,7 +83,8 @@ every status is planned.
        count. The slot is freed once the flag is set, the count is zero and
        it is not in flight.
      - test=hazards (close with parked references, then a new vertex takes
-       that way), Murphi protocol model (planned)
+       that way), Murphi protocol model
+     - Passed: test=hazards and Murphi.
    * - R5
      - Ready falls several references after the last pending entry is taken.
        Stalling the check stage on registered match vectors can park a quad
@@ -63,9 +93,9 @@ every status is planned.
      - The check stage never stalls. Every reference reserves a return
        credit, a pending entry and launch, park and record credits when it
        enters cycle 2.
-     - test=hazards with a slow shader model and every pool full at once,
+     - test=full with a slow shader model and every pool full at once,
        Murphi pipeline model with the entry freed between match and check
-       (planned)
+     - Passed: test=full and Murphi.
    * - R6
      - A gpu_clk reset alone in mid-traffic leaves the shader cores and the
        tile scheduler with stale credits and stale returns, which deadlock
@@ -74,9 +104,9 @@ every status is planned.
      - gpu_rst_n is the render slice reset shared with the front end, the
        shader cores and the tile scheduler, so the interface state restarts
        on both sides.
-     - test=gpu_reset in mid-traffic with the neighbour models reset and an
-       access in the first cycle after, test=hazards with a stale return
-       (planned)
+     - test=gpu_reset in mid-traffic with the neighbour models reset, a stale
+       return and an access in the first cycle after
+     - Passed: test=gpu_reset.
    * - R7
      - A registered credit loop of 5 to 6 cycles with 4 attribute credits
        carries 0.67 to 0.8 returns per cycle, while 25% to 30% of first
@@ -85,7 +115,10 @@ every status is planned.
      - ATTR_BUFFER_DEPTH is 8, from the counted loop of 4 cycles and room for
        returns that wait for a busy bank. The write rate itself is limited by
        row 21.
-     - test=workload, no credit stall inside the stated bounds (planned)
+     - test=workload (no credit stall inside the stated bounds),
+       test=hazards (the credit loop)
+     - Failed: in test=workload the shader model waited 1,718 cycles for an
+       attribute credit, listed in tb/pending. test=hazards passed.
    * - R8
      - Hits and wakes share a bank's single return output, and a wake and a
        hit from another bank can meet at one port.
@@ -94,16 +127,20 @@ every status is planned.
        hit, from a wake queue of 4. The top has a return queue per bank and
        a second output entry per port.
      - test=workload with parks, test=random with wakes and hits aimed at
-       one port (planned)
+       one port, test=hazards
+     - Passed: test=random (seeds 1 and 2) and test=hazards. test=workload
+       failed (R1, R7).
    * - R9
      - Closes can arrive every cycle with no ready, but each close and retire
        needs a read-modify-write of the single-port tile table, so a run of
        closes loses some and in-order retire stops for good.
      - medium
-     - Closed bits and generations are flip-flops, and the SRAM record is
-       written once per retire.
+     - Closed bits are flip-flops, and the SRAM record is written once per
+       retire. A tile slot's generation is not stored, because it follows
+       from the retire pointer.
      - test=hazards with closes on consecutive cycles and a retire cascade of
-       65 tiles (planned)
+       65 tiles
+     - Passed: test=hazards.
    * - R10
      - Identical R0 banks put a single attribute copy along the upper channel
        (about 638 wires against 770 tracks), and grouped port pins put about
@@ -111,26 +148,32 @@ every status is planned.
      - medium
      - Two attribute copies, one per bank column, with the attribute pins in
        the western 60% of the bank's north edge. Return bits are interleaved
-       along the west edge, the strip is 32 um wide and the plan counts every
-       channel's tracks.
-     - first global route of the top, with per-channel overflow and the
-       congestion map in the run record (planned)
+       along the west edge, and the west strip is 35.7 um wide.
+     - first global route of the top (runs/groute_vas_top.rst)
+     - Run: the channels use 50% to 68% of their tracks and the west strip
+       98%, and the router ends with an overflow of 4 tracks on 4 gcell
+       edges. The tightest area (139%) is in the strip below the middle
+       channel. Detailed routing not run.
    * - R11
      - The return queues that registered ready needs were missing from the
        top's cell and area budgets.
      - medium
-     - Queue depths come from the counted loops and are in the top's budgets,
-       now 10,328 flip-flops for the return path (row 22).
-     - first synthesis count and placed utilization of the west strip
-       (planned)
+     - Queue depths come from the counted loops and are in the top's budgets
+       (Laitila-VAS plan, Area).
+     - first synthesis count (runs/synthesis.rst), placement of the west
+       strip (runs/place_vas_top.rst)
+     - Run: the return queues hold 9,628 flip-flops of the top's 15,322, and
+       the west strip is sized from the synthesized logic at 60% density.
    * - R12
      - At 192 slots a 29-bit key split into bank, set and a 21-bit tag cannot
        tell every key apart, so a hit can return another vertex.
      - medium
      - A 28-bit key. The bank comes from the mixed key, set = rest mod SETS
        and tag = rest div SETS, which is exact for 48 to 64 sets.
-     - reference model, test=hazards at the chosen SLOTS with keys that differ
-       only above the set bits (planned)
+     - reference model self-test for 48 to 64 sets, test=hazards with keys
+       that differ only above the set bits
+     - Passed: the self-test, and test=hazards at SLOTS 256. test=hazards at
+       SLOTS 192 not run.
    * - 13
      - The next attribute return for a bank overwrites its wake register
        while woken quads of the previous return still read it, and those
@@ -139,8 +182,9 @@ every status is planned.
      - vas_park sends a bank its next attribute write only after attr_done,
        which follows the last woken quad out of the bank (Partition
        interfaces, Attribute writes).
-     - Murphi protocol model, test=parks with back-to-back returns to one
-       bank and long lists (planned)
+     - Murphi protocol model, test=parks with long lists, test=hazards with
+       hits streaming into the bank
+     - Passed: Murphi, test=parks and test=hazards.
    * - 14
      - A pending entry freed at its attribute write is taken by a new miss
        while vas_park still walks the old list, so the new parks join the old
@@ -148,7 +192,8 @@ every status is planned.
      - high
      - The entry stays in a draining state, reserved, until its last woken
        quad has left the bank.
-     - Murphi pipeline model, test=hazards (planned)
+     - Murphi pipeline model, test=hazards
+     - Passed: Murphi and test=hazards.
    * - 15
      - A stray attribute return that gives no credit back leaves the shader
        cores one credit short for good, and eight strays stop the link.
@@ -156,7 +201,9 @@ every status is planned.
      - The credit is granted again. This departs from the first plan and from
        the fix of R6, which gave a stray return no credit, because the cores
        spend a credit on every return and nothing else gives it back.
-     - test=hazards with stray returns, test=regs for STRAYS (planned)
+     - test=hazards with stray returns, test=random with eight or more
+       strays, test=regs for STRAYS
+     - Passed: test=hazards, test=random (seeds 1 and 2) and test=regs.
    * - 16
      - A tile close sent just after reset reaches the coordinator while it is
        still in reset and is lost, so in-order retire stops for good.
@@ -164,7 +211,7 @@ every status is planned.
      - The tile scheduler restarts with no credits, and the block grants 128
        tile credits, one per cycle, after its reset ends.
      - test=gpu_reset with a close in the first cycle after the first credit
-       (planned)
+     - Passed: test=gpu_reset.
    * - 17
      - The same hazard for attribute returns. A return sent on credits held
        over the reset reaches vas_park while it is still in reset, and the
@@ -173,7 +220,7 @@ every status is planned.
      - The shader cores restart with no credits, and the block grants 8
        attribute credits after its reset ends.
      - test=gpu_reset with a return in the first cycle after the first credit
-       (planned)
+     - Passed: test=gpu_reset.
    * - 18
      - A reference whose tile retires while it is still in the pipeline
        restamps its slot with a retired sequence and clears the flag. No later
@@ -182,7 +229,8 @@ every status is planned.
      - A restamp sets the retired flag when its own sequence is already
        retired, that is, within the 128 sequences before the retire pointer.
      - test=hazards (retire during the pipeline, then the way must be taken
-       again), Murphi pipeline model (planned)
+       again), Murphi pipeline model
+     - Passed: test=hazards and Murphi.
    * - 19
      - With the park store full, park queues blocked ahead of a list close
        wait for free records, which only the walk behind that close can free.
@@ -190,8 +238,9 @@ every status is planned.
      - high
      - Record credits, 112 per bank, are reserved at cycle 2, so a park never
        waits for a free record.
-     - test=parks with the store full and a close behind, Murphi protocol
-       model (planned)
+     - test=full with a bank's record share in use and a close behind,
+       test=parks, Murphi protocol model
+     - Passed: test=full, test=parks and Murphi.
    * - 20
      - With first-in first-out return queues, a bank whose oldest return
        waits for a busy port holds back its returns for idle ports. A 4 x 4
@@ -200,29 +249,39 @@ every status is planned.
        Space-Division Packet Switch, IEEE Transactions on Communications,
        1987), below the return load of a steady window.
      - high
-     - Each cycle the return crossbar matches banks to ports, and each bank
-       sends its oldest return for its matched port (Laitila-VAS plan,
-       Return crossbar).
-     - test=workload, test=random with fe_ret ready backpressure (planned)
+     - Each port picks a bank round robin among those that hold a return for
+       it, each bank accepts one port, and each bank queue offers its oldest
+       return for each port (Laitila-VAS plan, Return crossbar).
+     - test=workload, test=random with fe_ret ready backpressure
+     - Passed: test=random (seeds 1 and 2). test=workload failed (R1, R7).
    * - 21
      - A bank takes its next attribute write only after the last woken quad
        of the previous one has left, at best 10 + k cycles for a list of k
        quads. Four banks then write at most about 0.36 per cycle, below the
        0.8 writes per cycle of R7.
      - high
-     - Open. The specification states the bound (Laitila-VAS plan,
-       Throughput). Proposed: more wake registers per bank, or woken quads of
-       an entry with a slot served from the attribute SRAM in cycles without
-       a tag hit.
-     - test=workload at the bound, a test=parks run above it (planned)
+     - Open. The bound of Laitila-VAS interface, Throughput, stands with one
+       wake register per bank. A trial with two wake registers per bank
+       lowered the workload's bank use from 98.60% to 83.82%, because the
+       return credits and port outputs became the limit, and was reverted
+       (runs/wake_registers.rst). With two registers, only 12 return queue
+       entries per bank together with a wake wait limit of 64 came near the
+       goal (99.23%), and the 4,600 more flip-flops do not fit the top's cell
+       ceiling.
+     - test=workload at the bound, test=parks above it
+     - Failed: test=workload at 98.60%, listed in tb/pending. test=parks
+       passed.
    * - 22
      - Counted from the queues in Partition interfaces, the top holds about
        14,950 flip-flops and 38,300 cells, above its ceiling of 28,000 cells.
      - high
-     - Open until the first synthesis. Options: the return queues move into
-       the banks with three entries per bank left at the top, or the request
-       queues become two entries per port and bank (Laitila-VAS plan, Area).
-     - first synthesis count (planned)
+     - Neither option was taken (return queues moved into the banks, or
+       request queues of two entries per port and bank). The synthesized top
+       stays within the 42,000 cells (1.5 times 28,000) that the
+       specification allows its netlist.
+     - first synthesis count (runs/synthesis.rst)
+     - Run: 40,123 cells and 15,322 flip-flops, 96% of the 42,000, so the
+       top's logic has almost no room to grow.
    * - 23
      - A park write and a wake read that fall on the same park SRAM in one
        cycle cannot both go, so the store gives less than one park and one
@@ -231,20 +290,128 @@ every status is planned.
      - Each new empty record is taken from the SRAM other than that of the
        record it follows, and the store pairs a read with a write on the
        other SRAM (Laitila-VAS plan, Park store).
-     - test=parks at the bound (planned)
+     - test=parks at the bound
+     - Passed: test=parks.
    * - 24
      - Every reference holds a launch credit through cycles 2 to 4, which
        leaves one of the four for a launch in flight, so two misses of one
        bank within three cycles stall it.
      - medium
-     - Open. Proposed: LAUNCH_QUEUE_DEPTH of 8, from the counted loop of 6
+     - Fixed: LAUNCH_QUEUE_DEPTH = 8 (vas_pkg), from the counted loop of 6
        cycles and one channel register on each path.
-     - test=workload with misses in the window (planned)
+     - test=workload with misses in the window, test=full with the launch
+       queues full
+     - Passed: test=full. test=workload failed on R1 and R7.
    * - 25
      - When a bank's queue has room for fewer references than are offered,
        strict port order lets port 0 take every free entry and starves the
        other ports while it keeps sending to that bank.
      - low
-     - A round-robin pointer per bank chooses which ports enter, and those
-       enter in port order (Laitila-VAS plan, Queues and credits).
-     - test=random with one hot bank (planned)
+     - Fixed: a round-robin pointer per bank chooses which ports enter, and
+       those enter in port order (Laitila-VAS interface, Replay references).
+     - test=random with one hot bank
+     - Passed: test=random (seeds 1 and 2).
+   * - 26
+     - A reference that parks on an in-flight vertex leaves the slot stamped
+       with the older tile that missed. After that tile retires, a miss on
+       another vertex evicts the slot while the parking tile is still open.
+     - medium
+     - A reference that reaches cycle 4 restamps the slot that it hits,
+       allocates or parks on (Partition interfaces, Retire).
+     - Murphi protocol model, tests/cases/model_park_restamp.txt,
+       test=hazards (park restamps its slot)
+     - Passed: Murphi, with the counterexample found again without the rule,
+       and test=hazards.
+   * - 27
+     - References of different tiles reach a bank in any order. A late hit
+       of an older tile restamps the slot with its own sequence, and its
+       retire then frees the slot while a newer tile that referenced it is
+       still open.
+     - medium
+     - A hit or a park writes the stamp only when its sequence is open and
+       the flag is set or the stamp is not newer, and then clears the flag.
+       An allocation always writes it (Partition interfaces, Retire).
+     - Murphi protocol model, tests/cases/model_newest_stamp.txt,
+       test=hazards (late hit of an older tile)
+     - Passed: Murphi, with the counterexample found again without the rule,
+       and test=hazards.
+   * - 28
+     - A retire's tile credit returns and the slot is issued again before
+       the bank has taken the retire. The new tile's sequence counts as
+       retired at the bank, so its slot can be evicted while the tile is
+       open.
+     - medium
+     - ts_tile_credit leaves no earlier than the cycle in which every bank's
+       retire pointer has taken the retire. vas_top counts the credit from
+       its broadcast register (Partition interfaces, Retire).
+     - Murphi protocol model, tests/cases/model_tile_credit.txt
+     - Passed: Murphi, with the counterexample found again without the rule.
+       Bench: not run, because no case of the bench aims at it, so the RTL's
+       credit timing is not checked by a run.
+   * - 29
+     - A stray return waits in the attribute buffer while a new miss takes
+       its entry. It is then delivered as that miss's attributes, and the
+       six-bit sc_tag cannot tell the two apart.
+     - medium
+     - Whether a return is a stray is decided when vas_park delivers it to its
+       bank. The shader cores must never send a return for a launch that they
+       do not hold (Laitila-VAS interface, Attribute return).
+     - Murphi protocol model, tests/cases/model_stray_race.txt,
+       test=hazards (strays, then new misses in the same banks), test=random
+       (stray phases)
+     - Passed: Murphi, with the counterexample found again without the rule,
+       test=hazards and test=random (seeds 1 and 2).
+   * - 30
+     - A reference held in its bank while 128 or more tiles retire carries a
+       sequence that counts as open again. Its slot cannot be allocated until
+       that sequence value retires once more.
+     - low
+     - Accepted as a limit. The slot can be allocated at most 256 retires
+       later, and data, ownership and progress are not affected (Partition
+       interfaces, Retire).
+     - Murphi protocol model, tests/cases/model_sequence_alias.txt,
+       test=hazards (reference held while 130 tiles retire)
+     - Passed: Murphi, with the counterexample found again without the
+       limit, and test=hazards, which checks that the reference returns once
+       with its own vertex.
+   * - 31
+     - A reference right behind an attribute write's bubble reads the new tag
+       and hits, while the last allocation still names its vertex's entry,
+       so it also parks on a list that is already closed.
+     - high
+     - The corrected match of entry e is (the cycle-3 match of e, or the last
+       allocation is e with the reference's key) and e is active, and a hit
+       needs the slot shaded (Partition interfaces, Bank state).
+     - Murphi pipeline model, tests/cases/model_behind_bubble.txt,
+       model_back_to_back.txt and model_way_hit_evicted.txt, test=hazards
+       (a reference swept over its vertex's attribute write, back-to-back
+       references, eviction against a hit)
+     - Passed: Murphi, with each of the three corrections shown to be needed,
+       and test=hazards.
+   * - 32
+     - A hit restamps its slot in the cycle in which its own tile's retire
+       reaches the bank. It tests against the old pointer and clears the
+       flag, and the broadcast skips the slot being written, so the slot is
+       not freed until the sequence retires again.
+     - medium
+     - When a retire reaches the bank in the cycle in which cycle 4 writes a
+       stamp, cycle 4 tests the sequence against the pointer after that
+       retire, and the broadcast compares against the stamp after the write
+       (Partition interfaces, Retire).
+     - Murphi pipeline model, tests/cases/model_retire_same_cycle.txt,
+       test=hazards (retire against a restamp, swept over eight cycles)
+     - Passed: Murphi, with the counterexample found again without the rule,
+       and test=hazards.
+   * - 33
+     - A woken quad leaves only in a cycle without a hit at the bank output,
+       so a steady stream of hits keeps it waiting without end.
+     - high
+     - Once the oldest wake has lost the output to hits in WAKE_WAIT_LIMIT
+       (8) cycles, the bank admits no reference into cycle 2 until it has
+       left, and a waiting wake takes a free return credit first (Partition
+       interfaces, Wakes). The cost is stated in Laitila-VAS interface,
+       Throughput.
+     - Murphi pipeline model (full-rate size), tests/cases/model_wake_starvation.txt,
+       test=hazards (wakes against a stream of hits), test=parks
+     - Passed: Murphi, with the counterexample found again without the rule,
+       test=hazards and test=parks.

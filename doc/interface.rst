@@ -122,9 +122,9 @@ key::
     set          = rest mod SETS
     tag          = rest div SETS
 
-SETS is SLOTS / 4 (64 at the built size of 256 vertex slots per bank).  The tag
-is exact for every SETS from 48 to 64, so a hit always returns the referenced
-vertex.
+SETS is SLOTS / 4, which is 48 with SLOTS set to 192 vertex slots per bank.
+The tag is exact for every SETS from 48 to 64, so a hit always returns the
+referenced vertex.
 
 Attribute returns (west)
 ------------------------

@@ -35,10 +35,13 @@ req_ready   to top    1      registered; the top may send in this cycle
 
 The bank accepts every reference sent while req_ready is high.  It holds two
 entries (input register and skid), and req_ready is high in a cycle only if
-at most one entry is full at its start.  The top computes the sequence when the
-reference is captured in the replay input register: tile slot s is in
-generation g if s lies at or after the retire pointer's slot in the retire
-pointer's lap, and in the next generation otherwise.
+at most one entry is full at its start.  The top fixes the sequence in the
+cycle in which its replay port accepts the reference, from a copy of the
+retire pointer one cycle old.  With that copy at {g, p}, tile slot s gets
+generation g if s is p or later, and the other generation otherwise.
+The sequence then travels with the reference through the skid entry and the
+replay input register, so a tile that closes and retires while the reference
+waits there does not change it.
 
 Bank pipeline admission
 ~~~~~~~~~~~~~~~~~~~~~~~

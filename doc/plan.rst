@@ -9,30 +9,30 @@ for vertices that it does not hold.  The ports and registers are specified in
 Laitila-VAS interface, and the signals between the partitions in Partition
 interfaces.
 
-Every size, area, delay and track count below is an estimate until the first
-synthesis and placement replace it.  Figures that rest on the SRAM models are
-estimates in any case, because the fakeram macros come with a typical view
-only.
+Sizes, areas, delays and track counts below come from the runs recorded in
+runs/, each named where it is used, and were made with SLOTS at 256.  Figures
+that rest on the SRAM models are estimates, because the fakeram macros come
+with a typical view only.
 
 Levels
 ------
 
-============ ======= ================================================ ============================== =================
-Level        Placed  Contents                                         SRAM macros                    Cells (estimate)
-============ ======= ================================================ ============================== =================
-vas_bank     4 times tags, slot state, pending-miss table,            4 fakeram7_64x21,              20,000
+============ ======= ================================================ ============================== ===================
+Level        Placed  Contents                                         SRAM macros                    Cells, SLOTS 256
+============ ======= ================================================ ============================== ===================
+vas_bank     4 times tags, slot state, pending-miss table,            4 fakeram7_64x21,              29,558
                      attribute store                                  2 fakeram_256x128
-vas_park     once    parked quads, shading launch, attribute buffer   2 fakeram_256x64               19,000
-vas_top      top     replay ports, request and return crossbars,      1 fakeram7_128x64              38,300
+vas_park     once    parked quads, shading launch, attribute buffer   2 fakeram_256x64               20,631
+vas_top      top     replay ports, request and return crossbars,      1 fakeram7_128x64              40,123
                      eviction coordinator, register port
-============ ======= ================================================ ============================== =================
+============ ======= ================================================ ============================== ===================
 
-The four banks are one database placed four times, all R0.  The sizing
-parameter SLOTS (vertex slots per bank, four ways, SLOTS/4 sets) is 256 as
-planned and may be set between 192 and 256 once the first synthesis has
-counted the bank.  The SRAM count (27) does not depend on it.  The bank and
-park cell counts are the requirement's estimates.  The top's count is
-recounted from its queues under Area.
+The cell counts are those of the first synthesis (runs/synthesis.rst), without
+the SRAM macros and the partitions.  The four banks are one database placed
+four times, all R0.  The sizing parameter SLOTS (vertex slots per bank, four
+ways, SLOTS/4 sets) is set to 192, the value of the accepted range (192 to
+256) nearest the bank's estimate of 20,000 cells.  The SRAM count (27) does
+not depend on it.  Area and Floorplan give the sizes.
 
 Pipeline
 --------
@@ -56,15 +56,20 @@ Cycle Stage                                                                     
 ===== ========================================================================= ===========
 
 A hit without contention is therefore captured in the port output register
-6 cycles after the replay input register, against a limit of 8.  The two
-spare cycles are kept for pipeline registers in the channels.  A register on
-the request path adds an entry to the bank's input entries, and a register on
-the return path or on ret_credit adds one cycle to the return credit loop
-below, which RET_QUEUE_DEPTH already covers for one register on each.
+6 cycles after the replay input register, against a limit of 8.  The bench
+measures 6 (hit_latency_cycles of test=workload, seed 1, a run that fails on
+its credit check, see Throughput).  The two spare cycles are kept for pipeline
+registers in the channels, which the top's request paths need (Timing
+budgets).  A register on the request path adds an entry to the bank's input
+entries, and a register on the return path or on ret_credit adds one cycle to
+the return credit loop below, which RET_QUEUE_DEPTH already covers for one
+register on each.
 
 Cycle 4 is the bank's critical path.  It starts at the registered way-hit and
 pending-match vectors and spans every slot and every pending entry, and it
-takes SLVT cells first.
+takes SLVT cells first.  It meets 1,176 ps at SS with 3 ps to spare by the
+synthesis estimate (runs/synthesis.rst) and with 79 ps after placement
+(runs/place_vas_bank.rst).
 
 Queues and credits
 ------------------
@@ -118,7 +123,7 @@ The other loops are counted the same way.
        register
      - 6
      - 6
-     - 4
+     - 8
    * - wake credits (WAKE_QUEUE_DEPTH)
      - vas_park wake register, bank wake input register, wake leaves the wake
        queue with the wake_credit register, vas_park credit input register
@@ -152,10 +157,10 @@ Every reference reserves a return credit, a pending entry, a launch credit, a
 park credit and a record credit when it enters cycle 2, and releases at cycle
 4 what it does not use.  The three references in cycles 2 to 4 therefore hold
 three credits of every pool at full rate.  For the park and return pools that
-is part of the 6 counted above.  For the launch pool it leaves one credit for
-a launch in flight, so two misses in one bank within three cycles stall that
-bank for a cycle.  LAUNCH_QUEUE_DEPTH = 8 would cover the loop and a channel
-register on each path (Laitila-VAS design review, row 24).
+is part of the 6 counted above.  LAUNCH_QUEUE_DEPTH = 8 covers the launch loop
+of 6 cycles with a channel register on each path (Laitila-VAS design review,
+row 24), so a bank's misses are limited by the north link, one launch per
+cycle over the block, and not by its launch credits.
 
 The attribute buffer needs the 4 cycles of its loop and room for returns that
 wait for a busy bank, because vas_park sends a bank its next attribute write
@@ -180,18 +185,34 @@ record.
 Return crossbar
 ---------------
 
-Each bank's returns enter a queue of 8 entries in the west strip, which an
-empty queue passes by.  Each cycle the return crossbar matches banks to ports.
-A port is offered round robin to the banks that hold a return for it, and each
-bank sends its oldest return for the port that it is matched with.  A
-first-in first-out queue per bank would hold back returns for idle ports
-behind one that waits for a busy port (Laitila-VAS design review, row 20).
-Returns of one bank to one port stay in order, which keeps the order of woken
-quads of one list on every port.
+Each bank's returns enter a queue of RET_QUEUE_DEPTH (8) entries in the west
+strip.  The queue keeps its entries in age order and offers its oldest return
+for each port.
+
+Every cycle each port picks one bank, round robin, among the banks that hold
+a return for it.  The pick is made a cycle ahead from registers (the queues'
+oldest entries of the next cycle and the port's pointer), so the offer leaves
+a flip-flop.  A port makes an offer only while its second output entry is
+empty.  Each bank accepts one of the ports that picked it, round robin, and
+sends that port its oldest return for it.  A port's pointer moves past a bank
+only when that bank accepted it.
+
+A return arriving from a bank passes straight to the port output only if its
+bank's queue is empty and its port was left free by the held returns, the
+lowest bank first when several arrive for one port.  Otherwise it is written
+into the queue and offered from the next cycle.  Because a return passes only
+an empty queue, returns of one bank to one port stay in order, which keeps the
+order of woken quads of one list on every port.  A first-in first-out queue
+per bank would hold back returns for idle ports behind one that waits for a
+busy port (Laitila-VAS design review, row 20).  The top sends ret_credit for
+every return that leaves the queue or passes it by.
 
 The two output entries of each port hold the return in the output register
 and one more that the crossbar sent while the registered fe_ret ready was
-stale.
+stale.  A port whose picked bank accepts another port takes no held return in
+that cycle, only a passing one.  In the workload run the port outputs carry
+close to one return per cycle each, so such cycles count against bank use
+(runs/wake_registers.rst).
 
 Park store
 ----------
@@ -206,7 +227,9 @@ the four banks' walks and park queue heads.  When every waiting read and write
 fall on one SRAM, the read goes first.  Because lists alternate, a walk and a
 stream of parks that meet on one SRAM stay apart after one such cycle.  The
 free-record bitmap is split into an even and an odd half, and a park falls
-back to the same SRAM only when the other half is empty.
+back to the same SRAM only when the other half is empty.  With more parks
+offered than the bound, test=parks measures between 0.9 and 1.03 parks per
+cycle, as its check requires, and passes.
 
 A walk reads one record per cycle.  The next record's address goes from the
 read data of one SRAM, through the walk select, to the address of the other
@@ -215,6 +238,21 @@ typical model, so with the 10% derate, the select and 50 ps of setup the path
 takes about 500 ps of the 1.141 ns left after uncertainty.  SRAM addresses
 therefore come from registers or from another SRAM inside the partition,
 never straight from a pin.
+
+Eviction coordinator
+--------------------
+
+The coordinator keeps a closed bit per tile slot in flip-flops and the retire
+pointer, the sequence {generation, tile slot} of the next tile to retire.  A
+slot's generation is not stored, because it follows from the pointer, with
+the slots before the pointer's slot one lap ahead.  One tile retires per cycle while
+the pointer's slot is closed.  The retire is broadcast to the banks from a
+register, and its record is written into the tile table SRAM, ahead of any
+register read of the table.  A retire's tile credit is counted from the
+broadcast register and leaves two cycles after the pointer moved, in the cycle
+in which every bank's copy of the pointer has taken the retire.  The replay
+ports fix each reference's sequence as they accept it, from a copy of the
+pointer one cycle old (Partition interfaces, Bank requests).
 
 Throughput
 ----------
@@ -239,9 +277,8 @@ hold.
      - one wake register per bank, freed only after the last woken quad
        leaves (Laitila-VAS design review, row 21)
    * - launches
-     - one per cycle over the block, and no two misses of one bank within
-       three cycles
-     - one north link, and 4 launch credits per bank (row 24)
+     - one per cycle over the block
+     - one north link
    * - attribute returns
      - one per cycle over the block
      - one north link
@@ -250,24 +287,36 @@ hold.
      - one fe_ret port each
 
 The attribute write bound is counted from Partition interfaces at its best
-case.
-vas_park loads attr_valid at cycle a, the bank loads its wake register at a+1,
-the bubble passes cycles 2 to 4 at a+2 to a+4 and sends the list close, vas_park
-captures it at a+5, reads the head record at a+6 and sends the first wake at
+case.  vas_park loads attr_valid at cycle a, the bank loads its wake register
+at a+1, the bubble passes cycles 2 to 4 at a+2 to a+4 and sends the list
+close, vas_park captures it at a+5, reads the head record at a+6 and sends the first wake at
 a+7.  The bank captures it at a+8 and sends it with attr_done at a+9 if cycle 5
 holds no hit.  vas_park sees attr_done at a+10 and can load the next attr_valid
 at a+11.  Each further quad adds a cycle, and a wake that meets a hit at the
 bank output waits.  Over four banks this is at most about 0.36 writes per cycle
 for lists of one quad, so misses must stay below about 10% of references for
-the rule to hold.  The workload's bank-use figure is measured inside these bounds.
+the rule to hold.
+
+A woken quad that has lost the bank output to hits in WAKE_WAIT_LIMIT (8)
+cycles stops the bank's admission until it leaves (Partition interfaces,
+Wakes), which costs the bank at most four cycles of admission each time.
+
+The workload run (test=workload, seed 1) stays inside these bounds, with one
+miss and two parks in every 16 references of a bank, and misses the bank-use
+goal: its lowest window reaches 98.60% against at least 99.9%, and the shader
+model waits 1,718 cycles for an attribute credit (tb/pending).  Woken quads
+wait for cycles without a hit at the bank output, the attribute buffer fills
+behind the banks that are still busy with a write, and the shader link
+stalls.  The bank output and the port outputs both run close to one return per
+cycle at this load (runs/wake_registers.rst), so the bound above is not
+sufficient for the goal, and the goal stays open (Laitila-VAS design review,
+row 21).
 
 Area
 ----
 
-Flip-flops are scan flip-flops (SDFHx1, 1.35 x 0.27 um, 0.3645 um2).  Other
-cells are taken at 0.0729 um2 on average, the size of an AOI21xp33 or a BUFx2
-(five placement sites of 0.054 x 0.270 um).  SRAM areas come from the macro
-outlines.
+Synthesis maps flip-flops to DFFHQN cells, and layout swaps each one for its
+scan twin SDFH (0.0729 um2 larger).  SRAM areas come from the macro outlines.
 
 ================= ================ ======= ==============
 Macro             Size (um)        Count   Area (um2)
@@ -280,221 +329,226 @@ fakeram7_128x64   16.72 x 21.6     1       361
 
 A bank holds 3,056 um2 of SRAM, vas_park 1,404 um2 and the top 361 um2.
 
-First estimate
-~~~~~~~~~~~~~~
+The first synthesis ran with SLOTS at 256 (runs/synthesis.rst).  Cells are
+standard cells without the SRAM macros and the partitions, before clock tree
+and repair buffers.  vas_top was synthesized with the partitions as black
+boxes.
 
-The first estimate (Laitila-VAS architecture, Floorplan) took 2,900 um2 of
-cells per bank, which with 3,056 um2 of
-SRAM at 52% gives 11,450 um2 (88 x 130 um).  It took 3,100 um2 of cells for
-vas_park (the 8-entry attribute buffer included), which with 1,404 um2 of SRAM
-at 54% gives 8,340 um2 (166 x 50 um).  The top's cells and SRAM came to about
-3,500 um2, with two return entries per bank and a second entry per port
-(3,440 flip-flops) in the return path.
+============ ======= ========== ========== ========= ========= ===========
+Level        Cells   Flip-flops SLVT share Cell area With scan Ideal-clock
+                                           (um2)     (um2)     slack
+============ ======= ========== ========== ========= ========= ===========
+vas_bank     29,558  7,091      5.5%       4,289     4,806     +146 ps
+vas_park     20,631  7,879      3.6%       3,598     4,173     +39 ps
+vas_top      40,123  15,322     2.1%       7,342     8,458     -5 ps
+all levels   178,986 51,565     4.5%       28,096    31,854
+============ ======= ========== ========== ========= ========= ===========
 
-Corrected budget
-~~~~~~~~~~~~~~~~
+The last row counts the bank four times.  Of the bank's flip-flops, 5,120 hold
+the slot state (256 slots of 20 bits), which falls to 3,840 at 192 slots.
+SLOTS changes only the bank, because vas_park and vas_top do not use it.
 
-The state and queues fixed in Partition interfaces make those figures low.
-A bank's slot state alone is 256 x 20 bits (state 2, count 9, stamp 8, retired
-1), and each bank's return queue at the top holds RET_QUEUE_DEPTH = 8 entries
-of 287 bits.  The flip-flops counted from that document are as follows.
+Planned size
+~~~~~~~~~~~~
 
-===================================================================== ============
-vas_bank                                                              Flip-flops
-===================================================================== ============
-slot state, 256 x 20 bits                                             5,120
-pending table, 16 x 39 bits                                           624
-input entries, pipeline registers, output register                    691
-wake register, wake input register, wake queue (4 x 32 bits)          422
-port registers, credit counters, retire pointer, control              169
-total                                                                 7,026
-===================================================================== ============
+================ ========== =============== =============== ==========================================
+Level            Estimate   SLOTS 256,      SLOTS 192,      SLOTS 192
+                 (cells)    first synthesis trial
+================ ========== =============== =============== ==========================================
+vas_bank         20,000     29,558          24,682          to be filled from the synthesis at SLOTS 192
+vas_park         19,000     20,631          20,631          to be filled from the synthesis at SLOTS 192
+vas_top          14,000     40,123          40,123          to be filled from the synthesis at SLOTS 192
+block, unique    53,000     90,312          85,436          to be filled from the synthesis at SLOTS 192
+block, bank four 113,000    178,986         159,482         to be filled from the synthesis at SLOTS 192
+times
+================ ========== =============== =============== ==========================================
 
-===================================================================== ============
-vas_park                                                              Flip-flops
-===================================================================== ============
-attribute input register, buffer (8 x 262 bits), two output copies    2,899
-launch inputs, queues (4 x 4 x 32 bits), sc_launch register           713
-park inputs, queues (4 x 8 x 43 bits), credits                        1,556
-list heads, tails and states (64 x 19 bits), free-record bitmap       1,728
-walks, SRAM registers, wake outputs and credits                       390
-total                                                                 7,286
-===================================================================== ============
+The estimates are the requirement's.  The SLOTS 192 trial synthesized the
+bank alone, so that column takes vas_park and vas_top at their first
+synthesis.  Every level is above its estimate, and the planned sizes are
+corrected to the synthesized counts:
 
-The top is recounted cell by cell, because its queues are most of it.  An
-8-way select with one-hot pointers is four AOI22 cells and a NAND4 per bit, a
-4-way select is two AOI22 cells and a NAND2, and a request queue entry that
-any of four ports can write needs a 4-way select per bit.  Wide registers are
-clock gated, so they need no hold multiplexer.
+* vas_bank is 23% over its estimate at SLOTS 192 (24,682 cells in the trial of
+  runs/synthesis.rst) and 48% over at 256.  Its planned size is the count of
+  the synthesis at SLOTS 192.
+* vas_park is 9% over (20,631 cells).  Its planned size is its synthesized
+  count.
+* vas_top is 2.9 times its estimate (40,123 cells).  Its return queues alone
+  hold 9,628 flip-flops (four banks, eight entries of 256 data bits and their
+  tag), where the first estimate put 3,440 flip-flops in the whole return
+  path.  The specification lets the synthesized top hold 1.5 times its
+  planned 28,000 cells, 42,000 without buffers and ties, and the first netlist
+  is at 96% of that ceiling, so the top's logic has almost no room to grow
+  (Laitila-VAS design review, row 22).
 
-================================================= =========== ============
-vas_top                                           Flip-flops  Other cells
-================================================= =========== ============
-replay input registers and skids                  588         800
-request queues, 4 x 8 x 67 bits                   2,176       7,772
-return queues, 4 x 8 x 287 bits                   9,248       5,740
-port output entries, 2 x 4 x 286 bits             2,296       4,576
-coordinator, counters, register port, resets      645         2,600
-clock tree and repair buffers (5%)                            1,822
-total                                             14,953      23,310
-================================================= =========== ============
-
-The return path alone is 10,328 flip-flops (4 x 8 x 287 for the queues and
-4 x 286 for the second port entries), against 3,440 in the first estimate.
-
-=========== =========== ========== =========== ============ ============= ===========
-Level       Flip-flops  Cells      Cell area   SRAM area    Utilization   Area
-                                   (um2)       (um2)                      (um2)
-=========== =========== ========== =========== ============ ============= ===========
-vas_bank    7,026       20,000     3,507       3,056        52%           12,620
-vas_park    7,286       19,000     3,510       1,404        54%           9,100
-vas_top     14,953      38,263     7,149       361
-=========== =========== ========== =========== ============ ============= ===========
-
-The top's estimate is above its ceiling of 28,000 cells.  The first synthesis
-decides.  Should the count stand, the return queues can move into the banks,
-whose ceiling of 40,000 cells leaves room, with three entries per bank left at
-the top for the registered ready, or the request queues can become one queue
-of two entries per port and bank, which needs no write select.  Both change
-Partition interfaces (Laitila-VAS design review, row 22).
-
-The whole block comes to about 137,000 cells, against the requirement's
-estimate of 113,000.
+The block as a whole is about 1.4 times the requirement's estimate of 113,000
+placed cells even with the bank at SLOTS 192, before clock tree and repair.
 
 Floorplan
 ---------
 
-A bank of 12,620 um2 is laid out as 90 x 141 um (12,690 um2, 51.7%), and
-vas_park as 171 x 53.5 um (9,149 um2, 53.7%).
+Each partition's outline is derived from its netlist by
+scripts/plan_floorplan.py: the cell area with scan, 12% more for the clock
+tree, repair and hold buffers, the taps and the SRAMs, at the level's
+utilization target and in the shape that the top's arrangement takes.  The
+outlines below are those of the placements with SLOTS at 256.  At SLOTS 192 the
+bank's outline, and with it the top's, comes from the same derivation on that
+synthesis.
 
-The west strip holds the top's datapath.  Its cells come to about 6,700 um2
-(the top less the coordinator, counters, register port and resets), and at
-about 58% utilization in a strip about 360 um tall that gives a width of 32 um.
+========================= ================================== ==================================
+Term                      vas_bank (runs/place_vas_bank.rst) vas_park (runs/place_vas_park.rst)
+========================= ================================== ==================================
+netlist                   29,564 cells, 4,289 um2            20,218 cells, 3,541 um2
+cells with scan and       (4,289 + 517) x 1.12 = 5,383 um2   (3,541 + 569) x 1.12 = 4,603 um2
+growth
+taps                      101 um2                            57 um2
+SRAMs                     3,056 um2                          1,405 um2
+core                      8,539 / 0.52 = 16,421 um2          6,065 / 0.54 = 11,231 um2
+shape (height over width) 130 / 88                           50 / 166
+outline                   107.136 x 153.360 um               193.536 x 58.050 um
+========================= ================================== ==================================
 
-The outline's width is the west strip, two bank columns and the central
-channel, plus an east reserve of 10% of the width and 4 um::
+The first estimates were 88 x 130 um for the bank and 166 x 50 um for
+vas_park, from about 2,900 and 3,100 um2 of cells.  Both outlines are snapped
+to 1.728 x 0.27 um.
 
-    W = (32 + 90 + 12 + 90 + 4) / 0.9 = 253.3, so W = 254 um
-    H = 1.5 x 254 = 381 um
+The top's west strip holds the replay and return logic, which is the top's
+cell area less the coordinator, the counters, the register port and the reset
+synchronizers (runs/place_vas_top.rst, netlist of 41,898 cells and 7,447 um2):
 
-From south to north the stack is the south strip (6 um), banks 2 and 3
-(141 um), a channel (12 um), banks 0 and 1 (141 um), a channel (12 um),
-vas_park (53.5 um) and the north strip.  That is 365.5 um, and the north strip
-takes the remaining 15.5 um.  The die is 254 x 381 um (96,774 um2).
+================================ ================================================
+Term                             Value
+================================ ================================================
+replay and return logic          9,359 um2 after scan and 12% growth
+west strip at 60% density        9,359 / (0.6 x 442.8) = 35.2, so 35.712 um
+width                            (35.712 + 2 x 107.136 + 11.52 + 4) / 0.9, so
+                                 295.056 um
+height                           1.5 x 295.056, so 442.800 um
+================================ ================================================
+
+The width is the west strip, two bank columns, the central channel and an east
+reserve of 10% of the width and 4 um.  Block origins are snapped to 0.576 um,
+the common step of the M3 to M7 tracks, which leaves the central channel at
+11.52 um and the middle and upper channels at 11.95 um.  The stack of rows is
+centred in the height, so the north and south strips are about 27 um each.
+The die is 295.056 x 442.800 um (130,651 um2).
 
 ::
 
-          north pins: sc_* (x < 198)
-      +-------+--------------------------------+------------------+
-      |       |  north strip 15.5                                 |
-      |       +--------------------------------+------------------+
-      |  west |  vas_park 171 x 53.5           |  coordinator     |
-      | strip |                                |  region (SRAM)   |
-      |   32  +--------------------------------+--+---------------+
-      |       |  channel 12                       |               |
-      |       +--------------+----+---------------+               |
-      |       |  bank 0      | 12 |  bank 1       |  east         |
-      |       |  90 x 141    |    |  90 x 141     |  reserve      |
-      |       +--------------+    +---------------+  30           |
-      |       |  channel 12                       |  (top cells   |
-      |       +--------------+    +---------------+  that may     |
-      |       |  bank 2      |    |  bank 3       |  move)        |
-      |       |              |    |               |               |
-      |       +--------------+----+---------------+               |
-      |       |  south strip 6                                    |
-      +-------+---------------------------------------------------+
-          south pins: gpu_clk, cfg_clk, resets, reg_*, scan_* (x < 198)
+          north pins: sc_* (x < 229)
+      +--------+----------------------------+-----------+----------+
+      |        |  north strip 27.1          |           |          |
+      |        +----------------------------+  coord-   |          |
+      |  west  |  vas_park 193.5 x 58.1     |  inator   |          |
+      | strip  |                            |  region   |          |
+      |  35.7  +----------------------------+-----------+          |
+      |        |  channel 11.95                         |  east    |
+      |        +---------------+-------+----------------+  reserve |
+      |        |  bank 0       | 11.52 |  bank 1        |  33.5    |
+      |        |  107.1 x 153.4|       |                |  (top    |
+      |        +---------------+       +----------------+  cells   |
+      |        |  channel 11.95                         |  that    |
+      |        +---------------+       +----------------+  may     |
+      |        |  bank 2       |       |  bank 3        |  move)   |
+      |        |               |       |                |          |
+      |        +---------------+-------+----------------+          |
+      |        |  south strip 27.1                      |          |
+      +--------+----------------------------------------+----------+
+          south pins: gpu_clk, cfg_clk, resets, reg_*, scan_* (x < 229)
 
-=========================== ================ ====================
-Region                      x (um)           y (um)
-=========================== ================ ====================
-west strip                  0 to 32          6 to 365.5
-bank 2                      32 to 122        6 to 147
-bank 3                      134 to 224       6 to 147
-channel between bank rows   32 to 224        147 to 159
-bank 0                      32 to 122        159 to 300
-bank 1                      134 to 224       159 to 300
-central channel             122 to 134       6 to 300
-channel above the banks     32 to 224        300 to 312
-vas_park                    32 to 203        312 to 365.5
-coordinator region          203 to 254       312 to 365.5
-east reserve                224 to 254       6 to 312
-=========================== ================ ====================
+=========================== ==================== ====================
+Region                      x (um)               y (um)
+=========================== ==================== ====================
+west strip                  0 to 35.712          0 to 415.746
+bank 2                      35.712 to 142.848    27.072 to 180.432
+bank 3                      154.368 to 261.504   27.072 to 180.432
+channel between bank rows   35.712 to 261.504    180.432 to 192.384
+bank 0                      35.712 to 142.848    192.384 to 345.744
+bank 1                      154.368 to 261.504   192.384 to 345.744
+central channel             142.848 to 154.368   27.072 to 345.744
+channel above the banks     35.712 to 261.504    345.744 to 357.696
+vas_park                    35.712 to 229.248    357.696 to 415.746
+coordinator region          229.248 to 261.550   357.696 to 442.800
+east reserve                261.550 to 295.056   0 to 442.800
+=========================== ==================== ====================
 
-The west strip is laid out as 287 bit slices along the west edge.  Slice i
-holds bit i of every bank's return queue, the crossbar for bit i and both
-output entries of the four ports, next to the four ports' pins for that bit.
-Each bank's return bus enters the strip at its own height and runs north and
-south to the slices, and the queue pointers and crossbar selects run along the
-strip.  The reference pins, the replay input registers and the request queues
-lie in the middle of the strip, between the bank rows.  Banks 0 and 2 face the
-strip directly.  Banks 1 and 3 reach it through the central channel and the
-horizontal channel above each of them.
+The coordinates are those of the floorplan of runs/place_vas_top.rst.  The
+west strip is sized for the replay input registers, the request queues, the
+return queues and crossbar and the port output entries.  Banks 0 and 2 face it
+directly, and banks 1 and 3 reach it through the central channel and the
+horizontal channel above each of them.  Soft placement blockages keep global
+placement out of the three channels, which are kept for the banks' buses and
+the clock trunk, while legalization, repair and the clock tree may still put
+buffers there.  The top is placed at a density of 0.70.  Placements that let
+the logic into the channels, or spread it at the placer's default density of
+0.55, overflowed the global route or lost timing (runs/place_vas_top.rst,
+runs A to D).
 
-The coordinator region lies east of vas_park, beside the east pins.  It holds
-the tile table SRAM, R0 with its pins facing the coordinator logic, at x 211
-to 228, so that it keeps its place in the reduced outline.  It also holds the
-register port's gpu_clk side and the counters.  The register port's cfg_clk
-side sits in the south strip next to the reg_* pins, and the crossing signals
-run north through the east reserve.
+The coordinator region lies east of vas_park, beside the ts_* pins.  It holds
+the tile table SRAM, MY with its pins east toward those pins, 2 um inside the
+region's west edge.
 
 Partitions
 ~~~~~~~~~~
 
 =========== ========================================================================
-Bank edge   Pins
+Bank edge   Pins (from the placement of runs/place_vas_bank.rst)
 =========== ========================================================================
-west        reference in and return out (358), upper half
-north       attribute write in (in the western 60%), launch out, park out, wake in,
-            retire in, attr_done, stray (about 390)
-south       gpu_clk, rst_n, scan_en, scan in and out, at the middle
+west        reference in and return out (358) on M4, upper half
+north       attribute write in (western 60%), attr_done, launch out, park out,
+            wake in, retire in, on M5
+south       gpu_clk, rst_n, scan_en, scan in and out, stray, at the middle, on M5
 east        none, because the reduced outline leaves no room there
 =========== ========================================================================
 
-In a bank, the two attribute SRAMs stand side by side along the east edge,
-from the north edge down, both R0 so that their pins face west toward the
-logic.  A column of about 6 um between them serves the eastern macro's pins,
-whose data crosses the western macro on M5 and M6.  The wake register lies
-under the attribute pins at the north edge, between the pins and the macros.
-The four tag SRAMs stand in a column in the west half, below the reference
-pins, R0, with the input entries and way comparators between them and the
-west edge.  The slot state and the pending table fill the middle and south.
+In a bank, the two attribute SRAMs stand in the south-east corner, R0 with
+their pins west.  The eastern one faces a canyon of 10.8 um that holds its
+drivers, and the western one faces the main logic area.  The four tag SRAMs
+form a 2 x 2 block above them, R0 with their pins west toward the reference
+input.  Rows are cut 2 um around every memory, and taps stand 25 um apart.
 
-In vas_park, the two park SRAMs stand in the middle, the even one MY and the
-odd one R0, so that their pins face each other across the store logic.  The
-attribute buffer lies along the north edge under the sc_attr pins.  The two
-attribute copies leave the south edge, one above each bank column, and each
-column's launch, park and wake registers lie at the south edge above it.
-The top routes the links of banks 2 and 3 from vas_park's south edge down
-over banks 0 and 1 on M7.
+In vas_park, the two record SRAMs stand side by side against the north edge,
+R0 with their pins west, and end at the central channel's west edge, over bank
+0's control pins.  The 5.3 um strip below them holds the launch, park and wake
+registers of the south pins.  Each south pin sits over the bank pin that it
+connects to: attr_west_data bit k directly above bank 0's attr_data bit k,
+attr_east_data above bank 1's, and each bank's control pins above that bank
+column's, shifted to the nearest free track.  The clock, reset and scan pins
+are at the middle of the south edge, and the sc_* pins spread along the north
+edge outside the memories.  The top routes the links of banks 2 and 3 from
+vas_park's south edge down over banks 0 and 1 on M7.
 
 Pins
 ~~~~
 
-North and south pins stay west of x = 198 um (78% of the base width), which
-keeps them out of the east-most 12% of both outlines (0.88 x 228.6 = 201 um in
-the reduced one).  gpu_clk enters at x = 128 um, below the central channel.
-The return bits of the four ports are interleaved along the west edge (bit i of
-ports 0 to 3 side by side), and the ts_* pins lie on the east edge beside the
-coordinator region.
+North and south pins stay west of 0.78 of the base width less 1 um
+(x = 229.1 um), which keeps them out of the east-most 12% of both outlines
+(0.88 x 265.55 = 233.7 um in the reduced one).  gpu_clk enters below the
+central channel (x = 148.6 um), with the register port's pins west of it and
+the scan pins east of it.  On the west edge the reference pins face the
+middle channel, and the return pins are spread below and above them.  Bit i of
+ports 0 to 3 stand side by side on both buses.  The ts_* pins lie on the east
+edge beside the coordinator region.
 
 Reduced revision
 ~~~~~~~~~~~~~~~~
 
-The reduced revision removes 25.4 um (10% of the width) from the east edge and
-is 228.6 x 381 um (height 1.67 times the width).  The partitions keep their
-databases and positions.  The bank array ends at x = 224 um, 4.6 um inside the
-new edge, and the coordinator region keeps 25.6 um.  The east reserve held
-only top cells that may move, so the top is re-placed and re-routed from the
-same netlist.  West, north and south pins keep their shapes and layers, and
-the ts_* pins move onto the new edge in the same order.  It is signed off as
-variant reduced under the same limits, with a frozen table against the base
-database and a pin comparison.
+The reduced revision removes 10% of the width (29.51 um) from the east edge
+and is 265.55 x 442.80 um (height 1.67 times the width).  The new edge lies
+4 um inside the east reserve and 4.05 um east of banks 1 and 3, and the
+coordinator region keeps its full width.  The partitions keep their databases
+and positions.  The east reserve held only top cells that may move, so the top
+is re-placed and re-routed from the same netlist.  West, north and south pins
+keep their shapes and layers, and the ts_* pins move onto the new edge in the
+same order.  It is signed off as variant reduced under the same limits, with a
+frozen table against the base database and a pin comparison.  The reduced
+revision has not been built.
 
 Routing
 -------
 
-Partitions route on M1 to M6 with their supply straps on M6.  The top routes
+Partitions route on M1 to M6.  Their grids have M5 and M6 straps, and the M6
+straps are the partitions' supply pins.  The top routes
 signals on M1 to M7, and over a partition only on M7.  M8 and M9 carry power.
 The pitches come from the ASAP7 technology LEF.
 
@@ -513,38 +567,41 @@ M9    vertical    80
 ===== =========== ==========
 
 A horizontal channel of 12 um has 333 M2, 250 M4 and 187 M6 tracks along it,
-770 in all.  The platform's M2 track pattern uses 7 of every 7.5 pitches in a
-0.270 um row, which leaves 748, and the platform's global-route setting,
-which takes 25% off every layer's capacity, leaves about 560.  The central vertical channel has the same
-counts on M3, M5 and M7.
+770 in all, and the central channel has the same counts on M3, M5 and M7.  The
+platform's M2 track pattern uses 7 of every 7.5 pitches in a 0.270 um row,
+which leaves 748, and the platform's global-route setting, which takes 25% off
+every layer's capacity, leaves about 560.
 
-================================ ======== ========== ========== ==========
-Region                           Width    Tracks     Signals    Use of
-                                 (um)     (raw)      (estimate) 75% tracks
-================================ ======== ========== ========== ==========
-channel above banks 0 and 1      12       770        370        66%
-channel between the bank rows    12       770        370        66%
-central channel                  12       770        380        66%
-west strip, between bank rows    32       2,054      860        56%
-west strip, port pins grouped    16       1,027      1,396      181%
-west strip, bits interleaved     20       1,283      860        89%
-================================ ======== ========== ========== ==========
+Each horizontal channel carries the request and return buses of the bank east
+of the central channel below it, the retire broadcast and a few status
+pulses.  The central channel carries bank 1's and bank 3's buses, the clock
+trunk, and scan and reset.  The links between vas_park and banks 0 and 1 cross
+the upper channel on vertical layers, and those of banks 2 and 3 run on M7
+over banks 0 and 1.
 
-Each horizontal channel carries one bank's request (68 signals and ready) and
-return (288 signals and ret_credit), the retire broadcast and a few status
-pulses.  The central channel carries bank 1's and bank 3's buses over separate
-heights, the clock trunk, and scan and reset.  The links between vas_park and
-banks 0 and 1 cross the upper channel on vertical layers.  Those of banks 2
-and 3 (about 390 each, the attribute copy included) run on M7 over banks 0 and
-1, which have 1,406 M7 tracks across their width.
+The first global route of the top (runs/groute_vas_top.rst, SLOTS 256) counts
+the nets that cross the busiest cut of each region on the region's own layers:
 
-At the cut between the bank rows, the west strip is crossed by about 574 return
-wires (half of each bank's 287 bits reach slices on the other side), 268
-reference wires (four ports of 67 bits going to the far row's queues) and about
-20 control signals.  The first plan's 16 um strip fails this count and a 20 um
-strip passes it only tightly.  At 32 um the strip has room, and M7 over banks 0
-and 2 stays free for north-south runs.  The first global route of the top
-checks every count.
+=========================== ====== ====== ===== ===========
+Region                      Wires  Tracks Use   Busiest cut
+=========================== ====== ====== ===== ===========
+central channel (11.52 um)  367    740    50%   y = 343
+middle channel (11.95 um)   504    765    66%   x = 37
+upper channel (11.95 um)    520    765    68%   x = 37
+west strip (35.7 um)        2,240  2,292  98%   y = 168
+M7 over banks 0 and 2       211    1,674  13%   y = 192
+M7 over banks 1 and 3       225    1,674  13%   y = 192
+=========================== ====== ====== ===== ===========
+
+The router ends with an overflow of 4 tracks on 4 gcell edges.  The
+horizontal channels carry 500 to 520 wires each, against about 370 first
+counted, because the buses of banks 1 and 3 meet the queue logic only at the
+channel's west mouth, where the busiest cut lies.  The west strip's
+north-south runs fill its own tracks, while M7 over banks 0 and 2, kept for
+these runs, carries mostly the attribute copy for bank 2.  The tightest area
+(139% of what detailed routing can fill) lies in the strip just below the
+middle channel, where the reference pins and bank 3's returns come in.  It is
+the detailed router's risk, and detailed routing has not been run.
 
 Clocks
 ------
@@ -552,7 +609,7 @@ Clocks
 ================ =========== ============================ ==============================
 Clock            Period      Source                       Domain
 ================ =========== ============================ ==============================
-gpu_clk          1.176 ns    south pin, x = 128 um        everything except the register
+gpu_clk          1.176 ns    south pin, x = 148.6 um      everything except the register
                                                           port's cfg_clk side
 cfg_clk          5.0 ns      south pin, asynchronous      register port, cfg_clk side
 ================ =========== ============================ ==============================
@@ -567,7 +624,8 @@ insertion, so that every sink meets one target latency L, which the front end
 and the shader cores also use.  Port budgets therefore count from L.
 
 Insertion delay is at most 600 ps at every corner.  The budget is set at the
-slow corner, where delays are largest.
+slow corner, where delays are largest.  No clock tree has been built yet, so
+the figures below are the budget and not results.
 
 ============================================== ===============================
 Segment                                        Budget at SS, 0.63 V, 100 C
@@ -593,9 +651,11 @@ worst pair of sinks                            90 ps
 
 The clock trees use LVT cells at every level, so they scale together between
 the corners and the window holds at FF as well.  Clock gates (vas_clock_gate,
-test enable on scan_en) sit on the wide data registers: the wake registers,
-the return queue entries, the port output entries, the request queue entries
-and the attribute buffer entries.
+test enable on scan_en) sit on the wide data registers: the bank's wake
+register and output register, vas_park's attribute buffer entries, launch and
+park queue entries and attribute copies, and the top's request queue entries,
+return queue entries and port output entries.  The first synthesis keeps all
+of them (2 per bank, 66 in vas_park and 72 in vas_top, runs/synthesis.rst).
 
 Timing budgets
 --------------
@@ -614,26 +674,54 @@ reg_*        2.0 ns              2.965 ns (cfg_clk, 5.0 ns)
 scan_*       2.0 ns              7.965 ns (shift clock, 10 ns)
 ============ =================== ===================================
 
-Every partition port except clock, reset and scan is registered inside the
-partition next to its pin.  Each such port gets 250 ps of the cycle inside its
-partition, uncertainty included, and the top's route between the two
-registers gets the rest (891 ps, or 641 ps between two partitions).  The
-longest top route is bank 1's return in cycle 6, about 450 um from its west
-pins through the central and upper channels to a slice at the south end of
-the strip.  With repeaters in the channels and the strip it takes an
-estimated 500 ps.  The attribute copy to banks 2 and 3 runs about 160 um on
-M7 without repeaters, which the platform's M7 resistance and capacitance
-(12.5 ohm and 0.147 fF per um) put under 100 ps.
+The sc_* registers are vas_park's, right below the block's north pins.
+vas_park's constraints give the top's pin buffer 100 ps of the 501 ps, which
+leaves 401 ps for the partition.
 
-rst_n of each partition comes from the top's distribution register and fans
-out to every flip-flop of the partition as a synchronous reset.  The top's
-route to the partition pin gets 300 ps and the partition's buffer tree the
-rest of the cycle.
+Every partition port except clock and scan is registered inside the
+partition next to its pin, rst_n included.  Each such port gets 261 ps of the
+1,141 ps left after uncertainty inside its partition, and the top gets 880 ps
+for its own logic and route (flow/sdc).  The longest top routes are the
+request crossbar's paths into banks 1 and 3 and bank 1's return, 330 to 420 um
+of wire through the central and horizontal channels.
+
+==================== ============== ========= =========== ===========================
+Level                Synthesis      Placement Global      Worst path after placement
+                     (estimate)               route
+==================== ============== ========= =========== ===========================
+vas_bank             +1 ps          +79.1 ps  not run     cycle 3 compare into the
+                                                          check stage
+vas_park             +9 ps          +35.8 ps  not run     attribute copy output
+                                                          registers to their pins
+vas_top              +4 ps          -17.5 ps  -76.6 ps    replay port to the REFS
+                                                          counter
+==================== ============== ========= =========== ===========================
+
+The figures are WNS at SS in the functional mode, before any clock tree,
+from runs/synthesis.rst, runs/place_vas_bank.rst, runs/place_vas_park.rst,
+runs/place_vas_top.rst and runs/groute_vas_top.rst.  They rest on the SRAMs'
+typical views and are estimates.  The top's placement meets its target of
+-59 ps.  The REFS counter adds the four ports' accepted references in one
+cycle, 28 gates deep and 400 um from port 0.  Registering the accepted pulses
+beside the counter, or counting in two cycles, would take it off the critical
+list.  At the global route the worst paths are the request crossbar's into
+banks 1 and 3 (TNS -5,505 ps), which cross the top in one cycle.  The two
+spare cycles of the hit latency are kept for pipeline registers on these
+paths.  The first synthesis also found the bank's req_ready feeding 825 ps of
+the top's queue logic before a register, which misses once the route from
+banks 1 and 3 takes more than about 35 ps (runs/synthesis.rst).  None of
+these fixes is in the RTL yet.
+
+rst_n of each partition comes from the top's distribution register and is
+registered once more inside the partition next to its pin, which then drives
+the partition's synchronous reset tree over a full cycle.
 
 LVT is the base flavour at every level.  SLVT cells go only on paths that LVT
 cannot close, the bank's cycle 4 first.  Each level keeps its SLVT cells at or
 below 25% of its own cells, so the total (each bank counted four times) stays
-within the limit of 25%.
+within the limit of 25%.  After placement the shares are 4.0% in the bank,
+8.9% in vas_park and 11.3% in vas_top (runs/place_vas_bank.rst, runs/place_vas_park.rst and
+runs/place_vas_top.rst).
 
 Power
 -----
@@ -643,6 +731,7 @@ the top's drop at that partition's supply pins, so the limit is shared out.
 The top's grid (M8 and M9, fed from bumps on M9) carries the whole block's
 current across the die, while a partition's grid only spreads its own current
 from its M6 straps to the cell rails, so the top takes the larger share.
+The grids are built at placement, and no IR drop analysis has run yet.
 
 ============ ========== ==================
 Level        Share      At 0.63 V (SS)
@@ -663,8 +752,11 @@ Resets and the register port
 
 Each reset asserts asynchronously and is released through its own two-stage
 synchronizer (vas_reset_sync).  The top drives one distribution register per
-partition, and one for its own logic, from the gpu_clk synchronizer, so every
-level leaves reset in the same cycle.  Other flip-flops use a synchronous
+partition, and one for its own logic, from the gpu_clk synchronizer.  Each
+partition registers its rst_n once more next to its pin, so the partitions
+leave reset one cycle after the top's own logic, and the gpu_clk logic has
+left reset by the fourth rising edge after gpu_rst_n rises.  Nothing crosses a
+partition boundary in that cycle (Partition interfaces, Reset).  Other flip-flops use a synchronous
 reset or none, because ASAP7 has no scan flip-flop with an asynchronous reset.
 In shift mode scan_mode passes the reset pins straight through.
 
@@ -706,52 +798,29 @@ reset synchronizers.  Chains stay within one clock domain and one level and
 are at most 2,500 flip-flops long.  Each partition brings its chains out to
 its own scan ports, and the top connects them to scan_in and scan_out one to
 one, so the partition databases do not depend on the top.  The chain counts
-are those of vas_pkg.
+are those of vas_pkg, and the chains are stitched after placement.
 
-=============== ======= =============== =========================== ==========================
-Level           Chains  scan_in bits    Flip-flops (estimate)       Longest chain (estimate)
-=============== ======= =============== =========================== ==========================
-vas_bank b      4       4b to 4b+3      7,026                       1,757
-vas_park        4       16 to 19        7,286                       1,822
-vas_top gpu_clk 7       20 to 26        14,953                      2,137
-vas_top cfg_clk 1       27              about 85                    about 85
-=============== ======= =============== =========================== ==========================
+=============== ======= ============ ==================================
+Level           Chains  scan_in bits Flip-flops per chain after placement
+=============== ======= ============ ==================================
+vas_bank b      4       4b to 4b+3   1,772 to 1,773
+vas_park        4       16 to 19     1,949 to 1,950
+vas_top gpu_clk 7       20 to 26     2,173 to 2,174
+vas_top cfg_clk 1       27           83
+=============== ======= ============ ==================================
 
-The top's gpu_clk chains are the fullest, with 14% left before a chain
-reaches 2,500.  One load through the longest chain takes about 21 us at
-100 MHz.
+The figures are those of runs/place_vas_bank.rst, runs/place_vas_park.rst
+and runs/place_vas_top.rst, with SLOTS at 256.  The top's gpu_clk chains are
+the fullest, with 13% left before a chain reaches 2,500.  One load through
+the longest chain takes about 22 us at 100 MHz.
 
-First synthesis and RTL freeze
-------------------------------
+RTL freeze
+----------
 
-The first synthesis replaces the estimates above.  Its counts are entered
-here from its run record, and SLOTS is then chosen.
-
-+-----------------------------+------------------+--------------------------+
-| Figure                      | Estimate         | First synthesis          |
-+=============================+==================+==========================+
-| vas_bank cells              | 20,000           | not yet run              |
-+-----------------------------+------------------+--------------------------+
-| vas_bank flip-flops         | 7,026            | not yet run              |
-+-----------------------------+------------------+--------------------------+
-| vas_bank cell area (um2)    | 3,507            | not yet run              |
-+-----------------------------+------------------+--------------------------+
-| vas_park cells              | 19,000           | not yet run              |
-+-----------------------------+------------------+--------------------------+
-| vas_park flip-flops         | 7,286            | not yet run              |
-+-----------------------------+------------------+--------------------------+
-| vas_park cell area (um2)    | 3,510            | not yet run              |
-+-----------------------------+------------------+--------------------------+
-| vas_top cells               | 38,263           | not yet run              |
-+-----------------------------+------------------+--------------------------+
-| vas_top flip-flops          | 14,953           | not yet run              |
-+-----------------------------+------------------+--------------------------+
-| vas_top cell area (um2)     | 7,149            | not yet run              |
-+-----------------------------+------------------+--------------------------+
-| SLOTS                       | 256              | not yet chosen           |
-+-----------------------------+------------------+--------------------------+
-| outline (um)                | 254 x 381        | not yet placed           |
-+-----------------------------+------------------+--------------------------+
+The first synthesis and placement of every level have run (Area, Floorplan),
+and SLOTS is set to 192.  The final counts come from the synthesis at SLOTS
+192 and go into the size table under Area, and the outlines follow from it as
+described under Floorplan.
 
 RTL freeze: not declared.  The outline joins the locked limits as a goal on
 the die area at RTL freeze.
