@@ -1,15 +1,18 @@
 vas_park floorplan and placement
 ================================
 
-Netlist: synthesis stamp ``c9327ba8f5da`` (20,218 cells, 7,799 flip-flops,
-3,541 um2 of standard cells, 2 SRAMs of 1,405 um2).  Target: ``make
-place-vas_park``.
+Netlist: synthesis stamp ``3aa08242490a`` at SLOTS = 192 (20,218 cells, 7,799
+flip-flops, 3,541 um2 of standard cells, 2 SRAMs of 1,405 um2).  Target:
+``make place-vas_park``.  The SLOTS = 256 figures of stamp ``c9327ba8f5da``
+are kept as the earlier column.  vas_park holds no slot state, so its netlist
+has the same size at both values, and it was synthesized again only because
+the package changed.
 
 Outline
 -------
 
 ================================== =========================================
-Term                               Value
+Term                               Value (both sizes)
 ================================== =========================================
 cells after scan and growth        (3,541 + 569) x 1.12 = 4,603 um2
 taps                               57 um2
@@ -26,7 +29,7 @@ Floorplan
 
 The two record memories stand side by side against the north edge, in R0 with
 pins west, and end at the central channel's west edge, so they sit over bank
-0's control pins (x = 74.4 and 101.9 um).  The 5.3 um strip below them holds
+0's control pins (x = 67.5 and 95.0 um).  The 5.3 um strip below them holds
 the launch, park and wake registers of the south pins.  The south pins sit
 over their bank's pins: ``attr_west_data`` bit k directly above bank 0's
 ``attr_data`` bit k, ``attr_east_data`` above bank 1's, and each bank's
@@ -34,29 +37,36 @@ control pins above that bank column's, shifted to the nearest free track.
 The clock, reset and scan pins are at the middle of the south edge, and the
 ``sc_*`` pins spread along the north edge outside the memories.
 
+The banks are 7 um narrower at 192 slots, so the memories moved 6.9 um west
+with bank 0's control pins.  vas_park now ends 18.4 um short of bank 1's
+east edge (32.3 um at 256 slots), and the control pins that bank 1's column
+would put past that end are packed into the last 30 um of the south edge, at
+about twice the density of the rest.
+
 .. image:: place_vas_park.png
 
 Results
 -------
 
-================== ==========
-Figure             Placement
-================== ==========
-WNS (SS, func)     +35.8 ps
-TNS                0
-hold WNS (ideal)   +3.9 ps
-utilization        51.5%
-cells              24,862
-SLVT share         8.9%
-scan chains        1,949 to 1,950 flops, 4 chains
-scan_en port loads 7
-================== ==========
+================== ================= =================
+Figure             SLOTS = 256       SLOTS = 192
+================== ================= =================
+WNS (SS, func)     +35.8 ps          +53.9 ps
+TNS                0                 0
+hold WNS (ideal)   +3.9 ps           +5.6 ps
+utilization        51.5%             51.5%
+cells              24,862            25,021
+SLVT share         8.9%              8.4%
+scan chains        4 of 1,949 to     4 of 1,949 to
+                   1,950 flops       1,950 flops
+scan_en port loads 7                 3
+================== ================= =================
 
-Worst paths, all met, are the output registers of the attribute copies, which
+Worst paths, all met, are the output registers of the bank links, which
 drive pins across the partition's width::
 
-  35.8 u_attr.attr_west_data[50]$_SDFF_PP0_ -> attr_west_data[50]
-  56.4 u_attr.attr_east_data[181]$_SDFF_PP0_ -> attr_east_data[181]
+  53.9 u_attr.bank_attr_entry[8]$_SDFFE_PP0P_ -> bank_attr_entry[8]
+  76.4 u_attr.attr_west_data[71]$_SDFF_PP0_ -> attr_west_data[71]
 
 The run ends with the placement, grid, clocked and timed checks passed, and
 the floorplan check passes all nine items.  The clock tree, routing and hold

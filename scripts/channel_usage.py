@@ -34,9 +34,10 @@ def read_guides(path):
 
 
 def read_congestion(path):
+    """Overflowing gcell edges of the router's congestion file, or None where it wrote none."""
     markers = []
     if not pathlib.Path(path).exists():
-        return markers
+        return None
     capacity = usage = None
     for line in pathlib.Path(path).read_text().splitlines():
         match = re.search(r"capacity:(\d+) usage:(\d+)", line)
@@ -179,13 +180,18 @@ def main():
     for name, region, direction, layers, marker_boxes in regions:
         wires, at = crossing(boxes, region, direction, layers, gcell)
         capacity = tracks(region, direction, layers)
+        axis = "y" if direction == "V" else "x"
+        line = f"{name:24} {wires:6d} {capacity:6d} {100.0 * wires / capacity:5.1f}% {axis}={at:6.1f} "
+        # without the router's file the overflow by region is unknown, which must not read as zero
+        if markers is None:
+            lines.append(line + f"{'-':>9} {'-':>7}")
+            continue
         inside = [marker for marker in markers
                   if any(x1 <= marker[0] <= x2 and y1 <= marker[1] <= y2 for x1, y1, x2, y2 in marker_boxes)]
         overflow = sum(marker[2] for marker in inside)
-        axis = "y" if direction == "V" else "x"
-        lines.append(f"{name:24} {wires:6d} {capacity:6d} {100.0 * wires / capacity:5.1f}% {axis}={at:6.1f} "
-                     f"{overflow:9d} {len(inside):7d}")
-    lines.append(f"router overflow {router_overflow(args.log)}, congested gcell edges {len(markers)}, "
+        lines.append(line + f"{overflow:9d} {len(inside):7d}")
+    edges = "not reported" if markers is None else len(markers)
+    lines.append(f"router overflow {router_overflow(args.log)}, congested gcell edges {edges}, "
                  f"gcells over capacity in the map {over} (gcell {gcell:.2f} um)")
     text = "\n".join(lines) + "\n"
     pathlib.Path(args.report).write_text(text)

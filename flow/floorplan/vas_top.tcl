@@ -32,9 +32,13 @@ place_block [lindex [instances_of vas_park] 0] {*}$plan_park_origin R0
 
 # tile table memory in the coordinator region against vas_park, pins east toward the tile-close pins
 set table [lindex [instances_of fakeram7_128x64] 0]
+set table_width [expr {[[$table getMaster] getWidth] / 1000.0}]
 set table_height [expr {[[$table getMaster] getHeight] / 1000.0}]
 lassign $plan_coordinator coordinator_x coordinator_y
-set table_x [snap [expr {$coordinator_x + 2.0}] 0.054]
+
+# Where the region is narrower than the memory and a 2 um gap, the memory keeps out of the east
+# reserve and gives up part of the gap.
+set table_x [snap [expr {min($coordinator_x + 2.0, $plan_reserve_x - $table_width)}] 0.054]
 set table_y [snap [expr {$plan_height - 8.0 - $table_height}] 0.048]
 place_block $table $table_x $table_y MY
 
@@ -48,6 +52,31 @@ foreach channel [list $plan_channel_central $plan_channel_middle $plan_channel_u
     [expr {round($x2 * 1000)}] [expr {round($y2 * 1000)}]]
   $blockage setSoft
 }
+
+# Nets from vas_park to the banks get no buffers at the top.  Their straight way runs on M7 over a
+# bank, where no cell can stand, so repair's buffers went to the west strip and the channels and
+# dragged the attribute copies round through them.  Both ends have a pin buffer, and 170 um of M7
+# takes a small part of the 880 ps that the partitions leave the top.
+set partition_nets {}
+foreach net [$block getNets] {
+  if {[llength [$net getBTerms]] > 0 || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set ends 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] || ![string match vas_* [$master getName]]} {
+      set ends -1
+      break
+    }
+    incr ends
+  }
+  if {$ends >= 2} {
+    lappend partition_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $partition_nets]
+puts "partition nets without buffers: [llength $partition_nets]"
 
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2.0 -halo_width_y 2.0

@@ -3,6 +3,14 @@ read_db $layout_dir/place.odb
 load_constraints
 hook checks
 
+# The top gets its setup repair here, since placement repairs only slew, load and fanout.  Its
+# longest path, from the ports' accepted flags into the reference counter, moves with every
+# placement, and repair must see it before the route fixes the buffers' places.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
 # Signals route on M2 to M7.  The partitions hold M1 to M6 under their outlines, so only M7
 # crosses them.
 set_routing_layers -signal M2-M7 -clock M2-M7

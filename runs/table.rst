@@ -1,0 +1,38 @@
+Layout runs
+===========
+
+Each row is a run that decided something, with its figures at the last stage
+that it reached.  Timing is at SS in the functional mode with ideal clocks,
+so hold is only indicative.  Overflow is the global router's count of gcell
+edges short of tracks.  No run has reached detailed routing, so no DRC count
+exists yet.  The records named in the last column give the netlists, the
+settings and the figures of the earlier stages.
+
+===== ======== ===== ============= ========== ========== ======== ======== ======== ================== ===== ======================
+Run   Level    SLOTS Stage reached WNS (ps)   TNS (ps)   Hold WNS Overflow DRC      Die (um)           Util  Record
+                                                         (ps)
+===== ======== ===== ============= ========== ========== ======== ======== ======== ================== ===== ======================
+B1    vas_bank 256   placement     +79.1      0          +5.6     --       not run  107.136 x 153.360  49.7% place_vas_bank.rst
+P1    vas_park 256   placement     +35.8      0          +3.9     --       not run  193.536 x 58.050   51.5% place_vas_park.rst
+T-A   vas_top  256   global route  -128.1     -16,497    n/a      3,454    not run  strip 20.2 um      n/a   place_vas_top.rst
+T-B   vas_top  256   global route  +34.3      0          n/a      36,467   not run  strip 34.6 um      n/a   place_vas_top.rst
+T-C   vas_top  256   global route  -556.3     -365,294   n/a      1,480    not run  strip 34.6 um      n/a   place_vas_top.rst
+T-D   vas_top  256   global route  +37.6      0          n/a      2        not run  strip 34.6 um      n/a   place_vas_top.rst
+T1    vas_top  256   global route  -76.6      -5,505     n/a      4        not run  295.056 x 442.800  n/a   groute_vas_top.rst
+B2    vas_bank 192   placement     +100.0     0          +5.7     --       not run  100.224 x 144.720  50.0% place_vas_bank.rst
+P2    vas_park 192   placement     +53.9      0          +5.6     --       not run  193.536 x 58.050   51.5% place_vas_park.rst
+T2    vas_top  192   global route  -8.7       -8.7       +4.6     1,636    not run  281.016 x 421.740  67.7% groute_vas_top.rst
+T3    vas_top  192   global route  -137.0     -797.5     +5.5     176      not run  281.016 x 421.740  67.4% groute_vas_top.rst
+T4    vas_top  192   global route  +50.8      0          +5.5     176      not run  281.016 x 421.740  67.4% groute_vas_top.rst
+T5    vas_top  192   global route  +101.6     0          +4.5     880      not run  281.016 x 421.740  67.4% groute_vas_top.rst
+===== ======== ===== ============= ========== ========== ======== ======== ======== ================== ===== ======================
+
+The WNS and TNS of runs T-A to T-D are the figures that ``place_vas_top.rst``
+gives for them, on an earlier top netlist.  T1 reached -17.5 ps at placement,
+and its route lost the rest on the request crossbar's paths to banks 1 and 3.
+T2 is the first run at 192 slots, whose overflow came from buffers on the
+attribute copies.  T3 keeps the nets between the partitions free of buffers,
+T4 adds the setup repair before the route (its repeat with the router's
+rounds left at their default gave the same figures), and T5 moves the tile
+table memory out of the east reserve.  The utilization of the top counts the
+partitions as macros.
