@@ -64,18 +64,6 @@ module vas_bank
   localparam logic [1:0] SLOT_IN_FLIGHT = 2'd1;
   localparam logic [1:0] SLOT_SHADED = 2'd2;
 
-  function automatic logic [SET_BITS-1:0] set_of(input logic [KEY_BITS-1:0] key);
-    logic [REST_BITS-1:0] rest;
-    rest = REST_BITS'(mix_key(key) >> 2);
-    return SET_BITS'(rest % REST_BITS'(SETS));
-  endfunction
-
-  function automatic logic [TAG_BITS-1:0] tag_of(input logic [KEY_BITS-1:0] key);
-    logic [REST_BITS-1:0] rest;
-    rest = REST_BITS'(mix_key(key) >> 2);
-    return TAG_BITS'(rest / REST_BITS'(SETS));
-  endfunction
-
   function automatic logic [WAY_BITS-1:0] lowest_way(input logic [WAYS-1:0] ways);
     logic [WAY_BITS-1:0] index;
     index = '0;
@@ -149,6 +137,8 @@ module vas_bank
   logic [SEQ_BITS-1:0]   head_seq;
   logic [RTAG_BITS-1:0]  head_rtag;
   logic [1:0]            head_port;
+  logic [SET_BITS-1:0]   head_set;
+  logic [TAG_BITS-1:0]   head_tag;
   logic                  admit;
 
   vas_bank_input u_input (
@@ -165,7 +155,9 @@ module vas_bank
     .head_key   (head_key),
     .head_seq   (head_seq),
     .head_rtag  (head_rtag),
-    .head_port  (head_port)
+    .head_port  (head_port),
+    .head_set   (head_set),
+    .head_tag   (head_tag)
   );
 
   // attribute write capture and wake register
@@ -208,7 +200,7 @@ module vas_bank
   logic                  match_has_slot;
   logic [WAY_BITS-1:0]   match_way;
   logic                  lookup_active;
-  logic [KEY_BITS-1:0]   lookup_key;
+  logic [TAG_BITS-1:0]   lookup_tag;
   logic                  lookup_has_slot;
   logic [WAY_BITS-1:0]   lookup_way;
   logic [SET_BITS-1:0]   lookup_set;
@@ -216,7 +208,10 @@ module vas_bank
   logic                  drain;
   logic                  vacate;
   logic [KEY_BITS-1:0]   compare_key;
+  logic [SET_BITS-1:0]   compare_set;
+  logic [TAG_BITS-1:0]   compare_tag;
   logic [KEY_BITS-1:0]   check_key;
+  logic [TAG_BITS-1:0]   check_tag;
   logic [SET_BITS-1:0]   check_set;
   logic [ENTRY_BITS-1:0] check_entry;
   logic                  allocate_slot;
@@ -229,13 +224,15 @@ module vas_bank
   ) u_entries (
     .clk               (gpu_clk),
     .reset_n           (reset_n),
-    .match_key         (compare_key),
+    .match_tag         (compare_tag),
+    .match_set         (compare_set),
+    .match_bank        (bank_of(compare_key)),
     .match             (match),
     .match_has_slot    (match_has_slot),
     .match_way         (match_way),
     .lookup_entry      (attr_entry_q),
     .lookup_active     (lookup_active),
-    .lookup_key        (lookup_key),
+    .lookup_tag        (lookup_tag),
     .lookup_has_slot   (lookup_has_slot),
     .lookup_way        (lookup_way),
     .lookup_set        (lookup_set),
@@ -243,7 +240,8 @@ module vas_bank
     .lowest_free       (entry_lowest_free),
     .activate          (activate),
     .activate_entry    (entry_lowest_free),
-    .activate_key      (check_key),
+    .activate_tag      (check_tag),
+    .activate_bank     (bank_of(check_key)),
     .activate_has_slot (allocate_slot),
     .activate_way      (allocate_way),
     .activate_set      (check_set),
@@ -364,17 +362,12 @@ module vas_bank
     end
   end
 
-  // cycle 2: set, tag and tag read, or the bubble's tag write
-  logic [SET_BITS-1:0]   head_set;
-  logic [TAG_BITS-1:0]   head_tag;
-  logic [TAG_BITS-1:0]   lookup_tag;
+  // cycle 2: tag read, or the bubble's tag write of the tag that the entry
+  // kept from its allocation
   logic [SET_BITS-1:0]   tag_addr;
   logic [WAYS-1:0]       tag_ce;
   logic [WAYS-1:0][TAG_BITS-1:0] tag_rdata;
 
-  assign head_set = set_of(head_key);
-  assign head_tag = tag_of(head_key);
-  assign lookup_tag = tag_of(lookup_key);
   assign tag_addr = attr_pending ? lookup_set : head_set;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_tag
@@ -395,8 +388,6 @@ module vas_bank
   logic [SEQ_BITS-1:0]   compare_seq;
   logic [RTAG_BITS-1:0]  compare_rtag;
   logic [1:0]            compare_port;
-  logic [SET_BITS-1:0]   compare_set;
-  logic [TAG_BITS-1:0]   compare_tag;
   logic [ENTRY_BITS-1:0] compare_entry;
   logic                  compare_has_slot;
   logic [WAY_BITS-1:0]   compare_way;
@@ -490,6 +481,7 @@ module vas_bank
 
   always_ff @(posedge gpu_clk) begin
     check_key <= compare_key;
+    check_tag <= compare_tag;
     check_seq <= compare_seq;
     check_rtag <= compare_rtag;
     check_port <= compare_port;

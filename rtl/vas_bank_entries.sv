@@ -7,7 +7,9 @@ module vas_bank_entries
   input  logic                  reset_n,
 
   // cycle 3 compare
-  input  logic [KEY_BITS-1:0]   match_key,
+  input  logic [TAG_BITS-1:0]   match_tag,
+  input  logic [SET_BITS-1:0]   match_set,
+  input  logic [1:0]            match_bank,
   output logic [ENTRIES-1:0]    match,
   output logic                  match_has_slot,
   output logic [WAY_BITS-1:0]   match_way,
@@ -15,7 +17,7 @@ module vas_bank_entries
   // attribute write lookup
   input  logic [ENTRY_BITS-1:0] lookup_entry,
   output logic                  lookup_active,
-  output logic [KEY_BITS-1:0]   lookup_key,
+  output logic [TAG_BITS-1:0]   lookup_tag,
   output logic                  lookup_has_slot,
   output logic [WAY_BITS-1:0]   lookup_way,
   output logic [SET_BITS-1:0]   lookup_set,
@@ -27,7 +29,8 @@ module vas_bank_entries
   // updates
   input  logic                  activate,
   input  logic [ENTRY_BITS-1:0] activate_entry,
-  input  logic [KEY_BITS-1:0]   activate_key,
+  input  logic [TAG_BITS-1:0]   activate_tag,
+  input  logic [1:0]            activate_bank,
   input  logic                  activate_has_slot,
   input  logic [WAY_BITS-1:0]   activate_way,
   input  logic [SET_BITS-1:0]   activate_set,
@@ -42,16 +45,18 @@ module vas_bank_entries
   localparam logic [1:0] DRAINING = 2'd2;
 
   logic [ENTRIES-1:0][1:0]          state;
-  logic [ENTRIES-1:0][KEY_BITS-1:0] key;
+  logic [ENTRIES-1:0][TAG_BITS-1:0] tag;
+  logic [ENTRIES-1:0][1:0]          bank;
   logic [ENTRIES-1:0]               has_slot;
   logic [ENTRIES-1:0][WAY_BITS-1:0] way;
   logic [ENTRIES-1:0][SET_BITS-1:0] set;
   logic [ENTRIES-1:0]               free;
 
+  // tag, set and bank bits together stand for the whole key
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     assign active[entry] = (state[entry] == ACTIVE);
     assign free[entry] = (state[entry] == FREE);
-    assign match[entry] = active[entry] & (key[entry] == match_key);
+    assign match[entry] = active[entry] & (tag[entry] == match_tag) & (set[entry] == match_set) & (bank[entry] == match_bank);
   end
 
   // the match is one-hot, so an or of the selected fields is enough
@@ -74,7 +79,7 @@ module vas_bank_entries
   end
 
   assign lookup_active = active[lookup_entry];
-  assign lookup_key = key[lookup_entry];
+  assign lookup_tag = tag[lookup_entry];
   assign lookup_has_slot = has_slot[lookup_entry];
   assign lookup_way = way[lookup_entry];
   assign lookup_set = set[lookup_entry];
@@ -96,7 +101,8 @@ module vas_bank_entries
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (activate && activate_entry == ENTRY_BITS'(entry)) begin
-        key[entry] <= activate_key;
+        tag[entry] <= activate_tag;
+        bank[entry] <= activate_bank;
         has_slot[entry] <= activate_has_slot;
         way[entry] <= activate_way;
         set[entry] <= activate_set;
