@@ -172,8 +172,8 @@ runs/wake_registers.rst      trial of a second wake register per bank, reverted
        and tag = rest div SETS, which is exact for 48 to 64 sets.
      - reference model self-test for 48 to 64 sets, test=hazards with keys
        that differ only above the set bits
-     - Passed: the self-test, and test=hazards at SLOTS 256. test=hazards at
-       SLOTS 192 not run.
+     - Passed: the self-test, and every bench run but the known workload miss
+       at SLOTS 256 and at SLOTS 192 (runs/slots.rst).
    * - 13
      - The next attribute return for a bank overwrites its wake register
        while woken quads of the previous return still read it, and those

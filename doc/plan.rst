@@ -30,8 +30,9 @@ vas_top      top     replay ports, request and return crossbars,      1 fakeram7
 The cell counts are those of the first synthesis (runs/synthesis.rst), without
 the SRAM macros and the partitions.  The four banks are one database placed
 four times, all R0.  The sizing parameter SLOTS (vertex slots per bank, four
-ways, SLOTS/4 sets) is set to 192, the value of the accepted range (192 to
-256) nearest the bank's estimate of 20,000 cells.  The SRAM count (27) does
+ways, SLOTS/4 sets) is 256.  At 192, the value nearest the bank's estimate of
+20,000 cells, the bank met the clock but its equivalence proof did not
+conclude, so SLOTS stays at 256 (runs/slots.rst).  The SRAM count (27) does
 not depend on it.  Area and Floorplan give the sizes.
 
 Pipeline
@@ -351,27 +352,26 @@ SLOTS changes only the bank, because vas_park and vas_top do not use it.
 Planned size
 ~~~~~~~~~~~~
 
-================ ========== =============== =============== ==========================================
-Level            Estimate   SLOTS 256,      SLOTS 192,      SLOTS 192
-                 (cells)    first synthesis trial
-================ ========== =============== =============== ==========================================
-vas_bank         20,000     29,558          24,682          to be filled from the synthesis at SLOTS 192
-vas_park         19,000     20,631          20,631          to be filled from the synthesis at SLOTS 192
-vas_top          14,000     40,123          40,123          to be filled from the synthesis at SLOTS 192
-block, unique    53,000     90,312          85,436          to be filled from the synthesis at SLOTS 192
-block, bank four 113,000    178,986         159,482         to be filled from the synthesis at SLOTS 192
+================ ========== =============== =============== ===============
+Level            Estimate   SLOTS 256,      SLOTS 192,      SLOTS 256,
+                 (cells)    first synthesis trial           as built
+================ ========== =============== =============== ===============
+vas_bank         20,000     29,558          24,186          29,496
+vas_park         19,000     20,631          20,216          20,216
+vas_top          14,000     40,123          40,123          40,123
+block, unique    53,000     90,312          84,525          89,835
+block, bank four 113,000    178,986         161,083         178,323
 times
-================ ========== =============== =============== ==========================================
+================ ========== =============== =============== ===============
 
-The estimates are the requirement's.  The SLOTS 192 trial synthesized the
-bank alone, so that column takes vas_park and vas_top at their first
-synthesis.  Every level is above its estimate, and the planned sizes are
-corrected to the synthesized counts:
+The estimates are the requirement's.  The last column is the synthesis of
+the built design (runs/slots.rst and the layout records); vas_park changed
+after the first synthesis.  Every level is above its estimate, and the planned
+sizes are corrected to the synthesized counts:
 
-* vas_bank is 23% over its estimate at SLOTS 192 (24,682 cells in the trial of
-  runs/synthesis.rst) and 48% over at 256.  Its planned size is the count of
-  the synthesis at SLOTS 192.
-* vas_park is 9% over (20,631 cells).  Its planned size is its synthesized
+* vas_bank is 47% over its estimate at SLOTS 256 (29,496 cells) and was 21%
+  over at 192 (24,186).  Its planned size is the count at 256.
+* vas_park is 6% over (20,216 cells).  Its planned size is its synthesized
   count.
 * vas_top is 2.9 times its estimate (40,123 cells).  Its return queues alone
   hold 9,628 flip-flops (four banks, eight entries of 256 data bits and their
@@ -382,7 +382,7 @@ corrected to the synthesized counts:
   (Laitila-VAS design review, row 22).
 
 The block as a whole is about 1.4 times the requirement's estimate of 113,000
-placed cells even with the bank at SLOTS 192, before clock tree and repair.
+placed cells, before clock tree and repair.
 
 Floorplan
 ---------
@@ -391,9 +391,7 @@ Each partition's outline is derived from its netlist by
 scripts/plan_floorplan.py: the cell area with scan, 12% more for the clock
 tree, repair and hold buffers, the taps and the SRAMs, at the level's
 utilization target and in the shape that the top's arrangement takes.  The
-outlines below are those of the placements with SLOTS at 256.  At SLOTS 192 the
-bank's outline, and with it the top's, comes from the same derivation on that
-synthesis.
+outlines below are those of the placements with SLOTS at 256.
 
 ========================= ================================== ==================================
 Term                      vas_bank (runs/place_vas_bank.rst) vas_park (runs/place_vas_park.rst)
@@ -818,9 +816,7 @@ RTL freeze
 ----------
 
 The first synthesis and placement of every level have run (Area, Floorplan),
-and SLOTS is set to 192.  The final counts come from the synthesis at SLOTS
-192 and go into the size table under Area, and the outlines follow from it as
-described under Floorplan.
+and SLOTS is 256 (runs/slots.rst).
 
 RTL freeze: not declared.  The outline joins the locked limits as a goal on
 the die area at RTL freeze.
