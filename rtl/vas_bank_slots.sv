@@ -52,6 +52,21 @@ module vas_bank_slots
   logic [SLOTS-1:0]      retired_next;
   logic                  update_retired;
 
+  // Read copies padded to every index that a set register can hold. The
+  // padding reads as zero, so the read has a value for every set even when
+  // SETS is not a power of two, and equivalence needs no set invariant.
+  localparam int READ_SLOTS = 1 << SLOT_BITS;
+
+  logic [READ_SLOTS-1:0][1:0]            read_state_table;
+  logic [READ_SLOTS-1:0][COUNT_BITS-1:0] read_count_table;
+  logic [READ_SLOTS-1:0][SEQ_BITS-1:0]   read_stamp_table;
+  logic [READ_SLOTS-1:0]                 read_retired_table;
+
+  assign read_state_table = (READ_SLOTS * 2)'(state);
+  assign read_count_table = (READ_SLOTS * COUNT_BITS)'(count);
+  assign read_stamp_table = (READ_SLOTS * SEQ_BITS)'(stamp);
+  assign read_retired_table = READ_SLOTS'(retired_next);
+
   // decoded once, then shared by every slot
   assign update_set_select = SETS'(1) << update_set;
   assign update_way_select = WAYS'(1) << update_way;
@@ -73,18 +88,18 @@ module vas_bank_slots
 
     assign index = {read_set, WAY_BITS'(way)};
     assign updated = (update_set == read_set) & (update_way == WAY_BITS'(way));
-    assign read_state[way] = (update_state & updated) ? new_state : state[index];
+    assign read_state[way] = (update_state & updated) ? new_state : read_state_table[index];
     always_comb begin
       if (update_count & updated) begin
         read_count[way] = new_count;
       end else if (walk_valid && walk_slot == index) begin
         read_count[way] = walk_count - COUNT_BITS'(wake_now);
       end else begin
-        read_count[way] = count[index];
+        read_count[way] = read_count_table[index];
       end
     end
-    assign read_retired[way] = (update_stamp & updated) ? update_retired : retired_next[index];
-    assign read_stamp[way] = (update_stamp & updated) ? new_stamp : stamp[index];
+    assign read_retired[way] = (update_stamp & updated) ? update_retired : read_retired_table[index];
+    assign read_stamp[way] = (update_stamp & updated) ? new_stamp : read_stamp_table[index];
   end
 
   always_ff @(posedge clk) begin
