@@ -8,7 +8,7 @@ synthesis counts, at SS with the committed constraints:
 ========= ======= ========== ========= ================= =====================
 SLOTS     Cells   Flip-flops Cell area Estimated slack   Equivalence (bank)
 ========= ======= ========== ========= ================= =====================
-256       30,432  7,400      4,436 um2 met               EQUIVALENT in about
+256       29,496  7,059      4,279 um2 met               EQUIVALENT in about
                                                          1.5 minutes
 192       24,186  5,779      3,503 um2 +110 ps ideal,    INCONCLUSIVE (exit 2)
                                        met by estimate   after an hour

@@ -25,6 +25,9 @@ T2    vas_top  192   global route  -8.7       -8.7       +4.6     1,636    not r
 T3    vas_top  192   global route  -137.0     -797.5     +5.5     176      not run  281.016 x 421.740  67.4% groute_vas_top.rst
 T4    vas_top  192   global route  +50.8      0          +5.5     176      not run  281.016 x 421.740  67.4% groute_vas_top.rst
 T5    vas_top  192   global route  +101.6     0          +4.5     880      not run  281.016 x 421.740  67.4% groute_vas_top.rst
+B3    vas_bank 256   placement     +51.5      0          +4.6     --       not run  105.408 x 155.790  49.7% place_vas_bank.rst
+P3    vas_park 256   placement     +56.6      0          +1.7     --       not run  193.536 x 58.050   51.5% place_vas_park.rst
+T6    vas_top  256   global route  +88.4      0          +6.9     185      not run  291.168 x 436.860  69.0% groute_vas_top.rst
 ===== ======== ===== ============= ========== ========== ======== ======== ======== ================== ===== ======================
 
 The WNS and TNS of runs T-A to T-D are the figures that ``place_vas_top.rst``
@@ -34,5 +37,8 @@ T2 is the first run at 192 slots, whose overflow came from buffers on the
 attribute copies.  T3 keeps the nets between the partitions free of buffers,
 T4 adds the setup repair before the route (its repeat with the router's
 rounds left at their default gave the same figures), and T5 moves the tile
-table memory out of the east reserve.  The utilization of the top counts the
-partitions as macros.
+table memory out of the east reserve.  B3, P3 and T6 are the final runs,
+made at 256 slots with the scripts of T5 after SLOTS went back to 256
+(``slots.rst``).  T6 reached -1.4 ps at placement, which the setup repair
+before its route cleared, and its utilization is after that repair (68.8% at
+placement).  The utilization of the top counts the partitions as macros.
