@@ -42,3 +42,18 @@ attribute writes' bubbles to spare, and the top's port outputs, which carry
 one return per cycle each against one reference per cycle each.  A fix needs
 either more return bandwidth than reference bandwidth at one of these points,
 or a return crossbar that loses no cycle to stale matches; neither was tried.
+
+With one wake register, the wake wait limit was also tried at both sides of
+its value of 8, on the same bench run (scratch builds of commit ff99c4a):
+
+================== ==================
+WAKE_WAIT_LIMIT    bank_cycle_use_pct
+================== ==================
+2                  82.10
+8 (committed)      98.60
+32                 89.24
+================== ==================
+
+A short limit stops references too often, and a long one holds the wake
+register longer, so the attribute buffer fills (3,570 cycles of credit stall
+at 32).  The limit stays at 8.
