@@ -258,13 +258,15 @@ to the quads that wait for it.
 Per pending entry  Bits   Description
 ================== ====== ===============================================================
 state              2      free, active (matching), draining (walk in progress)
-key                28     vertex key
+tag                21     tag of the key
+bank               2      bank bits of the mixed key
 has_slot           1      a slot was allocated
 way                2      allocated way
 set                6      set
 ================== ====== ===============================================================
 
-Cycle 3 compares the reference's key with the active entries.  Cycle 4
+Cycle 3 compares the reference's tag, set and bank bits, which identify its
+key, with the active entries.  Cycle 4
 corrects that match against an entry allocated by the reference just ahead
 (compare with the last allocation's key) and against entries that stopped
 matching since (the match must still be active).  A hit needs the way's tag to

@@ -37,3 +37,14 @@ sets.
 
 The figures at 192 come from the synthesis and placement runs of this
 session at commit 53de57b; the layout records were then rerun at 256.
+
+Later in the same session the cause of the inconclusive proof was found.  At
+48 sets the set registers can hold 48 to 63, which index past the slot table,
+so the proof needed an invariant on the set that it could not find.  Commit
+b341c0c pads the slot table's read copies to every set index with zeros; with
+it the bank proves equivalent at 192 in about 10 seconds (scratch build of
+53de57b with the current bank files), and meets 1176 ps with +66.1 ps by the
+synthesis estimate at 24,178 cells.  The reason for keeping 256 no longer
+holds.  Setting SLOTS to 192 (with the vectors regenerated, the layout rerun
+and this record's figures renewed) is the next step; it was not done here.
+
