@@ -122,7 +122,7 @@ key::
     set          = rest mod SETS
     tag          = rest div SETS
 
-SETS is SLOTS / 4, which is 64 with the built 256 vertex slots per bank.
+SETS is SLOTS / 4, which is 48 with the built 192 vertex slots per bank.
 The tag is exact for every SETS from 48 to 64, so a hit always returns the
 referenced vertex.
 

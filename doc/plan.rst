@@ -30,9 +30,8 @@ vas_top      top     replay ports, request and return crossbars,      1 fakeram7
 The cell counts are those of the first synthesis (runs/synthesis.rst), without
 the SRAM macros and the partitions.  The four banks are one database placed
 four times, all R0.  The sizing parameter SLOTS (vertex slots per bank, four
-ways, SLOTS/4 sets) is 256.  At 192, the value nearest the bank's estimate of
-20,000 cells, the bank met the clock but its equivalence proof did not
-conclude, so SLOTS stays at 256 (runs/slots.rst).  The SRAM count (27) does
+ways, SLOTS/4 sets) is 192, the value of the accepted range nearest the
+bank's estimate of 20,000 cells (runs/slots.rst).  The SRAM count (27) does
 not depend on it.  Area and Floorplan give the sizes.
 
 Pipeline
@@ -353,14 +352,14 @@ Planned size
 ~~~~~~~~~~~~
 
 ================ ========== =============== =============== ===============
-Level            Estimate   SLOTS 256,      SLOTS 192,      SLOTS 256,
-                 (cells)    first synthesis trial           as built
+Level            Estimate   SLOTS 256,      SLOTS 256,      SLOTS 192,
+                 (cells)    first synthesis second          as built
 ================ ========== =============== =============== ===============
-vas_bank         20,000     29,558          24,186          29,496
+vas_bank         20,000     29,558          29,496          24,178
 vas_park         19,000     20,631          20,216          20,216
 vas_top          14,000     40,123          40,123          40,123
-block, unique    53,000     90,312          84,525          89,835
-block, bank four 113,000    178,986         161,083         178,323
+block, unique    53,000     90,312          89,835          84,517
+block, bank four 113,000    178,986         178,323         157,051
 times
 ================ ========== =============== =============== ===============
 
@@ -369,8 +368,8 @@ the built design (runs/slots.rst and the layout records); vas_park changed
 after the first synthesis.  Every level is above its estimate, and the planned
 sizes are corrected to the synthesized counts:
 
-* vas_bank is 47% over its estimate at SLOTS 256 (29,496 cells) and was 21%
-  over at 192 (24,186).  Its planned size is the count at 256.
+* vas_bank is 21% over its estimate at SLOTS 192 (24,178 cells), and was 47%
+  over at 256 (29,496).  Its planned size is the count at 192.
 * vas_park is 6% over (20,216 cells).  Its planned size is its synthesized
   count.
 * vas_top is 2.9 times its estimate (40,123 cells).  Its return queues alone

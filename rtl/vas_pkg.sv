@@ -1,7 +1,7 @@
 package vas_pkg;
 
   // sizing
-  localparam int SLOTS = 256;
+  localparam int SLOTS = 192;
   localparam int WAYS = 4;
   localparam int SETS = SLOTS / WAYS;
   localparam int SET_BITS = $clog2(SETS);

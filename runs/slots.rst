@@ -38,13 +38,33 @@ sets.
 The figures at 192 come from the synthesis and placement runs of this
 session at commit 53de57b; the layout records were then rerun at 256.
 
-Later in the same session the cause of the inconclusive proof was found.  At
-48 sets the set registers can hold 48 to 63, which index past the slot table,
-so the proof needed an invariant on the set that it could not find.  Commit
-b341c0c pads the slot table's read copies to every set index with zeros; with
-it the bank proves equivalent at 192 in about 10 seconds (scratch build of
-53de57b with the current bank files), and meets 1176 ps with +66.1 ps by the
-synthesis estimate at 24,178 cells.  The reason for keeping 256 no longer
-holds.  Setting SLOTS to 192 (with the vectors regenerated, the layout rerun
-and this record's figures renewed) is the next step; it was not done here.
+The cause of the inconclusive proof was found later.  At 48 sets the set
+registers can hold 48 to 63, which index past the slot table, so the proof
+needed an invariant on the set that it could not find.  Commit b341c0c pads
+the slot table's read copies to every set index with zeros, and with it the
+bank proves equivalent at 192.
 
+SLOTS is now 192
+----------------
+
+With the proof settled, SLOTS was set to 192 and the bench vectors were
+regenerated from the reference model.  Synthesis of every level (stamps
+``93a3850fd2c3`` vas_bank, ``3aa08242490a`` vas_park, ``439a2d4d9718``
+vas_top) and the bank's equivalence proof then gave:
+
+========= ======= ========== ========= ================= =====================
+Level     Cells   Flip-flops Cell area Estimated slack   Equivalence
+========= ======= ========== ========= ================= =====================
+vas_bank  24,178  5,779      3,491 um2 +66.1 ps ideal,   EQUIVALENT (exit 0)
+                                       met by estimate
+vas_park  20,216  7,799      3,541 um2 +22.2 ps ideal    not run
+vas_top   40,123  15,322     7,342 um2 -5.3 ps ideal,    not run
+                                       met by estimate
+========= ======= ========== ========= ================= =====================
+
+vas_park and vas_top do not read SLOTS and are unchanged.  The bank is 21%
+over its estimate of 20,000 cells at the least SLOTS that the requirement
+accepts, so its planned size is corrected to this count (Laitila-VAS plan,
+Planned size).  Every bench run but the known workload miss passes at 192,
+with the same figures as at 256 (bank_cycle_use_pct 98.60,
+hit_latency_cycles 6).  The layout records give the placed figures at 192.
