@@ -68,6 +68,9 @@ content_key = $(shell $(call key_command,$(1),$(2)))
 
 include tools/tools.mk
 -include tools/layout.mk
+-include tools/route.mk
+-include tools/sim.mk
+-include scripts/checks.mk
 
 .PHONY: help synth synth-bank synth-park synth-top eq-bank lint model sim clean-synth rebuild
 
