@@ -23,8 +23,11 @@ cfg_rst_n  in        register port reset, active low, asynchronous assertion
 Each reset is released inside the block through its own two-stage
 synchronizer and then one or two distribution registers, so the gpu_clk logic
 has left reset by the fourth rising edge of gpu_clk after gpu_rst_n rises (the
-fifth if gpu_rst_n rises within the synchronizer's setup window).  Until
-then the gpu_clk logic is in reset, and:
+fifth if gpu_rst_n rises within the synchronizer's setup window).  The
+assertion clears the synchronizer at once and reaches the logic through the
+same distribution registers, so the ready, valid and credit outputs are low
+from the third rising edge of gpu_clk after gpu_rst_n falls.  While the
+gpu_clk logic is in reset:
 
 * every ready, valid and credit output of the block is low,
 * fe_ref, sc_attr and ts_close inputs are ignored,
