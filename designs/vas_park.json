@@ -77,7 +77,8 @@
       "+test=regs +seed=1",
       "+test=gpu_reset +seed=1",
       "+test=cfg_reset +seed=1",
-      "+test=parks +seed=1"
+      "+test=parks +seed=1",
+      "+test=sets +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -151,7 +151,7 @@ def test_vectors_are_current():
         path = pathlib.Path(folder)
         vectors.write_samples(path / "attr_samples.hex", sets)
         names = ["attr_samples.hex"]
-        for build in (vectors.hazards, vectors.full, vectors.regs):
+        for build in (vectors.hazards, vectors.full, vectors.regs, vectors.set_sweep):
             script = build(sets)
             script.write_hex(path / ("%s.hex" % script.name), vectors.GENERATOR)
             names.append("%s.hex" % script.name)

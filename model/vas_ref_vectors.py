@@ -657,11 +657,189 @@ def regs(sets):
     return s
 
 
+def entry_keys(s, bank, high):
+    """Sixteen keys whose tags and sets set every stored bit of entries 0 to 15 to one value.
+
+    Entry e takes the e-th miss of its bank.  The first pattern sets tag bits 4 to 19 and set
+    bit 5, the second tag bit 20 and set bit 4, and the low four bits of both are e and its
+    complement.
+    """
+    keys = []
+    for entry in range(ref.ENTRIES):
+        if high:
+            tag, set_index = 0x0FFFF0 | entry, 32 + entry
+        else:
+            tag, set_index = 0x100000 | (15 - entry), 16 + (15 - entry)
+        keys.append(s.key_at(bank, set_index % s.sets, tag))
+    return keys
+
+
+def sweep_tag(set_index, way, phase):
+    """Distinct tags for every slot and phase, spread over the tag bits."""
+    return (((set_index * ref.WAYS + way) * 5 + phase) * 0x2A5A5 + 0x40000) % (1 << 20)
+
+
+# key pairs that one wrong residue sum of the bank's divider would give the same set and tag
+DIVIDER_PAIRS = (
+    (0xB3BD439, 0xB3BD4F9), (0x8A96A3D, 0x8A968BD), (0x13BC8E9, 0x13BE0E9), (0xC0DB84E, 0xC0D884E),
+    (0xE169113, 0xE169413), (0x0CB996D, 0x0CB8D6D), (0x0D5AFF8, 0x0D72FF2), (0x873A63B, 0x873AC3B),
+    (0x5415455, 0x5415495), (0x9D81968, 0x9DB1964), (0xAB1C2E2, 0xABDC2D2), (0x6EA645F, 0x6E2643F),
+    (0xBEB476A, 0xBEB47AA), (0x78FA27C, 0x7BFA2BC), (0x23EAF78, 0x23EAFB8), (0x81CFCBF, 0x81C3CBC),
+    (0x2BA0536, 0x2EA0476), (0xAE0D3E2, 0xAE0D0E2), (0x2F3CD9C, 0x2F36D9E), (0x251E687, 0x251E707),
+    (0xCACA9C1, 0xE2CA3C1), (0x9308B50, 0x9308D50), (0x3B33BC7, 0x3B33A87), (0x7368CE3, 0x736ACA3),
+    (0x9B70803, 0x9BD082B), (0xB53302F, 0xB52702A), (0x0AC793F, 0x0AC6D3F), (0x8329C05, 0x832FC04),
+    (0x520235B, 0x52022DB), (0x6410FF8, 0x6590F98), (0xF43F2FA, 0xF46F2EE), (0x85074B5, 0x85072B5),
+    (0x7137026, 0x7137A26), (0xFD4DEDF, 0xFD4DA9F), (0xFE1B4CA, 0xFEDB4FA), (0xEA1EAAB, 0xEA1E6AB),
+    (0x71AB69E, 0x65AB39E),
+)
+
+
+def set_sweep(sets):
+    s = Script("sets", sets)
+
+    # each pair differs in its tag only, so the second key must miss and launch
+    s.note("key pairs for the divider")
+    t = s.open_tile()
+    s.mark()
+    s.group([(number % 4, first, t, number // 4) for number, (first, _) in enumerate(DIVIDER_PAIRS)])
+    s.drain()
+    s.group([(number % 4, second, t, number // 4) for number, (_, second) in enumerate(DIVIDER_PAIRS)])
+    s.drain()
+    for _, second in DIVIDER_PAIRS:
+        s.expect_key_launches(second)
+    s.close_tile(t)
+    s.quiet()
+
+    # a vertex in each way collects 66 parks, one every other cycle, and its attribute write meets
+    # a stream of parks to another vertex of its bank.  The slot's count must come back to zero, so
+    # that four new vertices evict it after the retire.
+    for shift in range(ref.WAYS):
+        s.note("parked counts, round %d" % shift)
+        set_index = sets - 8 + shift
+        other_set = sets - 4 + shift
+        ways = [(bank + shift) % ref.WAYS for bank in range(ref.BANKS)]
+        fillers = [s.key_at(bank, set_index, 0x1000 + 16 * shift + way) for bank in range(ref.BANKS)
+                   for way in range(ways[bank])]
+        counted = [s.key_at(bank, set_index, 0x2000 + shift) for bank in range(ref.BANKS)]
+        streamed = [s.key_at(bank, other_set, 0x3000 + shift) for bank in range(ref.BANKS)]
+        evicting = [s.key_at(bank, set_index, 0x4000 + 4 * shift + way) for bank in range(ref.BANKS)
+                    for way in range(ref.WAYS)]
+        t = s.open_tile()
+        s.answer()
+        if fillers:
+            s.group([(number % 4, key, t, number // 4) for number, key in enumerate(fillers)])
+            s.drain()
+        s.hold()
+        s.group([(bank, counted[bank], t, 0) for bank in range(ref.BANKS)])
+        s.quiet()
+        s.group([(bank, counted[bank], t, 2 * number) for bank in range(ref.BANKS) for number in range(66)])
+        # the park store takes one park per cycle, so parks still wait inside the block when it looks quiet
+        s.quiet()
+        s.wait(300)
+        # one bank streams at a time, so that its parks take the park store every cycle
+        s.group([((bank + 1) % 4, streamed[bank], t, 60 * bank + number) for bank in range(ref.BANKS)
+                 for number in range(40)])
+        for bank in range(ref.BANKS):
+            s.release(counted[bank], delay=60 * bank + 12)
+        s.quiet()
+        s.wait(200)
+        s.release_all()
+        s.answer()
+        s.drain()
+        s.close_tile(t)
+        s.quiet()
+        t = s.open_tile()
+        s.mark()
+        s.group([(number % 4, key, t, number // 4) for number, key in enumerate(evicting)])
+        s.drain()
+        s.group([(bank, counted[bank], t, 0) for bank in range(ref.BANKS)])
+        s.drain()
+        for key in counted + evicting:
+            s.expect_key_launches(key)
+        s.close_tile(t)
+        s.quiet()
+
+    # every pending entry of every bank, with each stored tag and set bit at 1 and at 0: a second
+    # reference must park on the held launch, and a hit after the write must find the tag that
+    # the entry wrote
+    for high in (True, False):
+        s.note("sixteen held launches in every bank, %s pattern" % ("first" if high else "second"))
+        t = s.open_tile()
+        s.mark()
+        s.hold()
+        keys = [entry_keys(s, bank, high) for bank in range(ref.BANKS)]
+        s.group([(bank, keys[bank][entry], t, entry) for bank in range(ref.BANKS)
+                 for entry in range(ref.ENTRIES)])
+        s.quiet(60)
+        s.expect_held()
+        s.group([((bank + 1) % 4, keys[bank][ref.ENTRIES - 1 - entry], t, entry) for bank in range(ref.BANKS)
+                  for entry in range(ref.ENTRIES)])
+        s.wait(100)
+        for bank in range(ref.BANKS):
+            s.release(keys[bank][0])
+        s.quiet(60)
+        s.expect_held()
+        s.release_all()
+        s.drain()
+        s.answer()
+        s.group([((bank + 2) % 4, key, t, number) for bank in range(ref.BANKS)
+                 for number, key in enumerate(keys[bank])])
+        s.drain()
+        s.expect_launches()
+        s.close_tile(t)
+        s.quiet()
+
+    # every way of every set: four vertices per set stay cached while their tile is open, a fifth
+    # finds no slot, and after the retire four new vertices take all four ways
+    def sweep(phase, ways=range(ref.WAYS)):
+        return [(bank, set_index, s.key_at(bank, set_index, sweep_tag(set_index, way, phase)))
+                for set_index in range(sets) for bank in range(ref.BANKS) for way in ways]
+
+    def offer(items, tile):
+        s.group([(number % 4, key, tile, number // 16) for number, (_, _, key) in enumerate(items)])
+        s.drain()
+
+    s.note("four ways of every set in one open tile")
+    first = s.open_tile()
+    cached = sweep(0)
+    fifth = sweep(1, ways=[0])
+    s.mark()
+    offer(cached, first)
+    s.expect_launches()
+    s.read_counters()
+
+    s.note("a fifth vertex per set while the tile is open")
+    s.mark()
+    offer(fifth, first)
+    offer(cached, first)
+    offer(fifth, first)
+    s.expect_launches()
+    for _, _, key in cached + fifth:
+        s.expect_key_launches(key)
+
+    s.note("four new vertices per set after the retire")
+    s.close_tile(first)
+    s.quiet()
+    second = s.open_tile()
+    s.mark()
+    newer = sweep(2)
+    offer(newer, second)
+    offer(newer, second)
+    offer(cached[::4], second)
+    s.expect_launches()
+    for _, _, key in newer + cached[::4]:
+        s.expect_key_launches(key)
+    s.close_tile(second)
+    s.quiet()
+    s.read_counters()
+    return s
+
+
 def main():
     sets = ref.package_sets()
     VECTORS.mkdir(parents=True, exist_ok=True)
     write_samples(VECTORS / "attr_samples.hex", sets)
-    for build in (hazards, full, regs):
+    for build in (hazards, full, regs, set_sweep):
         script = build(sets)
         script.write_hex(VECTORS / ("%s.hex" % script.name), GENERATOR)
         print("%s: %d words, %d references, %d launches, parks %d to %d, %d retires"

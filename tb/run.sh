@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/tb
+out=${TB_OUT:-build/tb}
 period=1.176
 runs=(
   "+test=workload +seed=1"
@@ -14,6 +14,7 @@ runs=(
   "+test=gpu_reset +seed=1"
   "+test=cfg_reset +seed=1"
   "+test=parks +seed=1"
+  "+test=sets +seed=1"
 )
 
 mkdir -p "$out"

@@ -4,7 +4,7 @@ module vas_tb;
   import vas_tb_pkg::*;
 
   localparam int HOT = 32;
-  localparam int SCRIPT_WORDS = 8192;
+  localparam int SCRIPT_WORDS = 16384;
   localparam longint QUIET_TIMEOUT = 20000;
   localparam longint DRAIN_TIMEOUT = 40000;
 
@@ -508,9 +508,12 @@ module vas_tb;
     return join_key(bank, 16 + $urandom_range(SETS - 17, 0), new_tag[bank]);
   endfunction
 
+  // the count is scrambled by an odd multiplier, so that every rtag bit toggles on every path
   function automatic logic [RTAG_BITS-1:0] next_rtag(input int port);
+    logic [31:0] scrambled;
     rtag_count[port]++;
-    return {rtag_count[port][RTAG_BITS-3:0], port[1:0]};
+    scrambled = rtag_count[port] * 32'h05A3_C96B;
+    return {scrambled[RTAG_BITS-3:0], port[1:0]};
   endfunction
 
   function automatic int random_bank();
@@ -1234,7 +1237,75 @@ module vas_tb;
     drain();
     close_open_tiles();
     drain();
+    record_reads_against_reset();
     check_counters(0);
+  endtask
+
+  // A tile record read waits while a retire cascade writes the table.  A cfg_clk reset at each
+  // point of that wait, and of the read after it, must end the access, and the next read must
+  // find the record of the retire.
+  task automatic record_reads_against_reset();
+    localparam int CASCADE = 32;
+    logic [31:0] refs;
+    logic [31:0] launches;
+    logic [31:0] parks;
+    logic [63:0] record;
+    longint credits;
+    int ended;
+
+    ended = 0;
+    u_regs.read(REG_REFS, refs);
+    u_regs.read(REG_LAUNCHES, launches);
+    u_regs.read(REG_PARKS, parks);
+    record = {parks[20:0], launches[20:0], refs[21:0]};
+    u_tiles.auto_mode = 1'b0;
+    for (int delay = 0; delay < 72; delay++) begin
+      int slots[$];
+      logic [15:0] address;
+      logic [31:0] expected;
+      logic [31:0] value;
+      bit ok;
+
+      // every tile but the oldest closes, then the oldest starts the cascade
+      for (int i = 0; i < CASCADE; i++) begin
+        wait_tile_credit();
+        slots.push_back(u_tiles.open_tile());
+      end
+      for (int i = 1; i < CASCADE; i++)
+        u_tiles.request_close(slots[i], 0);
+      while (u_tiles.requests.size() > 0)
+        @(negedge gpu_clk);
+      gpu_cycles(4);
+      credits = u_tiles.credits_received;
+      u_tiles.request_close(slots[0], 0);
+      while (u_tiles.credits_received == credits)
+        @(negedge gpu_clk);
+
+      address = REG_TILE_BASE + 16'(8 * slots[CASCADE - 1] + 4 * (delay % 2));
+      expected = delay % 2 == 1 ? record[63:32] : record[31:0];
+      fork
+        begin
+          u_regs.access(1'b0, address, '0, value, ok);
+          ended += int'(!ok);
+          if (ok && value != expected)
+            fail($sformatf("tile record %h reads %h before a cfg_clk reset, expected %h", address, value, expected));
+        end
+        begin
+          while (!reg_req)
+            @(negedge gpu_clk);
+          gpu_cycles(delay);
+          cfg_reset_pulse(2);
+        end
+      join
+      u_regs.read(address, value);
+      if (value != expected)
+        fail($sformatf("tile record %h reads %h after a cfg_clk reset %0d cycles into the read, expected %h",
+                       address, value, delay, expected));
+    end
+    $display("%s: the cfg_clk reset ended %0d of 72 tile record reads", test, ended);
+    if (ended == 0 || ended == 72)
+      fail($sformatf("the cfg_clk reset ended %0d of 72 tile record reads, so the sweep missed the wait", ended));
+    wait_quiet(16);
   endtask
 
   // directed scripts from the reference model (tb/vectors, written by model/vas_ref_vectors.py)
@@ -1242,10 +1313,10 @@ module vas_tb;
   logic [127:0] script [SCRIPT_WORDS];
   longint mark_credits;
 
-  task automatic run_script(input string path);
+  task automatic run_script(input string path, input longint limit = 30000);
     longint base;
     int pc;
-    cycle_limit = 30000;
+    cycle_limit = limit;
     for (int i = 0; i < SCRIPT_WORDS; i++)
       script[i] = '0;
     $readmemh(path, script);
@@ -1466,6 +1537,8 @@ module vas_tb;
       // review R5 and the queue depths of R11: every queue and table full at once
       "full": run_script("tb/vectors/full.hex");
       "regs": run_script("tb/vectors/regs.hex");
+      // every pending entry and every slot of every bank
+      "sets": run_script("tb/vectors/sets.hex", 60000);
       "script": begin
         string path;
         path = "";
