@@ -147,7 +147,7 @@ vertex.  Data and tag are held while valid is high and ready is low.  Returns
 on one port are in no fixed order, with one exception: references that waited
 for the same launch return in the order in which they reached their bank.
 
-A hit without contention reaches the port's output register six cycles after
+A hit without contention reaches the port's output register seven cycles after
 the reference was captured in the port's input register.
 
 Shading launch (north)
@@ -308,13 +308,11 @@ writes one parked reference and reads one woken reference per cycle, so the
 rule holds while parks average at most one per cycle over the block.  At most
 one launch leaves per cycle and one attribute return enters per cycle.
 
-Each bank has one wake register, so it takes its next attribute write only
-after every reference woken by the previous one has been returned.  A bank
-therefore takes at most one attribute write every 10 + k cycles, where k is
-the number of references that waited for the previous write (the plan counts
-these cycles).  The rule above holds while attribute writes stay within that
-bound, which at one waiting reference per launch is about one write per 11
-cycles per bank, or about 9% of four references per cycle.  A woken reference that
+Each bank holds the attributes of at most two returns whose waiting
+references are still to be returned, so it takes a third attribute write only
+after one of the two has finished: every reference that it woke has been
+returned, or at once for a stray.  The rule above
+holds while attribute writes stay within that bound.  A woken reference that
 has lost the bank's output to hits for eight cycles stops the bank's references
 for the cycles it needs to leave, which costs at most a few bank cycles per
 woken reference in a stream of hits.

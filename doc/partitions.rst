@@ -54,7 +54,7 @@ released there.
 ================= ======= ================================================= ============================
 Pool              Size    Used by                                           Returned by
 ================= ======= ================================================= ============================
-return credits    8       a hit (and a wake, without reservation)           ret_credit
+return places     16      a hit (and a wake, without reservation)           ret_credit
 pending entries   16      a miss                                            entry freed
 launch credits    8       a miss                                            launch_credit
 park credits      8       a park, a miss (its own quad), a list close       park_credit
@@ -77,9 +77,24 @@ ret_port    to top    2      replay port
 ret_credit  to bank   1      pulse: the top freed one entry of this bank's queue
 =========== ========= ====== ===================================================
 
-The top holds a return queue of RET_QUEUE_DEPTH (8) entries per bank, and the
-bank holds as many credits.  The top may pass an empty queue by.  It returns a
-credit for every return that leaves the queue or passes it by.
+The top holds a return queue of RET_QUEUE_DEPTH (8) places per bank, and the
+bank holds as many credits.  One place is a landing register that captures
+every return at the pins, and the top's pairing of ports and banks sees only
+registered state.  The bank sends a return only against a credit, and it may
+spend a credit in the cycle in which its ret_credit input register presents
+it.  The top may pass a landed return by its queue when the queue holds no
+return for that port.  It returns a credit for every return that leaves the
+queue or passes it by, one per cycle, so a credit freed together with another
+one follows a cycle later.
+
+In front of its output register the bank holds a buffer of HIT_BUFFER_DEPTH
+(8) hits.  A woken quad takes the output ahead of a hit, and the hit waits in
+the buffer until a cycle in which the output is free, which misses, parks and
+bubbles leave.  Buffered hits leave in order, ahead of new ones.  A full buffer
+sends its oldest hit, and the woken quad waits.  A hit that finds no credit
+also waits in the buffer.  The return places of the admission table are the
+top's queue entries and the buffer's entries together (RET_QUEUE_DEPTH +
+HIT_BUFFER_DEPTH), so a hit that reaches cycle 5 always finds room.
 
 Launches (vas_bank to vas_park)
 -------------------------------
@@ -137,27 +152,31 @@ Signal      Direction Width Description
 attr_valid  to bank   1     pulse: an attribute return for this bank
 attr_entry  to bank   4     pending entry (sc_tag[3:0])
 attr_data   to bank   256   attributes; one copy for banks 0 and 2, one for banks 1 and 3
-attr_done   to park   1     pulse: the bank's wake register is free again
+attr_done   to park   1     pulse: one of the bank's wake registers is free again
 =========== ========= ===== =============================================================
 
 vas_park holds the credited attribute buffer (ATTR_BUFFER_DEPTH, 8 entries).
-It sends the oldest buffered return whose bank is idle, at most one per cycle,
-and grants sc_attr_credit as the entry leaves the buffer.  A bank is idle from
-reset and from each attr_done until vas_park sends it the next attribute
-write, so a bank's wake register is never overwritten while woken quads still
-need it.
+It sends the oldest buffered return whose bank has a free wake register, at
+most one per cycle, and grants sc_attr_credit as the entry leaves the buffer.
+Each bank has WAKE_REGISTERS (2) wake registers.  vas_park counts the writes
+outstanding at each bank: a write starts one, and each attr_done ends one, so
+a bank's wake register is never overwritten while woken quads still need it.
 
-The bank loads attr_data into its wake register and handles the write in one
-of two ways:
+The bank loads attr_data into a free wake register, which the entry keeps
+until its attr_done, and handles the write in one of two ways:
 
 * The entry is active.  The bank inserts one bubble into its pipeline.  At
   cycle 2 the bubble writes the tag SRAM of the entry's way (if the entry has a
-  slot).  At cycle 4 it writes both attribute SRAMs from the wake register,
+  slot).  At cycle 4 it writes both attribute SRAMs from the entry's wake register,
   marks the slot shaded, stops the entry matching, and sends the entry's list
   close.  The entry stays reserved until its last woken quad has left the
   bank.  attr_done follows that quad.
 * The entry is not active (a stray return).  The bank drops the data, pulses
-  stray, and pulses attr_done.
+  stray, and pulses attr_done, which frees that wake register again.
+
+With two registers, the bubble of one write leaves the output free for a woken
+quad of the other, so woken quads also use the bank cycles that attribute
+writes take.
 
 Wakes (vas_park to vas_bank)
 ----------------------------
@@ -173,18 +192,23 @@ wake_credit  to park   1     pulse: one wake queue entry freed
 ============ ========= ===== ===================================================
 
 After a list close, vas_park walks the list from its head, one record per
-cycle, and sends each quad to the bank in park order.  The walk stops at the
+cycle, and sends each quad to the bank in park order.  It walks a bank's lists
+one at a time, in the order of their closes, so the bank takes each wake for
+the oldest of its entries whose walk has not ended, and wake_last moves it to
+the next.  The walk stops at the
 tail's empty record, which stays as the list's only record.  vas_park holds
 WAKE_QUEUE_DEPTH (4) wake credits per bank.  The bank puts each wake in its
-wake queue and sends it on its return output, with the wake register's data,
-in a cycle in which its output stage holds no hit and it has a return credit.
+wake queue and sends it on its return output, with its entry's wake
+register's data, in the next cycle in which it has a return credit and its hit
+buffer can take a hit of the same cycle.
 Every list holds at least the quad of the miss that opened it.
 
 Each wake received returns one record credit to the bank, and each woken quad
 that leaves the bank lowers its slot's reference count.
 
-A steady stream of hits could keep a woken quad off the output without end.
-The bank counts the cycles in which the oldest wake loses the output to a hit.
+A steady stream of hits could keep a woken quad off the output without end,
+once the hit buffer is full.  The bank counts the cycles in which the oldest
+wake loses the output to a hit in this way.
 Once the count reaches WAKE_WAIT_LIMIT (8), the bank admits no reference into
 cycle 2 until that wake has left, and a waiting wake takes a free return credit
 ahead of a reference admitted in the same cycle.

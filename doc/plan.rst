@@ -52,18 +52,20 @@ Cycle Stage                                                                     
 4     check and update of slot state, count, stamp and pending table,           bank
       the attribute SRAMs capture the slot
 5     attribute data out, bank output register at the pin                       bank
-6     return crossbar, port output register                                     top
+6     landing register of the bank's return queue, in the west strip            top
+7     return crossbar, port output register                                     top
 ===== ========================================================================= ===========
 
 A hit without contention is therefore captured in the port output register
-6 cycles after the replay input register, against a limit of 8.  The bench
-measures 6 (hit_latency_cycles of test=workload, seed 1, a run that fails on
-its credit check, see Throughput).  The two spare cycles are kept for pipeline
-registers in the channels, which the top's request paths need (Timing
-budgets).  A register on the request path adds an entry to the bank's input
-entries, and a register on the return path or on ret_credit adds one cycle to
-the return credit loop below, which RET_QUEUE_DEPTH already covers for one
-register on each.
+7 cycles after the replay input register, against a limit of 8.  The bench
+measures 7 (hit_latency_cycles of test=workload).  The landing register keeps
+the bank's return pins off the crossbar's pairing logic, which would
+otherwise take the route across the central channel and the pairing in one
+cycle (Return crossbar).  The spare cycle is kept for a pipeline register in
+the channels, which the top's request paths need (Timing budgets).  A
+register on the request path adds an entry to the bank's input entries, and
+a register on the return path or on ret_credit adds one cycle to the return
+credit loop below.
 
 Cycle 4 is the bank's critical path.  It starts at the registered way-hit and
 pending-match vectors and spans every slot and every pending entry, and it
@@ -78,7 +80,9 @@ Every handshake between levels is registered at both ends, so a queue or a
 credit pool must cover the cycles between the decision to send and the
 moment the freed space is seen again.  Every credit counter adds a returning
 pulse in the cycle in which its input register presents it, so a credit can
-be spent again in the cycle after the pulse is captured.
+be spent again in the cycle after the pulse is captured.  The bank's return
+credits are the exception: a bank spends ret_credit in the cycle in which its
+input register presents it.
 
 The bank return credit loop sets RET_QUEUE_DEPTH.  Counted from a hit that
 enters cycle 2 at cycle t:
@@ -90,14 +94,19 @@ t     the reference enters cycle 2 and reserves a return credit           credit
 t+1   cycle 3                                                             pipeline register
 t+2   cycle 4                                                             pipeline register
 t+3   cycle 5                                                             bank output register
-t+4   the top passes the queue by into the port output register           top ret_credit register
-t+5   ret_credit crosses the channel                                      bank ret_credit input register
-t+6   the credit is reserved again
+t+4   the return lands in the top's queue                                 top landing register
+t+5   the top passes the queue by into the port output register           top ret_credit register
+t+6   ret_credit crosses the channel, and the credit is reserved again    bank ret_credit input register
 ===== =================================================================== ===================================
 
 The credit is out for 6 cycles, so a bank that hits every cycle needs 6.
 RET_QUEUE_DEPTH = 8 leaves one more for a channel register on ret_* and one
-for a channel register on ret_credit.
+for a channel register on ret_credit.  A reference reserves a return place,
+which is an entry of the top's queue or of the bank's hit buffer
+(HIT_BUFFER_DEPTH, 8), and a return leaves the bank only against a credit of
+the top's queue.  The 16 places let returns wait in the bank while the top's
+queue is full, without top-level flip-flops, and the hit buffer covers the
+returns that wait for a port.
 
 The other loops are counted the same way.
 
@@ -185,34 +194,48 @@ record.
 Return crossbar
 ---------------
 
-Each bank's returns enter a queue of RET_QUEUE_DEPTH (8) entries in the west
-strip.  The queue keeps its entries in age order and offers its oldest return
-for each port.
+Each bank's returns enter a queue of RET_QUEUE_DEPTH (8) places in the west
+strip: a landing register and 7 entries.  Every return from the bank is
+captured in the landing register, so the bank's ret_* pins drive only
+flip-flops and a clock gate, and the route from banks 1 and 3 across the
+central channel has the whole cycle.  In the next cycle the landed return
+passes to its port or moves into the lowest free entry.  The entries are
+kept in age order, and the queue offers its oldest return for each port.  The
+bank's credits cover the landing register and the entries together, so a
+landed return that finds every entry full and its port taken stays in the
+landing register while no new return can arrive.
 
-Every cycle each port picks one bank, round robin, among the banks that hold
-a return for it.  The pick is made a cycle ahead from registers (the queues'
-oldest entries of the next cycle and the port's pointer), so the offer leaves
-a flip-flop.  A port makes an offer only while its second output entry is
-empty.  Each bank accepts one of the ports that picked it, round robin, and
-sends that port its oldest return for it.  A port's pointer moves past a bank
-only when that bank accepted it.
+The ports and banks are paired a cycle ahead, from the queues' oldest
+entries of the next cycle, and the pairs are held in a register, so the
+offers leave flip-flops.  The pairing sees only registered state, the landed
+returns included, and runs two rounds.  In each round every unpaired port
+offers itself to one unpaired bank that holds a return for it, round robin
+from the port's pointer, and every bank takes one offer, round robin from its
+own pointer.  The pointers move past a partner of the first round only.  The
+second round fills most pairs that a single round left open, where a port
+stayed idle whenever its bank took another port.  A third round added a pair
+in at most 3 cycles of a workload run (about 16,000 pairs), and the workload
+figures were the same with two rounds and three.  A paired port takes its
+bank's oldest return for it only while its second output entry is empty.  The
+return data is read for the paired port before that check, which keeps the
+second entry off the wide read select.
 
-A return arriving from a bank passes straight to the port output only if its
-bank's queue is empty and its port was left free by the held returns, the
-lowest bank first when several arrive for one port.  Otherwise it is written
-into the queue and offered from the next cycle.  Because a return passes only
-an empty queue, returns of one bank to one port stay in order, which keeps the
-order of woken quads of one list on every port.  A first-in first-out queue
-per bank would hold back returns for idle ports behind one that waits for a
-busy port (Laitila-VAS design review, row 20).  The top sends ret_credit for
-every return that leaves the queue or passes it by.
+A landed return passes straight to the port output if its bank's queue holds
+no return for its port and its port was left free by the held returns, the
+lowest bank first when several have landed for one port.  Otherwise it moves
+into the queue and is offered from the next cycle.
+Because a return passes only a queue that holds none for its port, returns of
+one bank to one port stay in order, which keeps the order of woken quads of
+one list on every port.  A first-in first-out queue per bank would hold back
+returns for idle ports behind one that waits for a busy port (Laitila-VAS
+design review, row 20).  A queue can thus send one return and pass another in
+the same cycle, which lets it drain faster than the bank fills it.  The top
+sends ret_credit for every return that leaves the queue or passes it by, one
+per cycle, and keeps a count of the credits still owed.
 
 The two output entries of each port hold the return in the output register
 and one more that the crossbar sent while the registered fe_ret ready was
-stale.  A port whose picked bank accepts another port takes no held return in
-that cycle, only a passing one.  In the workload run the port outputs carry
-close to one return per cycle each, so such cycles count against bank use
-(runs/wake_registers.rst).
+stale.
 
 Park store
 ----------
@@ -273,9 +296,9 @@ hold.
      - one park (each miss's own quad included) per cycle over the block
      - one write and one read per cycle on two single-port SRAMs
    * - attribute writes
-     - one per 10 + k cycles per bank at best, for a list of k quads
-     - one wake register per bank, freed only after the last woken quad
-       leaves (Laitila-VAS design review, row 21)
+     - two per 10 + k cycles per bank at best, for lists of k quads
+     - two wake registers per bank, each freed only after the last woken quad
+       of its write leaves (Laitila-VAS design review, row 21)
    * - launches
      - one per cycle over the block
      - one north link
@@ -287,30 +310,32 @@ hold.
      - one fe_ret port each
 
 The attribute write bound is counted from Partition interfaces at its best
-case.  vas_park loads attr_valid at cycle a, the bank loads its wake register
-at a+1, the bubble passes cycles 2 to 4 at a+2 to a+4 and sends the list
-close, vas_park captures it at a+5, reads the head record at a+6 and sends the first wake at
-a+7.  The bank captures it at a+8 and sends it with attr_done at a+9 if cycle 5
-holds no hit.  vas_park sees attr_done at a+10 and can load the next attr_valid
-at a+11.  Each further quad adds a cycle, and a wake that meets a hit at the
-bank output waits.  Over four banks this is at most about 0.36 writes per cycle
-for lists of one quad, so misses must stay below about 10% of references for
-the rule to hold.
+case.  vas_park loads attr_valid at cycle a, the bank loads a free wake
+register at a+1, the bubble passes cycles 2 to 4 at a+2 to a+4 and sends the
+list close, vas_park captures it at a+5, reads the head record at a+6 and sends
+the first wake at a+7.  The bank captures it at a+8 and sends it with
+attr_done at a+9, ahead of a hit in cycle 5, which waits in the hit buffer.
+vas_park sees attr_done at a+10 and can load the next attr_valid for that
+register at a+11.  Each further quad adds a cycle.  The second register takes
+the next write meanwhile, so over four banks this is at most about 0.73 writes
+per cycle for lists of one quad, and misses must stay below about 18% of
+references for the rule to hold.
 
-A woken quad that has lost the bank output to hits in WAKE_WAIT_LIMIT (8)
-cycles stops the bank's admission until it leaves (Partition interfaces,
-Wakes), which costs the bank at most four cycles of admission each time.
+A hit that gave way to a woken quad leaves the hit buffer in the next cycle
+without a hit at the bank output, which each miss, park and bubble leaves.  A
+bank with one miss and two parks in every 16 references therefore has four
+such cycles for three woken quads.  A woken quad waits for a hit only while
+the buffer is full, and after WAKE_WAIT_LIMIT (8) such cycles it stops the
+bank's admission until it leaves (Partition interfaces, Wakes).
 
-The workload run (test=workload, seed 1) stays inside these bounds, with one
-miss and two parks in every 16 references of a bank, and misses the bank-use
-goal: its lowest window reaches 98.60% against at least 99.9%, and the shader
-model waits 1,718 cycles for an attribute credit (tb/pending).  Woken quads
-wait for cycles without a hit at the bank output, the attribute buffer fills
-behind the banks that are still busy with a write, and the shader link
-stalls.  The bank output and the port outputs both run close to one return per
-cycle at this load (runs/wake_registers.rst), so the bound above is not
-sufficient for the goal, and the goal stays open (Laitila-VAS design review,
-row 21).
+The workload run (test=workload) stays inside these bounds, with one miss and
+two parks in every 16 references of a bank, and meets the bank-use goal: the
+lowest window reaches 99.93% with seed 1, 99.97% with seed 2 and 99.97% with
+seed 3, the shader model never waits for an attribute credit, and a hit
+reaches the port output register in 7 cycles.  With one wake register, a
+single pairing round and returns that passed only an empty queue, the same
+run reached 98.60% and the shader model waited 1,718 cycles
+(runs/wake_registers.rst).
 
 Area
 ----
@@ -703,7 +728,7 @@ cycle, 28 gates deep and 400 um from port 0.  Registering the accepted pulses
 beside the counter, or counting in two cycles, would take it off the critical
 list.  At the global route the worst paths are the request crossbar's into
 banks 1 and 3 (TNS -5,505 ps), which cross the top in one cycle.  The two
-spare cycles of the hit latency are kept for pipeline registers on these
+spare cycle of the hit latency is kept for a pipeline register on these
 paths.  The first synthesis also found the bank's req_ready feeding 825 ps of
 the top's queue logic before a register, which misses once the route from
 banks 1 and 3 takes more than about 35 ps (runs/synthesis.rst).  None of

@@ -160,36 +160,99 @@ module vas_bank
     .head_tag   (head_tag)
   );
 
-  // attribute write capture and wake register
-  logic                  attr_pending;
-  logic [ENTRY_BITS-1:0] attr_entry_q;
-  logic [ATTR_BITS-1:0]  wake_data;
-  logic                  wake_data_clk;
-  logic                  bubble_go;
-  logic                  stray_go;
+  // wake registers
+  // A write loads the lowest free register, which stays busy until the
+  // write's attr_done. vas_park keeps at most WAKE_REGISTERS writes at the
+  // bank, so a free one exists whenever attr_valid is high.
+  localparam int REGISTER_BITS = $clog2(WAKE_REGISTERS);
 
-  vas_clock_gate u_wake_data_gate (
-    .clk         (gpu_clk),
-    .enable      (attr_valid),
-    .test_enable (scan_en),
-    .gated_clk   (wake_data_clk)
-  );
+  logic [WAKE_REGISTERS-1:0]                register_busy;
+  logic [WAKE_REGISTERS-1:0]                register_load;
+  logic [WAKE_REGISTERS-1:0]                register_free;
+  logic [REGISTER_BITS-1:0]                 load_register;
+  logic [WAKE_REGISTERS-1:0][ATTR_BITS-1:0] wake_data;
 
-  always_ff @(posedge wake_data_clk) begin
-    wake_data <= attr_data;
+  always_comb begin
+    load_register = '0;
+    for (int r = WAKE_REGISTERS - 1; r >= 0; r--) begin
+      if (!register_busy[r]) begin
+        load_register = REGISTER_BITS'(r);
+      end
+    end
   end
 
-  always_ff @(posedge gpu_clk) begin
-    if (attr_valid) begin
-      attr_entry_q <= attr_entry;
+  for (genvar r = 0; r < WAKE_REGISTERS; r++) begin : g_wake_register
+    logic                 data_clk;
+    logic [ATTR_BITS-1:0] data;
+
+    assign register_load[r] = attr_valid & (load_register == REGISTER_BITS'(r));
+
+    vas_clock_gate u_gate (
+      .clk         (gpu_clk),
+      .enable      (register_load[r]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data <= attr_data;
     end
+
+    assign wake_data[r] = data;
   end
 
   always_ff @(posedge gpu_clk) begin
     if (!reset_n) begin
-      attr_pending <= 1'b0;
+      register_busy <= '0;
     end else begin
-      attr_pending <= attr_valid | (attr_pending & !bubble_go & !stray_go);
+      register_busy <= (register_busy & ~register_free) | register_load;
+    end
+  end
+
+  // writes waiting for their bubble, oldest first in position 0
+  logic                                         attr_pending;
+  logic [ENTRY_BITS-1:0]                        attr_entry_q;
+  logic [REGISTER_BITS-1:0]                     attr_register_q;
+  logic [WAKE_REGISTERS-1:0]                    write_valid;
+  logic [WAKE_REGISTERS-1:0][ENTRY_BITS-1:0]    write_entry;
+  logic [WAKE_REGISTERS-1:0][REGISTER_BITS-1:0] write_register;
+  logic [WAKE_REGISTERS-1:0]                    write_kept;
+  logic [WAKE_REGISTERS-1:0][ENTRY_BITS-1:0]    write_kept_entry;
+  logic [WAKE_REGISTERS-1:0][REGISTER_BITS-1:0] write_kept_register;
+  logic [WAKE_REGISTERS-1:0]                    write_tail;
+  logic                                         write_pop;
+  logic                                         bubble_go;
+  logic                                         stray_go;
+
+  assign attr_pending = write_valid[0];
+  assign attr_entry_q = write_entry[0];
+  assign attr_register_q = write_register[0];
+
+  assign write_pop = bubble_go | stray_go;
+  assign write_kept = write_pop ? write_valid >> 1 : write_valid;
+  assign write_kept_entry = write_pop ? write_entry >> ENTRY_BITS : write_entry;
+  assign write_kept_register = write_pop ? write_register >> REGISTER_BITS : write_register;
+  assign write_tail = ~write_kept & ((write_kept << 1) | WAKE_REGISTERS'(1));
+
+  always_ff @(posedge gpu_clk) begin
+    if (!reset_n) begin
+      write_valid <= '0;
+    end else begin
+      write_valid <= write_kept | ({WAKE_REGISTERS{attr_valid}} & write_tail);
+    end
+  end
+
+  // every free position loads from the pins, so that attr_valid reaches
+  // only the valid bits and the register clock gates
+  always_ff @(posedge gpu_clk) begin
+    for (int k = 0; k < WAKE_REGISTERS; k++) begin
+      if (write_kept[k]) begin
+        write_entry[k] <= write_kept_entry[k];
+        write_register[k] <= write_kept_register[k];
+      end else begin
+        write_entry[k] <= attr_entry;
+        write_register[k] <= load_register;
+      end
     end
   end
 
@@ -252,13 +315,17 @@ module vas_bank
   );
 
   // reservation pools
-  localparam int RETURN_WIDTH = $clog2(RET_QUEUE_DEPTH + 1);
+  localparam int RETURN_WIDTH = $clog2(RET_QUEUE_DEPTH + HIT_BUFFER_DEPTH + 1);
+  localparam int SEND_WIDTH = $clog2(RET_QUEUE_DEPTH + 1);
   localparam int PENDING_WIDTH = $clog2(ENTRIES + 1);
   localparam int LAUNCH_WIDTH = $clog2(LAUNCH_QUEUE_DEPTH + 1);
   localparam int PARK_WIDTH = $clog2(PARK_QUEUE_DEPTH + 1);
   localparam int RECORD_WIDTH = $clog2(RECORD_SHARE + 1);
 
   logic [RETURN_WIDTH-1:0]  return_count;
+  logic [SEND_WIDTH-1:0]    send_count;
+  logic                     send_ok;
+  logic                     ret_send;
   logic [PENDING_WIDTH-1:0] pending_count;
   logic [LAUNCH_WIDTH-1:0]  launch_count;
   logic [PARK_WIDTH-1:0]    park_count;
@@ -278,14 +345,27 @@ module vas_bank
   logic                     check_hit;
   logic                     check_miss;
 
+  // A return place is an entry of the top's return queue or of the bank's
+  // hit buffer.  References and woken quads reserve a place, and a return
+  // leaves for the top only against a free entry there.
   vas_bank_pool #(
-    .SIZE (RET_QUEUE_DEPTH)
+    .SIZE (RET_QUEUE_DEPTH + HIT_BUFFER_DEPTH)
   ) u_return_pool (
     .clk      (gpu_clk),
     .reset_n  (reset_n),
     .used     (2'(admit) + 2'(wake_go)),
     .returned (2'(ret_credit_q) + 2'(check_valid & !check_hit)),
     .count    (return_count)
+  );
+
+  vas_bank_pool #(
+    .SIZE (RET_QUEUE_DEPTH)
+  ) u_send_pool (
+    .clk      (gpu_clk),
+    .reset_n  (reset_n),
+    .used     (2'(ret_send)),
+    .returned (2'(ret_credit_q)),
+    .count    (send_count)
   );
 
   vas_bank_pool #(
@@ -328,28 +408,36 @@ module vas_bank
     .count    (record_count)
   );
 
-  assign return_available = (return_count != '0);
-  assign return_plenty = (return_count > RETURN_WIDTH'(1));
+  // a returned credit is spent in the cycle its register presents it
+  assign return_available = (return_count != '0) | ret_credit_q;
+  assign return_plenty = (return_count > RETURN_WIDTH'(1)) | ((return_count == RETURN_WIDTH'(1)) & ret_credit_q);
   assign park_available = (park_count != '0);
   assign reserve_ok = (pending_count != '0) & (launch_count != '0) & park_available & (record_count != '0);
 
   // admission to cycle 2
   localparam int WAIT_BITS = $clog2(WAKE_WAIT_LIMIT + 1);
 
+  logic                  attr_written;
+  logic                  attr_live;
   logic                  return_hit;
   logic                  wake_lost;
+  logic                  hit_full;
   logic                  wake_hold;
   logic [WAIT_BITS-1:0]  wake_wait;
 
-  assign stray_go = attr_pending & !lookup_active;
-  assign bubble_go = attr_pending & lookup_active & park_available;
+  // A stray waits while a walk ends in the same cycle, so that each attr_done
+  // frees exactly one register.
+  assign attr_live = lookup_active & !attr_written;
+  assign stray_go = attr_pending & !attr_live & !vacate;
+  assign bubble_go = attr_pending & attr_live & park_available;
 
-  assign wake_go = wake_head_valid & !return_hit & return_available;
+  assign send_ok = (send_count != '0) | ret_credit_q;
+  assign wake_go = wake_head_valid & send_ok & !(return_hit & hit_full) & return_available;
   assign admit_return = return_plenty | (return_available & !wake_go);
   assign admit = head_valid & !attr_pending & !wake_hold & admit_return & reserve_ok;
 
   // oldest wake held off the output by hits
-  assign wake_lost = wake_head_valid & return_hit;
+  assign wake_lost = wake_head_valid & return_hit & hit_full;
   assign wake_hold = (wake_wait == WAIT_BITS'(WAKE_WAIT_LIMIT));
 
   always_ff @(posedge gpu_clk) begin
@@ -389,6 +477,7 @@ module vas_bank
   logic [RTAG_BITS-1:0]  compare_rtag;
   logic [1:0]            compare_port;
   logic [ENTRY_BITS-1:0] compare_entry;
+  logic [REGISTER_BITS-1:0] compare_register;
   logic                  compare_has_slot;
   logic [WAY_BITS-1:0]   compare_way;
 
@@ -410,6 +499,7 @@ module vas_bank
     compare_set <= tag_addr;
     compare_tag <= head_tag;
     compare_entry <= attr_entry_q;
+    compare_register <= attr_register_q;
     compare_has_slot <= lookup_has_slot;
     compare_way <= lookup_way;
   end
@@ -454,6 +544,7 @@ module vas_bank
   logic [1:0]                      check_port;
   logic                            check_has_slot;
   logic [WAY_BITS-1:0]             check_way;
+  logic [REGISTER_BITS-1:0]        check_register;
   logic [WAYS-1:0]                 check_way_hit;
   logic [ENTRIES-1:0]              check_match;
   logic                            check_match_has_slot;
@@ -489,6 +580,7 @@ module vas_bank
     check_entry <= compare_entry;
     check_has_slot <= compare_has_slot;
     check_way <= compare_way;
+    check_register <= compare_register;
     check_way_hit <= way_hit;
     check_match <= match;
     check_match_has_slot <= match_has_slot;
@@ -504,6 +596,10 @@ module vas_bank
     check_newer <= read_newer;
     check_ahead_newer <= not_older(compare_seq, check_seq, retire_pointer);
   end
+
+  // A write for an entry whose bubble is in cycle 3 or 4 is a stray, because
+  // the entry drains only at cycle 4.
+  assign attr_written = (compare_bubble & (compare_entry == attr_entry_q)) | (check_bubble & (check_entry == attr_entry_q));
 
   // cycle 4
   // the slot read was taken one cycle early, so the previous cycle's update
@@ -585,23 +681,25 @@ module vas_bank
   assign park_slot = check_park & pending_has_slot;
 
   // slot update
-  logic                  update_state;
-  logic                  update_count;
-  logic                  update_stamp;
-  logic                  restamp;
-  logic [WAY_BITS-1:0]   update_way;
-  logic [1:0]            new_state;
-  logic [COUNT_BITS-1:0] new_count;
-  logic [COUNT_BITS-1:0] park_count_read;
-  logic [COUNT_BITS-1:0] park_count_forward;
-  logic                  park_forwarded;
-  logic                  new_retired;
-  logic                  walk_active;
-  logic                  walk_valid;
-  logic                  wake_now;
-  logic                  wake_update;
-  logic [SLOT_BITS-1:0]  walk_slot;
-  logic [COUNT_BITS-1:0] walk_count;
+  logic                     update_state;
+  logic                     update_count;
+  logic                     update_stamp;
+  logic                     restamp;
+  logic [WAY_BITS-1:0]      update_way;
+  logic [1:0]               new_state;
+  logic [COUNT_BITS-1:0]    new_count;
+  logic [COUNT_BITS-1:0]    park_count_read;
+  logic [COUNT_BITS-1:0]    park_count_forward;
+  logic                     park_forwarded;
+  logic                     new_retired;
+  logic                     walk_active;
+  logic                     wake_now;
+  logic                     wake_update;
+  logic [SLOT_BITS-1:0]     wake_slot;
+  logic [COUNT_BITS-1:0]    wake_count;
+  logic [SLOT_BITS-1:0]     walk_slot;
+  logic [COUNT_BITS-1:0]    walk_count;
+  logic [REGISTER_BITS-1:0] walk_register;
 
   assign update_state = allocate_slot | (check_bubble & check_has_slot);
   assign update_count = allocate_slot | park_slot;
@@ -664,11 +762,13 @@ module vas_bank
     .new_count    (forward_count),
     .new_stamp    (forward_stamp),
     .new_retired  (forward_retired),
-    .walk_valid   (walk_valid),
+    .walk_valid   (walk_active),
     .walk_slot    (walk_slot),
     .walk_count   (walk_count),
     .wake_now     (wake_now),
     .wake_update  (wake_update),
+    .wake_slot    (wake_slot),
+    .wake_count   (wake_count),
     .retire_valid (retire_valid_q),
     .retire_seq   (retire_seq_q)
   );
@@ -704,29 +804,74 @@ module vas_bank
   assign drain = check_bubble;
   assign vacate = wake_go & wake_head_last;
 
-  // list walk of the written entry
+  // walks in the order of their closes, the oldest in position 0
+  // The oldest walk owns the wake at the head of the wake queue, so it names
+  // the register for the return data and leaves with its last quad.
+  localparam int WALK_BITS = ENTRY_BITS + 1 + SLOT_BITS + REGISTER_BITS;
+
+  logic [WAKE_REGISTERS-1:0]                 walk_valid;
+  logic [WAKE_REGISTERS-1:0][WALK_BITS-1:0]  walk_data;
+  logic [WAKE_REGISTERS-1:0][COUNT_BITS-1:0] walk_counts;
+  logic [WAKE_REGISTERS-1:0]                 walk_kept;
+  logic [WAKE_REGISTERS-1:0][WALK_BITS-1:0]  walk_kept_data;
+  logic [WAKE_REGISTERS-1:0][COUNT_BITS-1:0] walk_kept_counts;
+  logic [WAKE_REGISTERS-1:0]                 walk_tail;
+
+  assign {walk_entry, walk_has_slot, walk_slot, walk_register} = walk_data[0];
+  assign walk_count = walk_counts[0];
+  assign walk_active = walk_valid[0] & walk_has_slot;
+
+  always_comb begin
+    walk_kept = vacate ? walk_valid >> 1 : walk_valid;
+    walk_kept_data = vacate ? walk_data >> WALK_BITS : walk_data;
+    walk_kept_counts = vacate ? walk_counts >> COUNT_BITS : walk_counts;
+    if (!vacate) begin
+      walk_kept_counts[0] = walk_count - COUNT_BITS'(wake_now);
+    end
+  end
+
+  assign walk_tail = ~walk_kept & ((walk_kept << 1) | WAKE_REGISTERS'(1));
+
   always_ff @(posedge gpu_clk) begin
     if (!reset_n) begin
-      walk_active <= 1'b0;
+      walk_valid <= '0;
+    end else begin
+      walk_valid <= walk_kept | ({WAKE_REGISTERS{check_bubble}} & walk_tail);
+    end
+  end
+
+  always_ff @(posedge gpu_clk) begin
+    for (int k = 0; k < WAKE_REGISTERS; k++) begin
+      if (check_bubble && walk_tail[k]) begin
+        walk_data[k] <= {check_entry, check_has_slot, check_set, check_way, check_register};
+        walk_counts[k] <= view_count[check_way];
+      end else begin
+        walk_data[k] <= walk_kept_data[k];
+        walk_counts[k] <= walk_kept_counts[k];
+      end
+    end
+  end
+
+  // The table takes each woken quad's count a cycle late, from registers of
+  // its own, because the walk may have moved on by then.
+  always_ff @(posedge gpu_clk) begin
+    if (!reset_n) begin
       wake_update <= 1'b0;
     end else begin
-      walk_active <= (check_bubble & check_has_slot) | (walk_active & !vacate);
       wake_update <= wake_now;
     end
   end
 
-  // the table's copy of the count lags the last wake by one cycle
-  assign walk_valid = walk_active | wake_update;
-
   always_ff @(posedge gpu_clk) begin
-    if (check_bubble) begin
-      walk_entry <= check_entry;
-      walk_has_slot <= check_has_slot;
-      walk_slot <= {check_set, check_way};
-      walk_count <= view_count[check_way];
-    end else if (wake_now) begin
-      walk_count <= walk_count - 1'b1;
+    if (wake_now) begin
+      wake_slot <= walk_slot;
+      wake_count <= walk_count - 1'b1;
     end
+  end
+
+  // wake registers freed by a walk's end or a stray
+  for (genvar r = 0; r < WAKE_REGISTERS; r++) begin : g_register_free
+    assign register_free[r] = (vacate & (walk_register == REGISTER_BITS'(r))) | (stray_go & (attr_register_q == REGISTER_BITS'(r)));
   end
 
   // attribute SRAMs, read by a hit and written by the bubble
@@ -734,17 +879,19 @@ module vas_bank
   logic [WAY_BITS-1:0]   attr_way;
   logic [SLOT_BITS-1:0]  attr_addr;
   logic [ATTR_BITS-1:0]  attr_rdata;
+  logic [ATTR_BITS-1:0]  attr_wdata;
 
   assign attr_ce = check_hit | (check_bubble & check_has_slot);
   assign attr_way = check_bubble ? check_way : hit_way;
   assign attr_addr = {check_set, attr_way};
+  assign attr_wdata = wake_data[check_register];
 
   vas_sram_256x128 u_attr_low (
     .clk   (gpu_clk),
     .ce    (attr_ce),
     .we    (check_bubble),
     .addr  (attr_addr),
-    .wdata (wake_data[ATTR_BITS/2-1:0]),
+    .wdata (attr_wdata[ATTR_BITS/2-1:0]),
     .rdata (attr_rdata[ATTR_BITS/2-1:0])
   );
 
@@ -753,7 +900,7 @@ module vas_bank
     .ce    (attr_ce),
     .we    (check_bubble),
     .addr  (attr_addr),
-    .wdata (wake_data[ATTR_BITS-1:ATTR_BITS/2]),
+    .wdata (attr_wdata[ATTR_BITS-1:ATTR_BITS/2]),
     .rdata (attr_rdata[ATTR_BITS-1:ATTR_BITS/2])
   );
 
@@ -820,22 +967,28 @@ module vas_bank
     .head_last  (wake_head_last)
   );
 
-  vas_bank_output u_output (
-    .clk       (gpu_clk),
-    .reset_n   (reset_n),
-    .scan_en   (scan_en),
-    .hit       (return_hit),
-    .hit_data  (attr_rdata),
-    .hit_rtag  (return_rtag),
-    .hit_port  (return_port),
-    .wake      (wake_go),
-    .wake_data (wake_data),
-    .wake_rtag (wake_head_rtag),
-    .wake_port (wake_head_port),
-    .ret_valid (ret_valid),
-    .ret_data  (ret_data),
-    .ret_rtag  (ret_rtag),
-    .ret_port  (ret_port)
+  vas_bank_output #(
+    .REGISTER_BITS (REGISTER_BITS)
+  ) u_output (
+    .clk           (gpu_clk),
+    .reset_n       (reset_n),
+    .scan_en       (scan_en),
+    .send_ok       (send_ok),
+    .sent          (ret_send),
+    .hit           (return_hit),
+    .hit_data      (attr_rdata),
+    .hit_rtag      (return_rtag),
+    .hit_port      (return_port),
+    .hit_full      (hit_full),
+    .wake          (wake_go),
+    .wake_data     (wake_data),
+    .wake_register (walk_register),
+    .wake_rtag     (wake_head_rtag),
+    .wake_port     (wake_head_port),
+    .ret_valid     (ret_valid),
+    .ret_data      (ret_data),
+    .ret_rtag      (ret_rtag),
+    .ret_port      (ret_port)
   );
 
   // handshakes back to the park-and-launch side

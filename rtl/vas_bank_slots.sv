@@ -26,13 +26,15 @@ module vas_bank_slots
   input  logic [SEQ_BITS-1:0]              new_stamp,
   input  logic                             new_retired,
 
-  // list walk, whose own count is current while the table's copy lags
-  // each woken quad by one cycle
+  // oldest list walk, whose own count is current while the table's copy
+  // lags each woken quad by one cycle
   input  logic                             walk_valid,
   input  logic [SLOT_BITS-1:0]             walk_slot,
   input  logic [COUNT_BITS-1:0]            walk_count,
   input  logic                             wake_now,
   input  logic                             wake_update,
+  input  logic [SLOT_BITS-1:0]             wake_slot,
+  input  logic [COUNT_BITS-1:0]            wake_count,
 
   // retire broadcast
   input  logic                             retire_valid,
@@ -70,7 +72,7 @@ module vas_bank_slots
   // decoded once, then shared by every slot
   assign update_set_select = SETS'(1) << update_set;
   assign update_way_select = WAYS'(1) << update_way;
-  assign wake_select = {SLOTS{wake_update}} & (SLOTS'(1) << walk_slot);
+  assign wake_select = {SLOTS{wake_update}} & (SLOTS'(1) << wake_slot);
 
   // a retire in this cycle also counts against the stamp being written
   assign update_retired = new_retired | (retire_valid & (new_stamp == retire_seq));
@@ -94,6 +96,8 @@ module vas_bank_slots
         read_count[way] = new_count;
       end else if (walk_valid && walk_slot == index) begin
         read_count[way] = walk_count - COUNT_BITS'(wake_now);
+      end else if (wake_update && wake_slot == index) begin
+        read_count[way] = wake_count;
       end else begin
         read_count[way] = read_count_table[index];
       end
@@ -117,7 +121,7 @@ module vas_bank_slots
       if (update_count && update_select[slot]) begin
         count[slot] <= new_count;
       end else if (wake_select[slot]) begin
-        count[slot] <= walk_count;
+        count[slot] <= wake_count;
       end
       if (update_stamp && update_select[slot]) begin
         stamp[slot] <= new_stamp;

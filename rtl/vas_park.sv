@@ -67,7 +67,7 @@ module vas_park
   logic [63:0]                          even_data;
   logic [63:0]                          odd_data;
 
-  logic [BANKS-1:0]                     walk_busy;
+  logic [BANKS-1:0]                     start_ready;
   logic [BANKS-1:0]                     start_valid;
   logic [BANKS-1:0][RECORD_BITS-1:0]    start_head;
   logic [BANKS-1:0][RECORD_BITS-1:0]    start_tail;
@@ -117,7 +117,7 @@ module vas_park
     .write_valid      (write_valid),
     .write_index      (write_index),
     .write_data       (write_data),
-    .walk_busy        (walk_busy),
+    .start_ready      (start_ready),
     .start_valid      (start_valid),
     .start_head       (start_head),
     .start_tail       (start_tail),
@@ -157,7 +157,7 @@ module vas_park
     .start_valid      (start_valid),
     .start_head       (start_head),
     .start_tail       (start_tail),
-    .walk_busy        (walk_busy),
+    .start_ready      (start_ready),
     .even_data        (even_data),
     .odd_data         (odd_data),
     .read_valid       (read_valid),

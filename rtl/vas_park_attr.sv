@@ -21,6 +21,7 @@ module vas_park_attr
 
   localparam int DEPTH = ATTR_BUFFER_DEPTH;
   localparam int OWED_BITS = $clog2(DEPTH + 1);
+  localparam int COUNT_BITS = $clog2(WAKE_REGISTERS + 1);
 
   logic                              input_valid;
   logic [SC_TAG_BITS-1:0]            input_tag;
@@ -34,7 +35,7 @@ module vas_park_attr
   wire  [DEPTH-1:0][ATTR_BITS-1:0]   entry_data;
   logic [DEPTH-1:0][DEPTH-1:0]       older;
 
-  logic [BANKS-1:0]                  idle;
+  logic [BANKS-1:0][COUNT_BITS-1:0]  outstanding;
   logic [BANKS-1:0]                  ready;
   logic [DEPTH-1:0]                  candidate;
   logic                              input_send;
@@ -95,11 +96,13 @@ module vas_park_attr
     assign entry_data[k] = data_held;
   end
 
-  // oldest return whose bank is idle, a bank being idle again in the cycle its attr_done arrives
-  // The return in the pin register is younger than every buffered one.
-  assign ready = idle | done;
-
+  // oldest return whose bank has a free wake register
+  // A register counts as free again in the cycle its attr_done reaches the pin register. The
+  // return in the pin register is younger than every buffered one.
   always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      ready[b] = outstanding[b] < COUNT_BITS'(WAKE_REGISTERS) || done[b];
+    end
     for (int k = 0; k < DEPTH; k++) begin
       candidate[k] = valid[k] && ready[entry_tag[k][SC_TAG_BITS-1 -: 2]];
     end
@@ -132,7 +135,6 @@ module vas_park_attr
     if (!rst_n) begin
       valid <= '0;
       older <= '0;
-      idle <= '1;
     end else begin
       valid <= (valid & ~choose) | (write_enable & {DEPTH{!input_send}});
       for (int k = 0; k < DEPTH; k++) begin
@@ -143,12 +145,16 @@ module vas_park_attr
           end
         end
       end
+    end
+  end
+
+  // writes outstanding at each bank
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else begin
       for (int b = 0; b < BANKS; b++) begin
-        if (send && send_bank == 2'(b)) begin
-          idle[b] <= 1'b0;
-        end else if (done[b]) begin
-          idle[b] <= 1'b1;
-        end
+        outstanding[b] <= outstanding[b] + COUNT_BITS'(send && send_bank == 2'(b)) - COUNT_BITS'(done[b]);
       end
     end
   end

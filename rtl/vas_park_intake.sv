@@ -32,7 +32,7 @@ module vas_park_intake
   output logic [1:0][63:0]                       write_data,
 
   // walk starts
-  input  logic [BANKS-1:0]                       walk_busy,
+  input  logic [BANKS-1:0]                       start_ready,
   output logic [BANKS-1:0]                       start_valid,
   output logic [BANKS-1:0][RECORD_BITS-1:0]      start_head,
   output logic [BANKS-1:0][RECORD_BITS-1:0]      start_tail,
@@ -195,7 +195,7 @@ module vas_park_intake
   // Parks ahead of a close leave its queue first, so the close sees the final tail.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      close_take[b] = head_valid[b] && head_close[b] && !walk_busy[b];
+      close_take[b] = head_valid[b] && head_close[b] && start_ready[b];
     end
   end
 

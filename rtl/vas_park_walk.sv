@@ -8,7 +8,7 @@ module vas_park_walk
   input  logic [BANKS-1:0]                  start_valid,
   input  logic [BANKS-1:0][RECORD_BITS-1:0] start_head,
   input  logic [BANKS-1:0][RECORD_BITS-1:0] start_tail,
-  output logic [BANKS-1:0]                  walk_busy,
+  output logic [BANKS-1:0]                  start_ready,
 
   // record store
   input  logic [63:0]                       even_data,
@@ -35,6 +35,9 @@ module vas_park_walk
   logic [BANKS-1:0]                  pointer_valid;
   logic [BANKS-1:0][RECORD_BITS-1:0] pointer;
   logic [BANKS-1:0][RECORD_BITS-1:0] tail;
+  logic [BANKS-1:0]                  queued_valid;
+  logic [BANKS-1:0][RECORD_BITS-1:0] queued_head;
+  logic [BANKS-1:0][RECORD_BITS-1:0] queued_tail;
 
   logic                              chain_valid;
   logic [1:0]                        chain_bank;
@@ -45,7 +48,10 @@ module vas_park_walk
   logic                              chain_more;
   logic                              chain_go;
 
+  logic [BANKS-1:0]                  start_list;
   logic [BANKS-1:0]                  start_walk;
+  logic [BANKS-1:0][RECORD_BITS-1:0] first_record;
+  logic [BANKS-1:0][RECORD_BITS-1:0] last_record;
   logic [BANKS-1:0]                  resume_valid;
   logic [BANKS-1:0][RECORD_BITS-1:0] resume_pointer;
   logic [BANKS-1:0]                  resume_request;
@@ -80,11 +86,16 @@ module vas_park_walk
   assign chain_more = chain_valid && !chain_last;
 
   // walks that start or resume from a register
+  // A close that arrives while its bank is walking waits in the bank's queued register and starts
+  // when that walk ends. The intake offers no further close until then, so walks keep close order.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      start_walk[b] = start_valid[b] && start_head[b] != start_tail[b];
+      start_list[b] = start_valid[b] && start_head[b] != start_tail[b];
+      start_walk[b] = !active[b] && (queued_valid[b] || start_list[b]);
+      first_record[b] = queued_valid[b] ? queued_head[b] : start_head[b];
+      last_record[b] = queued_valid[b] ? queued_tail[b] : start_tail[b];
       resume_valid[b] = pointer_valid[b] || start_walk[b];
-      resume_pointer[b] = pointer_valid[b] ? pointer[b] : start_head[b];
+      resume_pointer[b] = pointer_valid[b] ? pointer[b] : first_record[b];
       resume_request[b] = resume_valid[b] && has_credit[b];
     end
   end
@@ -142,15 +153,17 @@ module vas_park_walk
     if (!rst_n) begin
       active <= '0;
       pointer_valid <= '0;
+      queued_valid <= '0;
       for (int b = 0; b < BANKS; b++) begin
         credits[b] <= CREDIT_BITS'(WAKE_QUEUE_DEPTH);
       end
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         credits[b] <= credits[b] - CREDIT_BITS'(read_taken[b]) + CREDIT_BITS'(credit_return[b]);
-        if (start_valid[b]) begin
-          active[b] <= start_walk[b];
-          pointer_valid[b] <= start_walk[b] && !read_taken[b];
+        queued_valid[b] <= active[b] && (queued_valid[b] || start_list[b]);
+        if (start_walk[b]) begin
+          active[b] <= 1'b1;
+          pointer_valid[b] <= !read_taken[b];
         end else if (chain_valid && chain_bank == 2'(b)) begin
           if (chain_last) begin
             active[b] <= 1'b0;
@@ -167,15 +180,19 @@ module vas_park_walk
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (start_valid[b]) begin
-        pointer[b] <= start_head[b];
-        tail[b] <= start_tail[b];
+        queued_head[b] <= start_head[b];
+        queued_tail[b] <= start_tail[b];
+      end
+      if (start_walk[b]) begin
+        pointer[b] <= first_record[b];
+        tail[b] <= last_record[b];
       end else if (chain_valid && chain_bank == 2'(b) && !chain_go) begin
         pointer[b] <= next_record;
       end
     end
   end
 
-  assign walk_busy = active;
+  assign start_ready = ~queued_valid;
 
   // wake registers
   always_ff @(posedge clk) begin

@@ -44,6 +44,8 @@ package vas_pkg;
   localparam int PARK_QUEUE_DEPTH = 8;
   localparam int LAUNCH_QUEUE_DEPTH = 8;
   localparam int WAKE_QUEUE_DEPTH = 4;
+  localparam int WAKE_REGISTERS = 2;
+  localparam int HIT_BUFFER_DEPTH = 8;
   localparam int ATTR_BUFFER_DEPTH = 8;
   localparam int WAKE_WAIT_LIMIT = 8;
   localparam int TILES = 128;

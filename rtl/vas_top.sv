@@ -103,13 +103,16 @@ module vas_top
 
   // return crossbar
   logic [BANKS-1:0][PORTS-1:0]     bank_request;
+  logic [BANKS-1:0][PORTS-1:0]     bank_match;
   logic [BANKS-1:0][PORTS-1:0]     bank_grant;
   logic [BANKS-1:0][PORTS-1:0]     bank_accept;
   logic [BANKS-1:0][ATTR_BITS-1:0] send_data;
   logic [BANKS-1:0][RTAG_BITS-1:0] send_rtag;
   logic [BANKS-1:0][PORTS-1:0]     bank_pass_request;
   logic [BANKS-1:0][PORTS-1:0]     bank_pass_grant;
-  logic [PORTS-1:0][BANKS-1:0]     port_request;
+  logic [BANKS-1:0][ATTR_BITS-1:0] pass_data;
+  logic [BANKS-1:0][RTAG_BITS-1:0] pass_rtag;
+  logic [PORTS-1:0][BANKS-1:0]     port_match;
   logic [PORTS-1:0][BANKS-1:0]     port_grant;
   logic [PORTS-1:0][BANKS-1:0]     port_accept;
   logic [PORTS-1:0][BANKS-1:0]     port_pass_request;
@@ -458,9 +461,10 @@ module vas_top
   assign scan_out[SCAN_CHAINS-1:BANKS*BANK_CHAINS+PARK_CHAINS] = '0;
 
   // return crossbar
-  // Each cycle the ports offer themselves round robin to the banks that hold
-  // a return for them, and each bank accepts one offer.  A return that finds
-  // its bank's queue empty and its port free passes straight through.
+  // Each cycle pairs the ports with banks that hold a return for them, found
+  // a cycle ahead.  Every return from a bank lands in a register of its
+  // queue first, to keep the bank pins off the matching, and a landed return
+  // that finds no held return for its port and the port free passes by.
   for (genvar b = 0; b < BANKS; b++) begin : g_ret_queue
     vas_top_ret_queue u_ret_queue (
       .clk          (gpu_clk),
@@ -472,19 +476,29 @@ module vas_top
       .ret_port     (ret_port[b]),
       .ret_credit   (ret_credit[b]),
       .request_next (bank_request[b]),
+      .match        (bank_match[b]),
       .grant        (bank_grant[b]),
       .accept       (bank_accept[b]),
       .send_data    (send_data[b]),
       .send_rtag    (send_rtag[b]),
       .pass_request (bank_pass_request[b]),
-      .pass_grant   (bank_pass_grant[b])
+      .pass_grant   (bank_pass_grant[b]),
+      .pass_data    (pass_data[b]),
+      .pass_rtag    (pass_rtag[b])
     );
   end
+
+  vas_top_ret_match u_ret_match (
+    .clk          (gpu_clk),
+    .rst_n        (top_rst_n),
+    .request_next (bank_request),
+    .match        (bank_match)
+  );
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       for (int b = 0; b < BANKS; b++) begin
-        port_request[p][b] = bank_request[b][p];
+        port_match[p][b] = bank_match[b][p];
         bank_grant[b][p] = port_grant[p][b];
         port_accept[p][b] = bank_accept[b][p];
         port_pass_request[p][b] = bank_pass_request[b][p];
@@ -498,15 +512,15 @@ module vas_top
       .clk          (gpu_clk),
       .rst_n        (top_rst_n),
       .scan_en      (scan_en),
-      .request_next (port_request[p]),
+      .match        (port_match[p]),
       .grant        (port_grant[p]),
       .accept       (port_accept[p]),
       .queue_data   (send_data),
       .queue_rtag   (send_rtag),
       .pass_request (port_pass_request[p]),
       .pass_grant   (port_pass_grant[p]),
-      .ret_data     (ret_data),
-      .ret_rtag     (ret_rtag),
+      .pass_data    (pass_data),
+      .pass_rtag    (pass_rtag),
       .fe_valid     (out_valid[p]),
       .fe_data      (out_data[p]),
       .fe_tag       (out_tag[p]),
