@@ -62,6 +62,11 @@ class Design:
             match = re.match(r"\s*-\s+(\S+)(.*)", statement, re.S)
             if match:
                 self.nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2).split("+")[0])
+        self.rows = []
+        for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+            site, x, y, across, up, step_x, step_y = match.groups()
+            self.rows.append((site, int(x) / self.units, int(y) / self.units, int(across), int(up),
+                              int(step_x) / self.units, int(step_y) / self.units))
         special = "\n".join(self.section(text, "SPECIALNETS"))
         self.supply_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", special))
         for statement in self.section(text, "PINS"):
@@ -75,18 +80,64 @@ class Design:
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, only=None):
         self.results = []
+        self.only = only
 
     def item(self, name, ok, detail):
-        self.results.append((name, ok, detail))
+        if self.only is None or name in self.only:
+            self.results.append((name, ok, detail))
 
-    def report(self):
+    def report(self, pending=None, level=""):
+        # an item asked for by name that nothing measured is a failure, never a pass
+        for name in self.only or []:
+            if not any(result[0] == name for result in self.results):
+                self.results.append((name, False, "not measured on this level or input"))
         for name, ok, detail in self.results:
             print(f"{'PASS' if ok else 'FAIL'}  {name:22} {detail}")
-        failed = [name for name, ok, _ in self.results if not ok]
+        failed = [(name, detail) for name, ok, detail in self.results if not ok]
         print(f"{len(self.results) - len(failed)} passed, {len(failed)} failed")
+        if pending:
+            for name, detail in failed:
+                add_pending(pending, f"{name.replace(' ', '_').replace('-', '_')}_{level}", detail)
         return not failed
+
+
+def add_pending(path, key, text):
+    """Add a miss to the pending list, once per key. Rows of other keys are left as they are."""
+    path = pathlib.Path(path)
+    lines = path.read_text().splitlines() if path.exists() else []
+    if any(line.split()[:1] == [key] for line in lines):
+        print(f"pending: {key} is already listed")
+        return
+    with path.open("a") as handle:
+        handle.write(f"{key:32} {text}\n")
+    print(f"pending: {key} added to {path}")
+
+
+def read_lef_classes(paths):
+    """Each macro's full class (CORE SPACER, BLOCK) and each site's size."""
+    classes, sites = {}, {}
+    for path in paths:
+        macro = site = None
+        for line in pathlib.Path(path).read_text().splitlines():
+            words = line.replace(";", " ").split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro, site = words[1], None
+            elif len(words) >= 2 and words[0] == "SITE" and macro is None:
+                site = words[1]
+            elif len(words) >= 2 and words[0] == "END" and words[1] in (macro, site):
+                macro = site = None
+            elif macro and len(words) >= 2 and words[0] == "CLASS":
+                classes[macro] = " ".join(words[1:])
+            elif site and len(words) >= 4 and words[0] == "SIZE":
+                sites[site] = (float(words[1]), float(words[3]))
+    return classes, sites
+
+
+def physical_only(classes, master):
+    """Fill and decap cells, which are in no netlist and count neither as logic nor as area used."""
+    return classes.get(master, "").startswith("CORE SPACER")
 
 
 def layer_number(layer):
@@ -103,21 +154,44 @@ def box_of(design, sizes, name):
     return (x, y, x + width, y + height)
 
 
-def utilization(check, level, design, sizes):
+def utilization(check, level, design, sizes, lefs, band):
+    """Standard cells, taps and macros over the core (the rows' extent), fill left out."""
     if level not in UTILIZATION:
         return
+    classes, sites = read_lef_classes(lefs)
     total = 0.0
     unknown = set()
     for master, _ in design.components.values():
+        if physical_only(classes, master):
+            continue
         if master in sizes:
             total += sizes[master][0] * sizes[master][1]
         else:
             unknown.add(master)
-    percent = 100.0 * total / (design.width * design.height)
-    low, high = UTILIZATION[level] + UTILIZATION_BAND[0], UTILIZATION[level] + UTILIZATION_BAND[1]
-    detail = f"{percent:.1f}% of {design.width:.1f} x {design.height:.1f} um, band {low:.0f} to {high:.0f}%"
+    core = core_box(design, sites)
+    if core is None:
+        check.item("utilization", False, "no rows or no site size, so no core")
+        return
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    percent = 100.0 * total / core_area
+    low, high = UTILIZATION[level] + band[0], UTILIZATION[level] + band[1]
+    detail = (f"{percent:.1f}% against {UTILIZATION[level]:.0f}% ({percent - UTILIZATION[level]:+.1f}), "
+              f"{total:.0f} of {core_area:.0f} um2 core, band {low:.0f} to {high:.0f}%")
     check.item("utilization", not unknown and low <= percent <= high,
                detail + (f", no size for {sorted(unknown)[:3]}" if unknown else ""))
+
+
+def core_box(design, sites):
+    boxes = []
+    for site, x, y, across, up, step_x, step_y in design.rows:
+        if site not in sites:
+            return None
+        width, height = sites[site]
+        boxes.append((x, y, x + max(across - 1, 0) * step_x + width, y + max(up - 1, 0) * step_y + height))
+    if not boxes:
+        return None
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
 
 
 def pin_rule(level, name, width, height):
@@ -233,8 +307,10 @@ def macros(check, level, design, sizes):
                     gaps.append((gap, a, b))
         wide = [f"{a}|{b} {gap:.2f}" for gap, a, b in gaps if gap > CHANNEL_LIMIT + 1e-6]
         widest = max(gaps)[0] if gaps else 0.0
+        widths = ", ".join(f"{a}|{b} {gap:.2f}" for gap, a, b in sorted(gaps, key=lambda entry: entry[1:]))
         check.item("channels", not wide and bool(gaps),
-                   f"{len(gaps)} channels, widest {widest:.2f} um" + (f"; over {CHANNEL_LIMIT}: {wide}" if wide else ""))
+                   f"{len(gaps)} channels, widest {widest:.2f} um ({widths})"
+                   + (f"; over {CHANNEL_LIMIT}: {wide}" if wide else ""))
 
 
 def overlap(a, b):
@@ -362,6 +438,11 @@ def main():
                         help="cell, memory and partition LEFs")
     parser.add_argument("--settings", help="the flow script that sets the routing layers")
     parser.add_argument("--abstract", nargs="*", default=[], help="partition abstracts the top places")
+    parser.add_argument("--only", help="comma-separated items to judge, each of which must be measured")
+    parser.add_argument("--stage", choices=["place", "final"], default="place",
+                        help="final holds utilization to the target within --tolerance")
+    parser.add_argument("--tolerance", type=float, default=2.0, help="points either side of the final target")
+    parser.add_argument("--pending", help="list to which each failed item is added, for a final database")
     args = parser.parse_args()
 
     for path in [args.def_file] + args.lef + args.abstract + ([args.settings] if args.settings else []):
@@ -369,14 +450,16 @@ def main():
             sys.exit(f"FAIL  {path} is missing")
     sizes = read_lef_sizes(args.lef + args.abstract)
     design = Design(args.def_file)
-    check = Check()
+    check = Check([name.strip() for name in args.only.split(",")] if args.only else None)
+    band = UTILIZATION_BAND if args.stage == "place" else (-args.tolerance, args.tolerance)
     print(f"{args.level}: {args.def_file}")
-    utilization(check, args.level, design, sizes)
+    utilization(check, args.level, design, sizes, args.lef, band)
     pins(check, args.level, design)
     macros(check, args.level, design, sizes)
-    chains(check, args.level, design)
+    if check.only is None or "scan chains" in check.only or "scan enable tree" in check.only:
+        chains(check, args.level, design)
     layers(check, args.level, design, args.settings, args.abstract)
-    sys.exit(0 if check.report() else 1)
+    sys.exit(0 if check.report(args.pending, args.level) else 1)
 
 
 if __name__ == "__main__":

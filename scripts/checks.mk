@@ -1,0 +1,169 @@
+# Targets that the sign-off command does not measure, held against each level's
+# final database. MEASURE_STAGE=place runs the same checks on the placed ones.
+MEASURE_STAGE ?= final
+MEASURE_DIR := $(BUILD)/checks/$(MEASURE_STAGE)
+MEASURE_BAD_DIR := $(BUILD)/checks/bad_$(MEASURE_STAGE)
+MEASURE_THREADS ?= 4
+MEASURE_LEFS := $(foreach flavor,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(foreach memory,$(sort $(MACROS_vas_bank) $(MACROS_vas_park) $(MACROS_vas_top)),$(KIT_LEF)/$(memory).lef)
+
+# databases by level; the top may lie in its variant's folder
+MEASURE_LAYOUT_vas_bank ?= $(BUILD)/vas_bank/layout
+MEASURE_LAYOUT_vas_park ?= $(BUILD)/vas_park/layout
+MEASURE_LAYOUT_vas_top ?= $(patsubst %/,%,$(dir $(firstword $(wildcard $(BUILD)/vas_top/base/layout/$(MEASURE_STAGE).def) \
+  $(BUILD)/vas_top/layout/$(MEASURE_STAGE).def)))
+$(foreach level,$(LEVELS),$(eval MEASURE_DEF_$(level) ?= $(MEASURE_LAYOUT_$(level))/$(MEASURE_STAGE).def))
+$(foreach level,$(LEVELS),$(eval MEASURE_NETLIST_$(level) ?= $(MEASURE_LAYOUT_$(level))/$(MEASURE_STAGE).v))
+MEASURE_ABSTRACTS ?= $(MEASURE_LAYOUT_vas_bank)/vas_bank.lef $(MEASURE_LAYOUT_vas_park)/vas_park.lef
+
+# Parasitics are extracted from each routed database with the platform's rules, or
+# estimated from a placed one. MEASURE_PARASITICS=signoff reads the sign-off runs'
+# own extraction instead, one file per corner.
+MEASURE_PARASITICS ?= extracted
+MEASURE_SIGNOFF_vas_bank ?= $(BUILD)/signoff/vas_bank
+MEASURE_SIGNOFF_vas_park ?= $(BUILD)/signoff/vas_park
+MEASURE_SIGNOFF_vas_top ?= $(BUILD)/signoff/vas_top-base
+MEASURE_SIGNOFF_CORNER_SS ?= slow
+MEASURE_SIGNOFF_CORNER_TT ?= typical
+MEASURE_SIGNOFF_CORNER_FF ?= fast
+measure_spef = $(if $(filter signoff,$(MEASURE_PARASITICS)),$(MEASURE_SIGNOFF_$(1))/parasitics/$(MEASURE_SIGNOFF_CORNER_$(2)).spef,$(MEASURE_DIR)/$(1).spef)
+
+# flat sessions: clock tables at every corner in the functional mode, timing at SS and FF in both modes
+MEASURE_CLOCK_CORNERS := SS TT FF
+MEASURE_TIMING_CORNERS := SS FF
+MEASURE_MODES := func shift
+MEASURE_SESSIONS := $(sort $(foreach corner,$(MEASURE_CLOCK_CORNERS),$(corner)_func) \
+  $(foreach corner,$(MEASURE_TIMING_CORNERS),$(foreach mode,$(MEASURE_MODES),$(corner)_$(mode))))
+MEASURE_TREE := $(if $(filter place,$(MEASURE_STAGE)),0,1)
+MEASURE_PENDING := $(if $(filter final,$(MEASURE_STAGE)),--pending signoff/pending)
+MEASURE_FLAT_FILES := scripts/measure_flat.tcl $(SDC_vas_top) /opt/signoff/sdc.tcl
+
+.PHONY: measure measure-utilization measure-channels measure-pins measure-slvt measure-parasitics \
+  measure-clock measure-timing measure-bad $(addprefix measure-bad-,utilization channels pins slvt clock timing)
+
+measure: measure-utilization measure-channels measure-pins measure-slvt measure-clock measure-timing
+
+# utilization of the partitions, channels between them, pin sides and keep-outs
+measure-utilization:
+	$(foreach level,vas_bank vas_park,python3 -B scripts/check_floorplan.py --level $(level) --stage $(MEASURE_STAGE) \
+	  --def $(MEASURE_DEF_$(level)) --lef $(MEASURE_LEFS) --only utilization $(MEASURE_PENDING) &&) true
+
+measure-channels:
+	python3 -B scripts/check_floorplan.py --level vas_top --def $(MEASURE_DEF_vas_top) --lef $(MEASURE_LEFS) \
+	  --abstract $(MEASURE_ABSTRACTS) --only channels $(MEASURE_PENDING)
+
+MEASURE_PIN_ITEMS_vas_bank := pin sides,clock pin
+MEASURE_PIN_ITEMS_vas_park := pin sides
+MEASURE_PIN_ITEMS_vas_top := pin sides,pin keep-out
+MEASURE_PIN_ARGS_vas_top := --abstract $(MEASURE_ABSTRACTS)
+
+measure-pins:
+	status=0; $(foreach level,$(LEVELS),python3 -B scripts/check_floorplan.py --level $(level) \
+	  --def $(MEASURE_DEF_$(level)) --lef $(MEASURE_LEFS) $(MEASURE_PIN_ARGS_$(level)) \
+	  --only "$(MEASURE_PIN_ITEMS_$(level))" $(MEASURE_PENDING) || status=1;) exit $$status
+
+measure-slvt:
+	python3 -B scripts/measure_slvt.py --top $(MEASURE_DEF_vas_top) --partition vas_bank $(MEASURE_DEF_vas_bank) \
+	  --partition vas_park $(MEASURE_DEF_vas_park) --lef $(MEASURE_LEFS) $(MEASURE_ABSTRACTS) $(MEASURE_PENDING)
+
+# parasitics of each level
+measure-parasitics: $(foreach level,$(LEVELS),$(MEASURE_DIR)/$(level).spef)
+
+$(MEASURE_DIR)/vas_top.spef: MEASURE_BLOCKS = $(MEASURE_ABSTRACTS)
+$(MEASURE_DIR)/vas_top.spef: $(MEASURE_ABSTRACTS)
+$(foreach level,$(LEVELS),$(MEASURE_DIR)/$(level).spef): $(MEASURE_DIR)/%.spef: scripts/measure_parasitics.tcl
+	@mkdir -p $(MEASURE_DIR)
+	@echo "openroad scripts/measure_parasitics.tcl $*"
+	@MEASURE_PLATFORM=$(KIT) MEASURE_DEF=$(MEASURE_DEF_$*) MEASURE_SPEF=$@ MEASURE_BLOCK_LEFS="$(MEASURE_BLOCKS)" \
+	  openroad -no_init -threads $(MEASURE_THREADS) -exit scripts/measure_parasitics.tcl > $(MEASURE_DIR)/$*.spef.log 2>&1 \
+	  || { rm -f $@; tail -n 5 $(MEASURE_DIR)/$*.spef.log; exit 1; }
+	@grep '^parasitics:' $(MEASURE_DIR)/$*.spef.log
+
+$(foreach level,$(LEVELS),$(eval $(MEASURE_DIR)/$(level).spef: $(MEASURE_DEF_$(level))))
+
+# One sta session a corner and mode, on the three netlists linked flat, each copy
+# with its parasitics under its instance path. A session writes the timing report,
+# the clock table or both.
+measure_session = MEASURE_PLATFORM=$(KIT) MEASURE_CORNER=$(1) MEASURE_MODE=$(2) MEASURE_CLOCK_TREE=$(MEASURE_TREE) \
+  MEASURE_SDC=$(SDC_vas_top) $(foreach level,$(LEVELS),MEASURE_NETLIST_$(level)=$(MEASURE_NETLIST_$(level)) \
+  MEASURE_SPEF_$(level)=$(call measure_spef,$(level),$(1))) \
+  MEASURE_TIMING_REPORT=$(if $(filter $(1),$(MEASURE_TIMING_CORNERS)),$(3)/timing_$(1)_$(2).rpt) \
+  MEASURE_CLOCK_TABLE=$(if $(filter func,$(2)),$(3)/clock_$(1).txt) $(4) \
+  sta -no_init -threads $(MEASURE_THREADS) -exit scripts/measure_flat.tcl
+
+define measure_flat
+$(MEASURE_DIR)/flat_$(1)_$(2).done: $(MEASURE_FLAT_FILES) $(foreach level,$(LEVELS),$(MEASURE_NETLIST_$(level)) $(call measure_spef,$(level),$(1)))
+	@mkdir -p $(MEASURE_DIR)
+	@rm -f $(MEASURE_DIR)/timing_$(1)_$(2).rpt $(if $(filter func,$(2)),$(MEASURE_DIR)/clock_$(1).txt)
+	@echo "sta scripts/measure_flat.tcl $(1) $(2)"
+	@$(call measure_session,$(1),$(2),$(MEASURE_DIR)) > $(MEASURE_DIR)/flat_$(1)_$(2).log 2>&1 \
+	  || { grep -v 'Warning 1212' $(MEASURE_DIR)/flat_$(1)_$(2).log | tail -n 5; exit 1; }
+	touch $$@
+endef
+$(foreach session,$(MEASURE_SESSIONS),$(eval $(call measure_flat,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))))))
+
+measure-clock: $(foreach corner,$(MEASURE_CLOCK_CORNERS),$(MEASURE_DIR)/flat_$(corner)_func.done)
+	python3 -B scripts/measure_clock.py $(foreach corner,$(MEASURE_CLOCK_CORNERS),--table $(corner) $(MEASURE_DIR)/clock_$(corner).txt) \
+	  $(MEASURE_PENDING)
+
+measure-timing: $(foreach corner,$(MEASURE_TIMING_CORNERS),$(foreach mode,$(MEASURE_MODES),$(MEASURE_DIR)/flat_$(corner)_$(mode).done))
+	python3 -B scripts/measure_timing.py --clocks $(if $(filter 1,$(MEASURE_TREE)),propagated,ideal) \
+	  $(foreach corner,$(MEASURE_TIMING_CORNERS),$(foreach mode,$(MEASURE_MODES),--report $(corner) $(mode) $(MEASURE_DIR)/timing_$(corner)_$(mode).rpt)) \
+	  --summary $(MEASURE_DIR)/timing.summary $(MEASURE_PENDING)
+
+# Each check on a damaged copy of its input must fail, and on the item that the damage
+# aims at. The copies come from the same databases as the checks' own inputs.
+measure-bad: $(addprefix measure-bad-,utilization channels pins slvt clock timing)
+
+measure_expect = { ! $(1) > $(2); } && for item in $(3); do grep -q "^FAIL  $$item" $(2) \
+  || { echo "the check missed '$$item'"; cat $(2); exit 1; }; done && grep '^FAIL' $(2)
+
+measure-bad-utilization:
+	@mkdir -p $(MEASURE_BAD_DIR)
+	python3 -B tests/cases/bad_utilization.py --def $(MEASURE_DEF_vas_bank) --out $(MEASURE_BAD_DIR)/utilization.def
+	@$(call measure_expect,python3 -B scripts/check_floorplan.py --level vas_bank --stage $(MEASURE_STAGE) \
+	  --def $(MEASURE_BAD_DIR)/utilization.def --lef $(MEASURE_LEFS) --only utilization,$(MEASURE_BAD_DIR)/utilization.log,utilization)
+
+measure-bad-channels:
+	@mkdir -p $(MEASURE_BAD_DIR)
+	python3 -B tests/cases/bad_channels.py --def $(MEASURE_DEF_vas_top) --out $(MEASURE_BAD_DIR)/channels.def
+	@$(call measure_expect,python3 -B scripts/check_floorplan.py --level vas_top --def $(MEASURE_BAD_DIR)/channels.def \
+	  --lef $(MEASURE_LEFS) --abstract $(MEASURE_ABSTRACTS) --only channels,$(MEASURE_BAD_DIR)/channels.log,channels)
+
+MEASURE_BAD_PINS_vas_bank := "pin sides"
+MEASURE_BAD_PINS_vas_park := "pin sides"
+MEASURE_BAD_PINS_vas_top := "pin sides" "pin keep-out"
+
+measure-bad-pins:
+	@mkdir -p $(MEASURE_BAD_DIR)
+	$(foreach level,$(LEVELS),python3 -B tests/cases/bad_floorplan.py --level $(level) --def $(MEASURE_DEF_$(level)) \
+	  --out $(MEASURE_BAD_DIR)/pins_$(level).def && \
+	  $(call measure_expect,python3 -B scripts/check_floorplan.py --level $(level) --def $(MEASURE_BAD_DIR)/pins_$(level).def \
+	    --lef $(MEASURE_LEFS) $(MEASURE_PIN_ARGS_$(level)) --only "$(MEASURE_PIN_ITEMS_$(level))",$(MEASURE_BAD_DIR)/pins_$(level).log,$(MEASURE_BAD_PINS_$(level))) &&) true
+
+measure-bad-slvt:
+	@mkdir -p $(MEASURE_BAD_DIR)
+	python3 -B tests/cases/bad_slvt.py --def $(MEASURE_DEF_vas_bank) --out $(MEASURE_BAD_DIR)/slvt.def
+	@$(call measure_expect,python3 -B scripts/measure_slvt.py --top $(MEASURE_DEF_vas_top) --partition vas_bank $(MEASURE_BAD_DIR)/slvt.def \
+	  --partition vas_park $(MEASURE_DEF_vas_park) --lef $(MEASURE_LEFS) $(MEASURE_ABSTRACTS),$(MEASURE_BAD_DIR)/slvt.log,"slvt share")
+
+# The flat checks run one session at SS on a bank with its faults, and the clock
+# check also reads a table cut short.
+measure-bad-clock: $(foreach level,$(LEVELS),$(call measure_spef,$(level),SS))
+	@mkdir -p $(MEASURE_BAD_DIR)/clock
+	python3 -B tests/cases/bad_clock.py --netlist $(MEASURE_NETLIST_vas_bank) --spef $(call measure_spef,vas_bank,SS) \
+	  --out-netlist $(MEASURE_BAD_DIR)/clock/vas_bank.v --out-spef $(MEASURE_BAD_DIR)/clock/vas_bank.spef
+	$(call measure_session,SS,func,$(MEASURE_BAD_DIR)/clock,MEASURE_TIMING_REPORT= \
+	  MEASURE_NETLIST_vas_bank=$(MEASURE_BAD_DIR)/clock/vas_bank.v MEASURE_SPEF_vas_bank=$(MEASURE_BAD_DIR)/clock/vas_bank.spef) \
+	  > $(MEASURE_BAD_DIR)/clock/flat.log 2>&1
+	@$(call measure_expect,python3 -B scripts/measure_clock.py --table SS $(MEASURE_BAD_DIR)/clock/clock_SS.txt,$(MEASURE_BAD_DIR)/clock.log,"clocked sinks SS")
+	head -n -1 $(MEASURE_BAD_DIR)/clock/clock_SS.txt > $(MEASURE_BAD_DIR)/clock/clock_cut.txt
+	@$(call measure_expect,python3 -B scripts/measure_clock.py --table SS $(MEASURE_BAD_DIR)/clock/clock_cut.txt,$(MEASURE_BAD_DIR)/clock_cut.log,"table SS")
+
+measure-bad-timing: $(foreach level,$(LEVELS),$(call measure_spef,$(level),SS))
+	@mkdir -p $(MEASURE_BAD_DIR)/timing
+	python3 -B tests/cases/bad_timing.py --spef $(call measure_spef,vas_bank,SS) --out $(MEASURE_BAD_DIR)/timing/vas_bank.spef
+	$(call measure_session,SS,func,$(MEASURE_BAD_DIR)/timing,MEASURE_CLOCK_TABLE= \
+	  MEASURE_SPEF_vas_bank=$(MEASURE_BAD_DIR)/timing/vas_bank.spef) > $(MEASURE_BAD_DIR)/timing/flat.log 2>&1
+	@$(call measure_expect,python3 -B scripts/measure_timing.py --clocks $(if $(filter 1,$(MEASURE_TREE)),propagated,ideal) \
+	  --report SS func $(MEASURE_BAD_DIR)/timing/timing_SS_func.rpt,$(MEASURE_BAD_DIR)/timing.log,"parasitics func SS" "setup func SS")
