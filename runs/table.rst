@@ -4,9 +4,9 @@ Layout runs
 Each row is a run that decided something, with its figures at the last stage
 that it reached.  Timing is at SS in the functional mode with ideal clocks,
 so hold is only indicative.  Overflow is the global router's count of gcell
-edges short of tracks.  No run has reached detailed routing, so no DRC count
-exists yet.  The records named in the last column give the netlists, the
-settings and the figures of the earlier stages.
+edges short of tracks, and DRC the detailed router's markers.  The records
+named in the last column give the netlists, the settings and the figures of
+the earlier stages.
 
 ===== ======== ===== ============= ========== ========== ======== ======== ======== ================== ===== ======================
 Run   Level    SLOTS Stage reached WNS (ps)   TNS (ps)   Hold WNS Overflow DRC      Die (um)           Util  Record
@@ -28,6 +28,12 @@ T5    vas_top  192   global route  +101.6     0          +4.5     880      not r
 B3    vas_bank 256   placement     +51.5      0          +4.6     --       not run  105.408 x 155.790  49.7% place_vas_bank.rst
 P3    vas_park 256   placement     +56.6      0          +1.7     --       not run  193.536 x 58.050   51.5% place_vas_park.rst
 T6    vas_top  256   global route  +88.4      0          +6.9     185      not run  291.168 x 436.860  69.0% groute_vas_top.rst
+B4    vas_bank 192   route         +63.6      0          +4.0     0        0        100.224 x 144.450  51.6% route_vas_bank.rst
+P4    vas_park 192   route         +44.6      0          +3.2     0        0        193.536 x 58.050   57.5% route_vas_park.rst
+P5    vas_park 192   route         +40.6      0          +7.8     0        0        193.536 x 58.050   57.9% route_vas_park.rst
+B5    vas_bank 192   route         +49.3      0          +8.0     0        0        100.224 x 144.450  51.7% route_vas_bank.rst
+P6    vas_park 192   route         +45.0      0          +7.5     0        0        193.536 x 58.050   57.8% route_vas_park.rst
+T7    vas_top  192   detailed      +15.7      0          -9.1     1        5,865    281.016 x 421.740  69.6% route_vas_top.rst
 ===== ======== ===== ============= ========== ========== ======== ======== ======== ================== ===== ======================
 
 The WNS and TNS of runs T-A to T-D are the figures that ``place_vas_top.rst``
@@ -42,3 +48,17 @@ made at 256 slots with the scripts of T5 after SLOTS went back to 256
 (``slots.rst``).  T6 reached -1.4 ps at placement, which the setup repair
 before its route cleared, and its utilization is after that repair (68.8% at
 placement).  The utilization of the top counts the partitions as macros.
+
+B4, P4 and P5 are the partitions at SLOTS = 192, placed again from the new
+netlists and taken through the clock tree, the route and the views.  Their
+timing is sign-off's, extracted and with propagated clocks, setup at SS and
+hold at FF, and their utilization is before fillers.  P5 differs from P4 only
+in the hold repair's limit on buffers.  B5 and P6 are the final runs: their
+cores stand one row in from the north and south edges, so that the views'
+obstructions end at the outlines, and the scan enable's tree is repaired at
+the global route.
+
+T7 is the first top run with a clock tree, on the partitions' routed views.
+Its WNS, TNS and overflow are those of the global route, and its hold WNS is
+at FF after the tree.  The DRC count is the detailed router's, where it
+stopped after four rounds.

@@ -36,6 +36,18 @@ output_ns = [0.0, 0.88]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
+[[allow]]
+what = "constant_output"
+names = [
+  "sc_launch_data[34]", "sc_launch_data[35]", "sc_launch_data[36]", "sc_launch_data[37]", "sc_launch_data[38]",
+  "sc_launch_data[39]", "sc_launch_data[40]", "sc_launch_data[41]", "sc_launch_data[42]", "sc_launch_data[43]",
+  "sc_launch_data[44]", "sc_launch_data[45]", "sc_launch_data[46]", "sc_launch_data[47]", "sc_launch_data[48]",
+  "sc_launch_data[49]", "sc_launch_data[50]", "sc_launch_data[51]", "sc_launch_data[52]", "sc_launch_data[53]",
+  "sc_launch_data[54]", "sc_launch_data[55]", "sc_launch_data[56]", "sc_launch_data[57]", "sc_launch_data[58]",
+  "sc_launch_data[59]", "sc_launch_data[60]", "sc_launch_data[61]", "sc_launch_data[62]", "sc_launch_data[63]",
+]
+reason = "bits 63 to 34 of the launch are reserved and driven low (Laitila-VAS interface, Shading launch)"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/sram_models/fakeram_256x64.sv"]

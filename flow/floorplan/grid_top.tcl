@@ -13,12 +13,14 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# Default via arrays put V6 cuts 34 nm apart, where the DRC deck wants 45.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# partitions bring their M6 straps as pins, which the M9 straps above join
+# Partitions bring their M6 straps as pins, which the M9 straps above join.  The wide V6 cuts on
+# those straps are 288 nm long and need 45 nm between them.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {vas_bank vas_park} -halo 0.0
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.08}
 
 # the tile table memory, as in the partitions
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram.*} -halo 1.0

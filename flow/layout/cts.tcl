@@ -1,0 +1,41 @@
+set corners {ss ff}
+source [file join [file dirname [info script]] corners.tcl]
+read_db $layout_dir/place.odb
+load_constraints
+set_wire_rc -clock -layer M5
+hook checks
+
+# The top builds its trunk to the partitions' clock pins with a script of its own.
+set top_clock [file join [file dirname [info script]] clock_top.tcl]
+if {$level eq "vas_top" && [file exists $top_clock]} {
+  source $top_clock
+} else {
+  # One LVT tree from the clock pin to every flop, clock gate and SRAM.  The SRAMs become leaves
+  # of the register tree and are balanced with it, and the skew bound keeps the tree from
+  # spending skew on timing, which the top's latency window can't absorb.
+  clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_L -no_inverters -max_skew 30
+}
+
+# Port budgets count from the tree's mean arrival from here on, so the constraints are read again.
+set clock_tree_built 1
+load_constraints
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Setup at SS, then hold at FF with a margin for extraction and for the flat timing at the top.
+# Scan links run flop to flop with no logic, so most of them need a hold buffer, more than the
+# repair's default share of the cells.
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 12 -max_buffer_percent 40
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+write_db $layout_dir/cts.odb
+
+set stage cts
+source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] corner_report.tcl]

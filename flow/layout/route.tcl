@@ -1,0 +1,65 @@
+set corners {ss ff}
+source [file join [file dirname [info script]] corners.tcl]
+read_db $layout_dir/cts.odb
+set clock_tree_built 1
+load_constraints
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+hook checks
+
+# Partitions route on M2 to M6 under their own M6 straps, and the top adds M7 over them.
+set top_layer [expr {$level eq "vas_top" ? "M7" : "M6"}]
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+
+# global route, repair on its wires, and the route again for the moved and new cells
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+# The constraints hold scan_en by case analysis, under which the repair leaves the enable's tree
+# alone, while sign-off checks its slew in both modes.  The tree is repaired with the case lifted,
+# and with a margin, because extraction read its nets slower than the global route's estimate.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+load_constraints
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 12 -max_buffer_percent 40
+detailed_placement
+check_placement
+
+file delete -force $layout_dir/groute.congestion.rpt
+global_route -congestion_report_file $layout_dir/groute.congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+write_db $layout_dir/groute.odb
+set stage groute
+source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] corner_report.tcl]
+
+# Detailed routing starts only on a clean global route with setup nearly met, because the
+# router's time goes up steeply with overflow and a miss gets no cheaper after it.
+if {[file exists $layout_dir/groute.congestion.rpt] && [file size $layout_dir/groute.congestion.rpt] > 0} {
+  error "global route overflows: $layout_dir/groute.congestion.rpt"
+}
+set least_slack -30
+if {[worst_slack -max] < $least_slack} {
+  error "setup misses by [format %.1f [worst_slack -max]] ps at the global route"
+}
+
+detailed_route -output_drc $layout_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer
+# each flavour has fillers of its own implant
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+# Database, DEF and netlist come before extraction, which drops the router's patches.
+write_db $layout_dir/final.odb
+write_def $layout_dir/final.def
+write_verilog $layout_dir/final.v
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set stage route
+source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] corner_report.tcl]
+report_wire_length -summary
