@@ -4,22 +4,36 @@ const
   ENTRIES: 2;
   TILE_SLOTS: 1;
   SEQS: 2;
-  RETURN_CREDITS: 2;
+  RET_QUEUE: 1;
+  HIT_BUFFER: 1;
+  PLACES: RET_QUEUE + HIT_BUFFER;
   LAUNCH_CREDITS: 2;
   PARK_CREDITS: 2;
   RECORD_CREDITS: 3;
   WAKE_CREDITS: 1;
   MAX_LIST: 3;
   WAKE_WAIT_LIMIT: 2;
+  WAKE_REGISTERS: 2;
+  HIT_WAIT_LIMIT: 2;
 
   -- strays and tile retires in the model
-  STRAYS: 1;
+  STRAYS: 0;
   RETIRES: 1;
 
   -- proposed rules, 0 leaves one out
   MATCH_QUALIFIED: 1;
   RETIRE_BYPASS: 1;
   WAKE_PRIORITY: 1;
+  STRAY_AT_CAPTURE: 1;
+  WRITTEN_IS_STRAY: 1;
+  STRAY_WAITS_FOR_WALK_END: 1;
+  HIT_PRIORITY: 1;
+
+  -- stated rules, 0 leaves one out
+  FULL_BUFFER_SENDS: 1;
+  HELD_HITS_FIRST: 1;
+  WAKE_TAKES_PLACE: 1;
+  SEND_AGAINST_CREDIT: 1;
 
 type
   vertex_t: 0..VERTICES-1;
@@ -32,6 +46,8 @@ type
   tile_t: 0..TILE_SLOTS-1;
   list_count_t: 0..MAX_LIST;
   list_index_t: 0..MAX_LIST-1;
+  register_t: 0..WAKE_REGISTERS-1;
+  register_count_t: 0..WAKE_REGISTERS;
 
   item_kind_t: enum { NONE, REF, BUBBLE };
   stage_rec: record
@@ -39,6 +55,7 @@ type
     key: vertex_t;
     seq: seq_t;
     entry: entry_t;
+    register: register_t;
     way_hit: array [way_t] of boolean;
     match: array [entry_t] of boolean;
   end;
@@ -69,9 +86,22 @@ type
     key: vertex_t;
   end;
 
+  -- the entry travels with a wake for the checks only
   wake_msg: record
     key: vertex_t;
     last: boolean;
+    entry: entry_t;
+  end;
+
+  write_rec: record
+    entry: entry_t;
+    register: register_t;
+    stray: boolean;
+  end;
+
+  walk_rec: record
+    entry: entry_t;
+    register: register_t;
   end;
 
   list_rec: record
@@ -98,32 +128,36 @@ var
   slots: array [way_t] of slot_rec;
   entries: array [entry_t] of entry_rec;
   bank_retire_pointer: seq_t;
-  wake_register_valid: boolean;
-  wake_register_entry: entry_t;
-  wake_register_data: data_t;
-  bubble_waiting: boolean;
-  bubble_entry: entry_t;
+  wake_busy: array [register_t] of boolean;
+  wake_data: array [register_t] of data_t;
+  -- writes waiting for their bubble, and walks, both oldest first
+  writes: array [0..WAKE_REGISTERS-1] of write_rec;
+  write_count: register_count_t;
+  walks: array [0..WAKE_REGISTERS-1] of walk_rec;
+  walk_count: register_count_t;
   wake_queue: array [0..WAKE_CREDITS-1] of wake_msg;
   wake_count: 0..WAKE_CREDITS;
   -- hits that took the output from the oldest wake
   wake_lost: 0..WAKE_WAIT_LIMIT+4;
+  hit_count: 0..HIT_BUFFER;
+  -- cycles in which the oldest buffered hit lost the output
+  hit_lost: 0..HIT_WAIT_LIMIT;
 
   -- bank credits, free and unreserved
-  return_free: 0..RETURN_CREDITS;
+  place_free: 0..PLACES;
+  send_free: 0..RET_QUEUE;
   entry_free: 0..ENTRIES;
   launch_free: 0..LAUNCH_CREDITS;
   park_free: 0..PARK_CREDITS;
   record_free: 0..RECORD_CREDITS;
 
   -- bank input registers from vas_park and the coordinator
-  attr_in_valid: boolean;
-  attr_in_entry: entry_t;
-  attr_in_data: data_t;
+  ret_credit_in: boolean;
   wake_in_valid: boolean;
   wake_in: wake_msg;
   retire_in_valid: boolean;
   retire_in_seq: seq_t;
-  attr_done: boolean;
+  attr_done: register_count_t;
 
   -- vas_park, shader cores and top
   launch_queued: array [entry_t] of boolean;
@@ -131,9 +165,14 @@ var
   park_queue: array [0..PARK_CREDITS-1] of park_msg;
   park_count: 0..PARK_CREDITS;
   lists: array [entry_t] of list_rec;
+  close_order: array [0..WAKE_REGISTERS-1] of entry_t;
+  close_count: register_count_t;
   wake_credits: 0..WAKE_CREDITS;
-  bank_idle: boolean;
-  returns_queued: 0..RETURN_CREDITS;
+  outstanding: 0..WAKE_REGISTERS+1;
+  returns_queued: 0..RET_QUEUE;
+
+  -- references between the front end's send and its return
+  references: 0..1+3+HIT_BUFFER+RET_QUEUE+PARK_CREDITS+ENTRIES*MAX_LIST+WAKE_CREDITS+1;
 
   -- tiles
   issue_pointer: seq_t;
@@ -169,24 +208,117 @@ begin
   return WAYS;
 end;
 
--- a wake takes the output when cycle 4 holds no hit, and takes its return
--- credit ahead of a reference waiting for admission
+function credit_in(): 0..1;
+begin
+  return ret_credit_in ? 1 : 0;
+end;
+
+-- the credit that the input register presents is spent in its own cycle
+function send_ok(): boolean;
+begin
+  return SEND_AGAINST_CREDIT = 0 | send_free + credit_in() > 0;
+end;
+
+-- a wake takes the output ahead of a hit, unless the hit meets a full
+-- buffer or the oldest buffered hit has waited too long, and takes its
+-- return place ahead of a reference waiting for admission
 function wake_goes(): boolean;
 begin
-  return stage4_hit_way() = WAYS & wake_count > 0 & return_free > 0;
+  return wake_count > 0 & send_ok()
+         & (WAKE_TAKES_PLACE = 0 | place_free + credit_in() > 0)
+         & !(FULL_BUFFER_SENDS = 1 & stage4_hit_way() < WAYS & hit_count = HIT_BUFFER)
+         & !(HIT_PRIORITY = 1 & hit_count > 0 & hit_lost >= HIT_WAIT_LIMIT);
+end;
+
+function bubble_in_pipeline(e: entry_t): boolean;
+begin
+  return (stage2.kind = BUBBLE & stage2.entry = e)
+         | (stage3.kind = BUBBLE & stage3.entry = e)
+         | (stage4.kind = BUBBLE & stage4.entry = e);
+end;
+
+-- a write whose entry is not active, or whose entry has its write taken, is
+-- a stray
+function stray_now(e: entry_t): boolean;
+begin
+  return entries[e].state != E_ACTIVE
+         | (WRITTEN_IS_STRAY = 1
+            & (bubble_in_pipeline(e)
+               | exists i: 0..WAKE_REGISTERS-1 do
+                   i < write_count & writes[i].entry = e & !writes[i].stray
+                 endexists));
+end;
+
+function head_stray(): boolean;
+begin
+  if STRAY_AT_CAPTURE = 1 then
+    return writes[0].stray;
+  else
+    return entries[writes[0].entry].state != E_ACTIVE
+           | (WRITTEN_IS_STRAY = 1 & bubble_in_pipeline(writes[0].entry));
+  endif;
+end;
+
+-- a stray waits while a walk ends, so that attr_done pulses once per event
+function stray_goes(): boolean;
+begin
+  return write_count > 0 & head_stray()
+         & !(STRAY_WAITS_FOR_WALK_END = 1 & wake_goes() & wake_queue[0].last);
 end;
 
 function admits_bubble(): boolean;
 begin
-  return bubble_waiting & park_free > 0;
+  return write_count > 0 & !head_stray() & park_free > 0;
 end;
 
 function admits_reference(): boolean;
 begin
-  return input.kind = REF & !bubble_waiting
-         & (return_free > 1 | (return_free = 1 & !wake_goes()))
+  return input.kind = REF & write_count = 0
+         & (place_free + credit_in() > 1
+            | (place_free + credit_in() = 1 & !(WAKE_TAKES_PLACE = 1 & wake_goes())))
          & entry_free > 0 & launch_free > 0 & park_free > 0 & record_free > 0
          & (WAKE_PRIORITY = 0 | wake_lost < WAKE_WAIT_LIMIT);
+end;
+
+function parked_references(): 0..PARK_CREDITS+ENTRIES*MAX_LIST+WAKE_CREDITS+1;
+var count: 0..PARK_CREDITS+ENTRIES*MAX_LIST+WAKE_CREDITS+1;
+begin
+  count := wake_count;
+  if wake_in_valid then
+    count := count + 1;
+  endif;
+  for i: 0..PARK_CREDITS-1 do
+    if i < park_count & !park_queue[i].close then
+      count := count + 1;
+    endif;
+  endfor;
+  for e: entry_t do
+    count := count + lists[e].length;
+  endfor;
+  return count;
+end;
+
+function pipeline_references(): 0..4;
+var count: 0..4;
+begin
+  count := 0;
+  if input.kind = REF then count := count + 1; endif;
+  if stage2.kind = REF then count := count + 1; endif;
+  if stage3.kind = REF then count := count + 1; endif;
+  if stage4.kind = REF then count := count + 1; endif;
+  return count;
+end;
+
+function busy_registers(): register_count_t;
+var count: register_count_t;
+begin
+  count := 0;
+  for r: register_t do
+    if wake_busy[r] then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
 end;
 
 function item_in_bank(seq: seq_t): boolean;
@@ -195,6 +327,28 @@ begin
          | (stage2.kind = REF & stage2.seq = seq)
          | (stage3.kind = REF & stage3.seq = seq)
          | (stage4.kind = REF & stage4.seq = seq);
+end;
+
+-- vas_park counts the writes outstanding at the bank, and the bank loads the
+-- lowest free wake register
+procedure deliver(e: entry_t; data: data_t);
+var r: 0..WAKE_REGISTERS;
+begin
+  r := WAKE_REGISTERS;
+  for i: register_t do
+    if r = WAKE_REGISTERS & !wake_busy[i] then
+      r := i;
+    endif;
+  endfor;
+  assert r < WAKE_REGISTERS & write_count < WAKE_REGISTERS
+    "attribute write while every wake register is busy";
+  outstanding := outstanding + 1;
+  wake_busy[r] := true;
+  wake_data[r] := data;
+  writes[write_count].entry := e;
+  writes[write_count].register := r;
+  writes[write_count].stray := stray_now(e);
+  write_count := write_count + 1;
 end;
 
 procedure clear_stage(var stage: stage_rec);
@@ -233,35 +387,42 @@ begin
     shading[e] := false;
   endfor;
   bank_retire_pointer := 0;
-  wake_register_valid := false;
-  undefine wake_register_entry;
-  undefine wake_register_data;
-  bubble_waiting := false;
-  undefine bubble_entry;
+  for r: register_t do
+    wake_busy[r] := false;
+  endfor;
+  undefine wake_data;
+  undefine writes;
+  write_count := 0;
+  undefine walks;
+  walk_count := 0;
   undefine wake_queue;
   wake_count := 0;
   wake_lost := 0;
+  hit_count := 0;
+  hit_lost := 0;
 
-  return_free := RETURN_CREDITS;
+  place_free := PLACES;
+  send_free := RET_QUEUE;
   entry_free := ENTRIES;
   launch_free := LAUNCH_CREDITS;
   park_free := PARK_CREDITS;
   record_free := RECORD_CREDITS;
 
-  attr_in_valid := false;
-  undefine attr_in_entry;
-  undefine attr_in_data;
+  ret_credit_in := false;
   wake_in_valid := false;
   undefine wake_in;
   retire_in_valid := false;
   undefine retire_in_seq;
-  attr_done := false;
+  attr_done := 0;
 
   undefine park_queue;
   park_count := 0;
+  undefine close_order;
+  close_count := 0;
   wake_credits := WAKE_CREDITS;
-  bank_idle := true;
+  outstanding := 0;
   returns_queued := 0;
+  references := 0;
 
   issue_pointer := 0;
   retire_pointer := 0;
@@ -290,7 +451,19 @@ ruleset vertex: 0..VERTICES; seq: seq_t do
       output_wake: boolean;
       wake_last: boolean;
       wake_entry: entry_search_t;
-      attr_entry_active: boolean;
+      wake_register: register_t;
+      hit: boolean;
+      credit: 0..1;
+      sendable: boolean;
+      send_held: boolean;
+      send_hit: boolean;
+      push: boolean;
+      sent: boolean;
+      buffered: 0..HIT_BUFFER+1;
+      places: 0..PLACES+2;
+      stray_go: boolean;
+      stray_register: register_t;
+      walk_push: boolean;
       pointer: seq_t;
       new_pointer: seq_t;
       stamp_way: way_search_t;
@@ -367,9 +540,23 @@ ruleset vertex: 0..VERTICES; seq: seq_t do
     output_wake := wake_goes();
     wake_entry := ENTRIES;
     if output_wake then
-      wake_entry := wake_register_entry;
+      assert walk_count > 0 "wake without an attribute write";
+      wake_entry := walks[0].entry;
+      wake_register := walks[0].register;
     endif;
-    attr_entry_active := attr_in_valid & entries[attr_in_entry].state = E_ACTIVE;
+    hit := action = A_HIT;
+    credit := credit_in();
+    sendable := send_ok();
+    if HELD_HITS_FIRST = 1 then
+      send_held := sendable & !output_wake & hit_count > 0;
+      send_hit := sendable & !output_wake & hit_count = 0 & hit;
+    else
+      send_held := sendable & !output_wake & hit_count > 0 & !hit;
+      send_hit := sendable & !output_wake & hit;
+    endif;
+    push := hit & !send_hit;
+    sent := output_wake | send_held | send_hit;
+    stray_go := stray_goes();
     admit := NONE;
     if admits_bubble() then
       admit := BUBBLE;
@@ -378,7 +565,7 @@ ruleset vertex: 0..VERTICES; seq: seq_t do
     endif;
     cover "admission held for a waiting wake"
       ENTRIES < 4
-      | (input.kind = REF & !bubble_waiting & wake_lost >= WAKE_WAIT_LIMIT & wake_count > 0);
+      | (input.kind = REF & write_count = 0 & wake_lost >= WAKE_WAIT_LIMIT & wake_count > 0);
     new_pointer := bank_retire_pointer;
     if retire_in_valid then
       assert retire_in_seq = bank_retire_pointer "retire out of order";
@@ -404,21 +591,55 @@ ruleset vertex: 0..VERTICES; seq: seq_t do
       endfor;
     endif;
 
-    -- output: the hit, else the oldest wake
-    if action = A_HIT then
+    -- output: the oldest wake, else the oldest buffered hit, else the hit;
+    -- a hit that does not leave waits in the buffer
+    cover "hit waits in the buffer for a woken quad" push & output_wake;
+    cover "hit waits in the buffer for a top credit" push & !sendable;
+    cover "full buffer sends its oldest hit while a wake waits"
+      PLACES < 4 | (hit & hit_count = HIT_BUFFER & send_held & wake_count > 0);
+    cover "buffered hit goes ahead of a waiting wake"
+      PLACES < 3 | (send_held & wake_count > 0);
+    cover "credit spent in the cycle it arrives" sent & ret_credit_in & send_free = 0;
+    if hit then
       assert attributes[hit_way] = stage4.key "hit returns another vertex's attributes";
-      returns_queued := returns_queued + 1;
-      if wake_count > 0 then
+      if wake_count > 0 & !output_wake & hit_count = HIT_BUFFER then
         wake_lost := wake_lost + 1;
       endif;
     endif;
-    if output_wake then
-      assert wake_register_valid "wake without an attribute write";
-      assert entries[wake_entry].state = E_DRAINING "wake for an entry that is not draining";
-      assert wake_register_data = wake_queue[0].key "woken quad gets another vertex's attributes";
-      wake_last := wake_queue[0].last;
-      return_free := return_free - 1;
+    buffered := hit_count;
+    if push then
+      buffered := buffered + 1;
+    endif;
+    if send_held then
+      buffered := buffered - 1;
+    endif;
+    assert buffered <= HIT_BUFFER "hit buffer overflow";
+    if hit_count > 0 & sendable & !send_held then
+      assert hit_lost < HIT_WAIT_LIMIT "buffered hit starved";
+      hit_lost := hit_lost + 1;
+    endif;
+    if send_held | buffered = 0 then
+      hit_lost := 0;
+    endif;
+    hit_count := buffered;
+    if sent then
+      assert returns_queued < RET_QUEUE "top return queue overflow";
       returns_queued := returns_queued + 1;
+    endif;
+    if SEND_AGAINST_CREDIT = 1 then
+      send_free := send_free + credit - (sent ? 1 : 0);
+    endif;
+    places := place_free + credit;
+    if output_wake & WAKE_TAKES_PLACE = 1 then
+      places := places - 1;
+    endif;
+    if output_wake then
+      assert entries[wake_entry].state = E_DRAINING "wake for an entry that is not draining";
+      assert wake_queue[0].entry = wake_entry "wake for a list other than the oldest";
+      assert wake_data[wake_register] = wake_queue[0].key "woken quad gets another vertex's attributes";
+      cover "wake while the other register holds a write"
+        WAKE_REGISTERS = 1 | walk_count + write_count > 1;
+      wake_last := wake_queue[0].last;
       wake_credits := wake_credits + 1;
       wake_lost := 0;
       for i: 0..WAKE_CREDITS-1 do
@@ -450,7 +671,7 @@ ruleset vertex: 0..VERTICES; seq: seq_t do
       park_queue[park_count].key := stage4.key;
       park_count := park_count + 1;
       entries[park_entry].parked := entries[park_entry].parked + 1;
-      return_free := return_free + 1;
+      places := places + 1;
       entry_free := entry_free + 1;
       launch_free := launch_free + 1;
     case A_MISS:
@@ -486,10 +707,12 @@ ruleset vertex: 0..VERTICES; seq: seq_t do
       park_queue[park_count].entry := miss_entry;
       park_queue[park_count].key := stage4.key;
       park_count := park_count + 1;
-      return_free := return_free + 1;
+      places := places + 1;
     case A_WRITE:
+      assert entries[stage4.entry].state = E_ACTIVE "attribute write for an entry that is not active";
+      cover "bubble while a walk runs" WAKE_REGISTERS = 1 | walk_count > 0;
       if entries[stage4.entry].has_slot then
-        attributes[entries[stage4.entry].way] := wake_register_data;
+        attributes[entries[stage4.entry].way] := wake_data[stage4.register];
         slots[entries[stage4.entry].way].state := S_SHADED;
       endif;
       entries[stage4.entry].state := E_DRAINING;
@@ -545,10 +768,16 @@ ruleset vertex: 0..VERTICES; seq: seq_t do
         undefine entries[wake_entry];
         entries[wake_entry].state := E_FREE;
         entry_free := entry_free + 1;
-        wake_register_valid := false;
-        undefine wake_register_entry;
-        undefine wake_register_data;
-        attr_done := true;
+        wake_busy[wake_register] := false;
+        undefine wake_data[wake_register];
+        for i: 0..WAKE_REGISTERS-1 do
+          if i < walk_count - 1 then
+            walks[i] := walks[i + 1];
+          endif;
+        endfor;
+        undefine walks[walk_count - 1];
+        walk_count := walk_count - 1;
+        attr_done := attr_done + 1;
       else
         assert entries[wake_entry].woken < entries[wake_entry].parked
           "wake beyond the end of the list";
@@ -564,30 +793,38 @@ ruleset vertex: 0..VERTICES; seq: seq_t do
       undefine wake_in;
     endif;
 
-    -- attribute write input: an active entry, or a stray
-    cover "stray dropped" STRAYS = 0 | (attr_in_valid & !attr_entry_active);
-    if attr_in_valid then
-      assert !wake_register_valid & !bubble_waiting "attribute write while the wake register is busy";
-      if attr_entry_active then
-        wake_register_valid := true;
-        wake_register_entry := attr_in_entry;
-        wake_register_data := attr_in_data;
-        bubble_waiting := true;
-        bubble_entry := attr_in_entry;
-      else
-        assert attr_in_data = VERTICES "genuine return dropped as a stray";
-        attr_done := true;
-      endif;
-      attr_in_valid := false;
-      undefine attr_in_entry;
-      undefine attr_in_data;
+    -- the stray at the head of the writes frees its register
+    cover "stray dropped" STRAYS = 0 | stray_go;
+    cover "stray for an entry whose write is taken"
+      STRAYS = 0 | (stray_go & entries[writes[0].entry].state = E_ACTIVE);
+    cover "stray waits for the end of a walk"
+      STRAYS = 0 | (write_count > 0 & head_stray() & !stray_go);
+    if stray_go then
+      stray_register := writes[0].register;
+      assert wake_data[stray_register] = VERTICES "genuine return dropped as a stray";
+      assert !(output_wake & wake_last) "two attr_done pulses in one cycle";
+      wake_busy[stray_register] := false;
+      undefine wake_data[stray_register];
+      attr_done := attr_done + 1;
     endif;
+
+    -- return places and credits
+    assert places <= PLACES "return place count overflow";
+    place_free := places;
+    ret_credit_in := false;
 
     -- the allocation register keeps its value until the next allocation
     if action = A_MISS then
       last_valid := true;
       last_entry := miss_entry;
       last_key := stage4.key;
+    endif;
+
+    -- the walk of a write whose bubble passed cycle 4
+    if action = A_WRITE then
+      walks[walk_count].entry := stage4.entry;
+      walks[walk_count].register := stage4.register;
+      walk_count := walk_count + 1;
     endif;
 
     -- the bubble's tag write as it leaves cycle 2
@@ -599,17 +836,25 @@ ruleset vertex: 0..VERTICES; seq: seq_t do
 
     -- admission into cycle 2
     clear_stage(stage2);
-    if admit = BUBBLE then
-      stage2.kind := BUBBLE;
-      stage2.entry := bubble_entry;
-      park_free := park_free - 1;
-      bubble_waiting := false;
-      undefine bubble_entry;
+    if admit = BUBBLE | stray_go then
+      if admit = BUBBLE then
+        stage2.kind := BUBBLE;
+        stage2.entry := writes[0].entry;
+        stage2.register := writes[0].register;
+        park_free := park_free - 1;
+      endif;
+      for i: 0..WAKE_REGISTERS-1 do
+        if i < write_count - 1 then
+          writes[i] := writes[i + 1];
+        endif;
+      endfor;
+      undefine writes[write_count - 1];
+      write_count := write_count - 1;
     elsif admit = REF then
       stage2.kind := REF;
       stage2.key := input.key;
       stage2.seq := input.seq;
-      return_free := return_free - 1;
+      place_free := place_free - 1;
       entry_free := entry_free - 1;
       launch_free := launch_free - 1;
       park_free := park_free - 1;
@@ -620,6 +865,7 @@ ruleset vertex: 0..VERTICES; seq: seq_t do
     -- new reference
     if vertex < VERTICES then
       assert input.kind = NONE "input register overwritten";
+      references := references + 1;
       input.kind := REF;
       input.key := vertex;
       input.seq := seq;
@@ -645,35 +891,33 @@ ruleset e: entry_t do
   end;
 
   rule "attribute write"
-    shading[e] & bank_idle & !attr_in_valid
+    shading[e] & outstanding < WAKE_REGISTERS
   ==>
   begin
-    attr_in_valid := true;
-    attr_in_entry := e;
-    attr_in_data := entries[e].key;
+    deliver(e, entries[e].key);
     shading[e] := false;
-    bank_idle := false;
   end;
 
+  -- a return naming no launch the cores hold, sent while its entry is not
+  -- active or has its write taken already
   rule "stray write"
-    STRAYS = 1 & bank_idle & !attr_in_valid & entries[e].state = E_FREE & !shading[e]
-    & !launch_queued[e]
+    STRAYS = 1 & outstanding < WAKE_REGISTERS & !shading[e] & !launch_queued[e]
+    & (entries[e].state != E_ACTIVE
+       | bubble_in_pipeline(e)
+       | exists i: 0..WAKE_REGISTERS-1 do i < write_count & writes[i].entry = e endexists)
   ==>
   begin
-    attr_in_valid := true;
-    attr_in_entry := e;
-    attr_in_data := VERTICES;
-    bank_idle := false;
+    deliver(e, VERTICES);
   end;
 endruleset;
 
 rule "attr_done"
-  attr_done
+  attr_done > 0
 ==>
 begin
-  assert !bank_idle "attr_done from an idle bank";
-  bank_idle := true;
-  attr_done := false;
+  assert outstanding > 0 "attr_done with no write outstanding";
+  outstanding := outstanding - 1;
+  attr_done := attr_done - 1;
 end;
 
 -- vas_park park store and walk
@@ -688,6 +932,8 @@ begin
     assert !lists[e].closed "second list close";
     assert lists[e].length > 0 "list closed without the quad of its miss";
     lists[e].closed := true;
+    close_order[close_count] := e;
+    close_count := close_count + 1;
   else
     assert !lists[e].closed "park after the list close";
     lists[e].keys[lists[e].length] := park_queue[0].key;
@@ -703,14 +949,16 @@ begin
   park_free := park_free + 1;
 end;
 
+-- one list at a time, in the order of the closes
 ruleset e: entry_t do
   rule "wake"
-    lists[e].closed & wake_credits > 0 & !wake_in_valid
+    lists[e].closed & close_order[0] = e & wake_credits > 0 & !wake_in_valid
   ==>
   begin
     wake_in_valid := true;
     wake_in.key := lists[e].keys[0];
     wake_in.last := lists[e].length = 1;
+    wake_in.entry := e;
     wake_credits := wake_credits - 1;
     for i: list_index_t do
       if i < lists[e].length - 1 then
@@ -721,18 +969,26 @@ ruleset e: entry_t do
     lists[e].length := lists[e].length - 1;
     if lists[e].length = 0 then
       lists[e].closed := false;
+      for i: 0..WAKE_REGISTERS-1 do
+        if i < close_count - 1 then
+          close_order[i] := close_order[i + 1];
+        endif;
+      endfor;
+      undefine close_order[close_count - 1];
+      close_count := close_count - 1;
     endif;
   end;
 endruleset;
 
--- top return queue
+-- top return queue, one ret_credit per cycle
 
 rule "return taken"
-  returns_queued > 0
+  returns_queued > 0 & !ret_credit_in
 ==>
 begin
   returns_queued := returns_queued - 1;
-  return_free := return_free + 1;
+  ret_credit_in := true;
+  references := references - 1;
 end;
 
 -- tiles
@@ -818,6 +1074,12 @@ invariant "slot count is the quads still to wake"
     entries[e].state != E_FREE & entries[e].has_slot
     -> slots[entries[e].way].count = entries[e].parked - entries[e].woken
   endforall;
+
+invariant "vas_park counts the busy wake registers"
+  outstanding = attr_done + busy_registers();
+
+invariant "every reference is held once"
+  references = pipeline_references() + hit_count + parked_references() + returns_queued;
 
 -- data
 

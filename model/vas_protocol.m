@@ -9,12 +9,17 @@ const
   PARK_DEPTH: 2;
   WAKE_DEPTH: 1;
   ATTR_DEPTH: 2;
+  WAKE_REGISTERS: 2;
 
   -- proposed rules, 0 leaves one out
   PARK_RESTAMPS: 1;
   NEWEST_STAMP: 1;
   CREDIT_AFTER_BANK: 1;
   STRAY_AT_DELIVERY: 1;
+  WRITTEN_IS_STRAY: 1;
+
+  -- stated rules, 0 leaves one out
+  WALK_IN_CLOSE_ORDER: 1;
 
   -- a reference reaches its check before TILE_SLOTS more tiles retire
   AGE_LIMIT: 1;
@@ -22,6 +27,8 @@ const
 type
   quad_t: scalarset(QUADS);
   entry_t: scalarset(ENTRIES);
+  register_t: scalarset(WAKE_REGISTERS);
+  register_count_t: 0..WAKE_REGISTERS;
   vertex_t: 0..VERTICES-1;
   data_t: 0..VERTICES;
   way_t: 0..WAYS-1;
@@ -36,7 +43,8 @@ type
     state: quad_state_t;
     vertex: vertex_t;
     seq: seq_t;
-    -- park index, for the order check
+    -- entry and park index, for the order checks
+    entry: entry_t;
     order: quad_index_t;
   end;
 
@@ -83,6 +91,12 @@ type
     last: boolean;
   end;
 
+  wake_register_rec: record
+    valid: boolean;
+    entry: entry_t;
+    data: data_t;
+  end;
+
   list_rec: record
     length: quad_count_t;
     quads: array [quad_index_t] of quad_t;
@@ -99,11 +113,12 @@ var
   slots: array [way_t] of slot_rec;
   entries: array [entry_t] of entry_rec;
   bank_retire_pointer: seq_t;
-  wake_register_valid: boolean;
-  wake_register_entry: entry_t;
-  wake_register_data: data_t;
-  bubble_valid: boolean;
-  bubble_entry: entry_t;
+  wake_registers: array [register_t] of wake_register_rec;
+  -- bubbles still to pass cycle 4, and walks, both oldest first
+  bubbles: array [0..WAKE_REGISTERS-1] of register_t;
+  bubble_count: register_count_t;
+  walks: array [0..WAKE_REGISTERS-1] of register_t;
+  walk_count: register_count_t;
   wake_queue: array [0..WAKE_DEPTH-1] of wake_msg;
   wake_count: 0..WAKE_DEPTH;
 
@@ -115,8 +130,12 @@ var
   lists: array [entry_t] of list_rec;
   attr_buffer: array [0..ATTR_DEPTH-1] of attr_msg;
   attr_count: 0..ATTR_DEPTH;
-  bank_idle: boolean;
-  attr_done: boolean;
+  -- closed lists in close order, writes outstanding at the bank, and
+  -- attr_done pulses on their way
+  close_order: array [0..WAKE_REGISTERS-1] of entry_t;
+  close_count: register_count_t;
+  outstanding: 0..WAKE_REGISTERS+1;
+  attr_done: 0..WAKE_REGISTERS+1;
 
   -- shader cores
   shading: array [entry_t] of boolean;
@@ -163,6 +182,49 @@ begin
     endif;
   endfor;
   return WAYS;
+end;
+
+function written(e: entry_t): boolean;
+begin
+  return exists i: 0..WAKE_REGISTERS-1 do
+           i < bubble_count & wake_registers[bubbles[i]].entry = e
+         endexists;
+end;
+
+-- the bank's side of an attribute write: a free wake register and a bubble,
+-- or a stray that is dropped at once
+procedure deliver(e: entry_t; data: data_t; r: register_t);
+begin
+  assert !wake_registers[r].valid "attribute write while every wake register is busy";
+  if entries[e].state = E_ACTIVE & !(WRITTEN_IS_STRAY = 1 & written(e)) then
+    wake_registers[r].valid := true;
+    wake_registers[r].entry := e;
+    wake_registers[r].data := data;
+    bubbles[bubble_count] := r;
+    bubble_count := bubble_count + 1;
+  else
+    cover "stray for an entry whose write is taken"
+      WAKE_REGISTERS = 1 | entries[e].state = E_ACTIVE;
+    assert data = VERTICES "genuine return dropped as a stray";
+    attr_done := attr_done + 1;
+  endif;
+end;
+
+function park_may_send(): boolean;
+begin
+  return outstanding < WAKE_REGISTERS;
+end;
+
+function busy_registers(): register_count_t;
+var count: register_count_t;
+begin
+  count := 0;
+  for r: register_t do
+    if wake_registers[r].valid then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
 end;
 
 procedure note_user(w: way_t; seq: seq_t);
@@ -219,6 +281,7 @@ begin
   quads[q].state := Q_IDLE;
   undefine quads[q].vertex;
   undefine quads[q].seq;
+  undefine quads[q].entry;
   undefine quads[q].order;
 end;
 
@@ -228,6 +291,7 @@ begin
     quads[q].state := Q_IDLE;
     undefine quads[q].vertex;
     undefine quads[q].seq;
+    undefine quads[q].entry;
     undefine quads[q].order;
   endfor;
   undefine requests;
@@ -251,11 +315,14 @@ begin
     undefine shading_key[e];
   endfor;
   bank_retire_pointer := 0;
-  wake_register_valid := false;
-  undefine wake_register_entry;
-  undefine wake_register_data;
-  bubble_valid := false;
-  undefine bubble_entry;
+  for r: register_t do
+    undefine wake_registers[r];
+    wake_registers[r].valid := false;
+  endfor;
+  undefine bubbles;
+  bubble_count := 0;
+  undefine walks;
+  walk_count := 0;
   undefine wake_queue;
   wake_count := 0;
 
@@ -265,8 +332,10 @@ begin
   park_count := 0;
   undefine attr_buffer;
   attr_count := 0;
-  bank_idle := true;
-  attr_done := false;
+  undefine close_order;
+  close_count := 0;
+  outstanding := 0;
+  attr_done := 0;
 
   issue_pointer := 0;
   retire_pointer := 0;
@@ -320,7 +389,7 @@ ruleset e: entry_t do
   var q: quad_t;
   begin
     q := requests[0];
-    cover "park meets the attribute write of its entry" bubble_valid & bubble_entry = e;
+    cover "park meets the attribute write of its entry" written(e);
     if entries[e].has_slot then
       slots[entries[e].way].count := slots[entries[e].way].count + 1;
       if PARK_RESTAMPS = 1 then
@@ -330,6 +399,7 @@ ruleset e: entry_t do
     endif;
     push_park(e, q);
     quads[q].state := Q_PARKED;
+    quads[q].entry := e;
     quads[q].order := entries[e].parked;
     entries[e].parked := entries[e].parked + 1;
     pop_request();
@@ -379,6 +449,7 @@ ruleset e: entry_t do
     launch_count := launch_count + 1;
     push_park(e, q);
     quads[q].state := Q_PARKED;
+    quads[q].entry := e;
     quads[q].order := 0;
     pop_request();
   end;
@@ -417,71 +488,81 @@ ruleset e: entry_t do
   end;
 
   -- a return naming no launch the cores hold; with STRAY_AT_DELIVERY it
-  -- reaches an idle bank at once, so its entry is free when it arrives
-  rule "stray return"
-    !shading[e] & attr_count < ATTR_DEPTH
-    & (STRAY_AT_DELIVERY = 0
-       | (bank_idle & !attr_done & attr_count = 0 & entries[e].state = E_FREE))
-  ==>
-  begin
-    if STRAY_AT_DELIVERY = 1 then
-      cover "stray dropped" true;
-      bank_idle := false;
-      attr_done := true;
-    else
-      attr_buffer[attr_count].entry := e;
-      attr_buffer[attr_count].data := VERTICES;
-      attr_count := attr_count + 1;
-    endif;
-  end;
+  -- reaches a bank with a free wake register at once, while its entry is not
+  -- active or has its write taken already
+  ruleset r: register_t do
+    rule "stray return"
+      !shading[e] & attr_count < ATTR_DEPTH
+      & (STRAY_AT_DELIVERY = 0
+         | (park_may_send() & attr_count = 0
+            & (!wake_registers[r].valid
+               | forall other: register_t do wake_registers[other].valid endforall)
+            & (entries[e].state != E_ACTIVE | written(e))))
+    ==>
+    begin
+      if STRAY_AT_DELIVERY = 1 then
+        cover "stray dropped" true;
+        outstanding := outstanding + 1;
+        deliver(e, VERTICES, r);
+      else
+        attr_buffer[attr_count].entry := e;
+        attr_buffer[attr_count].data := VERTICES;
+        attr_count := attr_count + 1;
+      endif;
+    end;
+  endruleset;
 endruleset;
 
 -- vas_park attribute buffer and attribute writes
 
-rule "attribute write"
-  bank_idle & attr_count > 0
-==>
-var e: entry_t;
-begin
-  e := attr_buffer[0].entry;
-  assert !wake_register_valid "attribute write while the wake register is busy";
-  bank_idle := false;
-  if entries[e].state = E_ACTIVE then
-    wake_register_valid := true;
-    wake_register_entry := e;
-    wake_register_data := attr_buffer[0].data;
-    bubble_valid := true;
-    bubble_entry := e;
-  else
-    attr_done := true;
-  endif;
-  for i: 0..ATTR_DEPTH-1 do
-    if i < attr_count - 1 then
-      attr_buffer[i] := attr_buffer[i + 1];
-    endif;
-  endfor;
-  undefine attr_buffer[attr_count - 1];
-  attr_count := attr_count - 1;
-end;
+-- vas_park counts the writes outstanding at the bank; the bank takes any
+-- free register, which covers its lowest-first choice
+ruleset r: register_t do
+  rule "attribute write"
+    park_may_send() & attr_count > 0
+    & (!wake_registers[r].valid
+       | forall other: register_t do wake_registers[other].valid endforall)
+  ==>
+  begin
+    outstanding := outstanding + 1;
+    deliver(attr_buffer[0].entry, attr_buffer[0].data, r);
+    for i: 0..ATTR_DEPTH-1 do
+      if i < attr_count - 1 then
+        attr_buffer[i] := attr_buffer[i + 1];
+      endif;
+    endfor;
+    undefine attr_buffer[attr_count - 1];
+    attr_count := attr_count - 1;
+  end;
+endruleset;
 
 -- the bubble's cycle 4: attribute store, slot shaded, entry stops matching
 rule "bubble"
-  bubble_valid & park_count < PARK_DEPTH
+  bubble_count > 0 & park_count < PARK_DEPTH
 ==>
 var e: entry_t;
+    r: register_t;
 begin
-  e := bubble_entry;
+  r := bubbles[0];
+  e := wake_registers[r].entry;
   assert entries[e].state = E_ACTIVE "attribute write for an entry that is not active";
   if entries[e].has_slot then
     assert slots[entries[e].way].state = S_INFLIGHT "attribute write to a slot not in flight";
     slots[entries[e].way].state := S_SHADED;
     slots[entries[e].way].tag := entries[e].key;
-    slots[entries[e].way].data := wake_register_data;
+    slots[entries[e].way].data := wake_registers[r].data;
   endif;
   entries[e].state := E_DRAINING;
   push_close(e);
-  bubble_valid := false;
-  undefine bubble_entry;
+  walks[walk_count] := r;
+  walk_count := walk_count + 1;
+  for i: 0..WAKE_REGISTERS-1 do
+    if i < bubble_count - 1 then
+      bubbles[i] := bubbles[i + 1];
+    endif;
+  endfor;
+  undefine bubbles[bubble_count - 1];
+  bubble_count := bubble_count - 1;
 end;
 
 -- vas_park park store and walk
@@ -496,6 +577,8 @@ begin
     assert !lists[e].closed "second list close";
     assert lists[e].length > 0 "list closed without the quad of its miss";
     lists[e].closed := true;
+    close_order[close_count] := e;
+    close_count := close_count + 1;
   else
     assert !lists[e].closed "park after the list close";
     lists[e].quads[lists[e].length] := park_queue[0].quad;
@@ -510,9 +593,12 @@ begin
   park_count := park_count - 1;
 end;
 
+-- one list at a time, in the order of the closes, because a wake does not
+-- name its entry
 ruleset e: entry_t do
   rule "wake"
     lists[e].closed & wake_count < WAKE_DEPTH
+    & (WALK_IN_CLOSE_ORDER = 0 | close_order[0] = e)
   ==>
   begin
     wake_queue[wake_count].quad := lists[e].quads[0];
@@ -527,6 +613,17 @@ ruleset e: entry_t do
     lists[e].length := lists[e].length - 1;
     if lists[e].length = 0 then
       lists[e].closed := false;
+      for i: 0..WAKE_REGISTERS-1 do
+        if i < close_count & close_order[i] = e then
+          for j: 0..WAKE_REGISTERS-1 do
+            if j >= i & j < close_count - 1 then
+              close_order[j] := close_order[j + 1];
+            endif;
+          endfor;
+        endif;
+      endfor;
+      undefine close_order[close_count - 1];
+      close_count := close_count - 1;
     endif;
   end;
 endruleset;
@@ -538,6 +635,7 @@ rule "woken quad returned"
 ==>
 var q: quad_t;
     e: entry_t;
+    r: register_t;
     last: boolean;
 begin
   q := wake_queue[0].quad;
@@ -550,11 +648,15 @@ begin
   undefine wake_queue[wake_count - 1];
   wake_count := wake_count - 1;
 
-  assert wake_register_valid "wake without an attribute write";
-  e := wake_register_entry;
+  assert walk_count > 0 "wake without an attribute write";
+  r := walks[0];
+  e := wake_registers[r].entry;
   assert entries[e].state = E_DRAINING "wake for an entry that is not draining";
   assert quads[q].state = Q_PARKED "wake for a quad that is not parked";
-  assert wake_register_data = quads[q].vertex "woken quad gets another vertex's attributes";
+  cover "wake while the other register holds a write"
+    WAKE_REGISTERS = 1 | walk_count + bubble_count > 1;
+  assert quads[q].entry = e "wake for a list other than the oldest";
+  assert wake_registers[r].data = quads[q].vertex "woken quad gets another vertex's attributes";
   assert quads[q].order = entries[e].woken "woken quad out of park order";
   entries[e].woken := entries[e].woken + 1;
   if entries[e].has_slot then
@@ -567,22 +669,28 @@ begin
     assert entries[e].woken = entries[e].parked "list ends before its last parked quad";
     undefine entries[e];
     entries[e].state := E_FREE;
-    wake_register_valid := false;
-    undefine wake_register_entry;
-    undefine wake_register_data;
-    attr_done := true;
+    undefine wake_registers[r];
+    wake_registers[r].valid := false;
+    for i: 0..WAKE_REGISTERS-1 do
+      if i < walk_count - 1 then
+        walks[i] := walks[i + 1];
+      endif;
+    endfor;
+    undefine walks[walk_count - 1];
+    walk_count := walk_count - 1;
+    attr_done := attr_done + 1;
   else
     assert entries[e].woken < entries[e].parked "wake beyond the end of the list";
   endif;
 end;
 
 rule "attr_done"
-  attr_done
+  attr_done > 0
 ==>
 begin
-  assert !bank_idle "attr_done from an idle bank";
-  bank_idle := true;
-  attr_done := false;
+  assert outstanding > 0 "attr_done with no write outstanding";
+  outstanding := outstanding - 1;
+  attr_done := attr_done - 1;
 end;
 
 -- tiles
@@ -692,6 +800,15 @@ invariant "slot count is the quads still to wake"
   forall e: entry_t do
     entries[e].state != E_FREE & entries[e].has_slot
     -> slots[entries[e].way].count = entries[e].parked - entries[e].woken
+  endforall;
+
+invariant "vas_park counts the busy wake registers"
+  outstanding = attr_done + busy_registers();
+
+invariant "wake register held by its entry"
+  forall r: register_t do
+    wake_registers[r].valid
+    -> entries[wake_registers[r].entry].state != E_FREE
   endforall;
 
 -- data
