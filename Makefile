@@ -153,7 +153,7 @@ ci:
 ci-model:
 	$(call ci_step,model,python3 model/vas_ref_test.py)
 
-# the top's bench at every level, with mutants; tb/pending holds what is still open
+# the top's bench at every level, with mutants; signoff/pending holds what is still open
 $(foreach level,$(LEVELS),ci-bench-$(level)):ci-bench-%:
 	$(call ci_step,bench-$*,signoff run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)mutants \
 	  --out $(CI_DIR)/$* -j $(CI_CORES_$*))

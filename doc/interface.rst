@@ -316,3 +316,13 @@ holds while attribute writes stay within that bound.  A woken reference that
 has lost the bank's output to hits for eight cycles stops the bank's references
 for the cycles it needs to leave, which costs at most a few bank cycles per
 woken reference in a stream of hits.
+
+Measured on the workload of Laitila-VAS plan (Queues and credits), the banks
+take a reference or an attribute write in at least 99.9% of their cycles
+while each bank sees at most one miss, with two parked references, in every
+14 references.  More misses lower that share.
+
+The four ports' returns share each bank's return queue and hit buffer.  A
+port whose fe_ret ready stays low therefore stops, once those are full, the
+returns of that bank to every port, and then that bank's references.  The
+front end must take each port's returns independently of the other ports.

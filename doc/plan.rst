@@ -318,8 +318,14 @@ attr_done at a+9, ahead of a hit in cycle 5, which waits in the hit buffer.
 vas_park sees attr_done at a+10 and can load the next attr_valid for that
 register at a+11.  Each further quad adds a cycle.  The second register takes
 the next write meanwhile, so over four banks this is at most about 0.73 writes
-per cycle for lists of one quad, and misses must stay below about 18% of
-references for the rule to hold.
+per cycle for lists of one quad.
+
+The bank-use goal needs fewer misses than that bound.  The workload run with
+one miss and two parked references in every 14 references of a bank reaches
+99.95%, in every 13 it reaches 99.60%, and in every 12 it reaches 97.00%
+(test=workload, seed 1, with +miss_period=14, 13 and 12).  Below one miss in
+14, the woken quads take more output cycles than the misses, parks and
+bubbles leave, and hits wait in the hit buffer until its places run out.
 
 A hit that gave way to a woken quad leaves the hit buffer in the next cycle
 without a hit at the bank output, which each miss, park and bubble leaves.  A
