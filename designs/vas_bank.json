@@ -49,6 +49,7 @@
       "rtl/vas_top_reg_cfg.sv",
       "rtl/vas_top_regs.sv",
       "rtl/vas_top_req_queue.sv",
+      "rtl/vas_top_ret_match.sv",
       "rtl/vas_top_ret_port.sv",
       "rtl/vas_top_ret_queue.sv",
       "rtl/sram_models/fakeram7_128x64.sv",
