@@ -296,7 +296,8 @@ hold.
      - one park (each miss's own quad included) per cycle over the block
      - one write and one read per cycle on two single-port SRAMs
    * - attribute writes
-     - two per 10 + k cycles per bank at best, for lists of k quads
+     - two per 10 + k cycles per bank at best, and at most one per k + 1
+       cycles, for lists of k quads
      - two wake registers per bank, each freed only after the last woken quad
        of its write leaves (Laitila-VAS design review, row 21)
    * - launches
@@ -316,7 +317,9 @@ list close, vas_park captures it at a+5, reads the head record at a+6 and sends
 the first wake at a+7.  The bank captures it at a+8 and sends it with
 attr_done at a+9, ahead of a hit in cycle 5, which waits in the hit buffer.
 vas_park sees attr_done at a+10 and can load the next attr_valid for that
-register at a+11.  Each further quad adds a cycle.  The second register takes
+register at a+11.  Each further quad adds a cycle.  vas_park walks one list
+of a bank at a time and leaves a cycle between two lists, so lists longer
+than eight quads are bound by the walk, at one write per k + 1 cycles.  The second register takes
 the next write meanwhile, so over four banks this is at most about 0.73 writes
 per cycle for lists of one quad.
 
