@@ -47,7 +47,7 @@ setup WNS, SS      +87.6 ps     +29.8 ps     +36.9 ps     +49.7 ps     +49.3 ps
 setup TNS, SS      0            0            0            0            0
 hold WNS, FF       +2.8 (ideal) +11.5 ps     +11.3 ps     +6.5 ps      +8.0 ps
 overflow           --           --           0            --           --
-DRC markers        --           --           --           0            see below
+DRC markers        --           --           --           0            0
 cells              29,558       31,183       31,643       31,643       --
 utilization        50.2%        51.4%        51.7%        51.7%        --
 ================== ============ ============ ============ ============ ============
@@ -70,7 +70,7 @@ Runs
 Run Change                                           Setup (SS)  Hold (FF)   Sign-off
 === ================================================ =========== =========== ============
 B4  first run, core equal to the die                 +63.6 ps    +4.0 ps     whole run
-B5  core one row in from the north and south edges,  +49.3 ps    +8.0 ps     see below
+B5  core one row in from the north and south edges,  +49.3 ps    +8.0 ps     whole run
     scan enable tree repaired at the global route
 === ================================================ =========== =========== ============
 
@@ -93,29 +93,31 @@ which put one buffer into the bank.
 Sign-off
 --------
 
-The whole run on B4 (``signoff run signoff/vas_bank.toml``) ended in FAIL.
-Every layout, timing and logic check passed: placement, macros, grid,
-routing, drc, lvs, equiv, rtl, structure, crossings, size, corners,
-parasitics, slack, clocks, electrical, sdc, constrained and exceptions.
-What failed follows from the workload run, which misses its bank use figure
-on the RTL already (``tb/pending``)::
+The whole run on B5 (``signoff run signoff/vas_bank.toml``) ended in FAIL,
+as the one on B4 did.  Every layout, timing and logic check passed:
+placement, macros, grid, routing, drc, lvs, equiv, rtl, structure,
+crossings, size, corners, parasitics, slack, clocks, electrical, sdc,
+constrained and exceptions.  What failed follows from the workload run,
+which misses its bank use figure on the RTL already (``tb/pending``)::
 
-   FAIL  gatesim      16 of 18 items passed, 1829 s
-   ERROR power        0 of 1 items passed, 1101 s
-   ERROR ir           0 of 1 items passed, 1101 s
-   ERROR coverage     1 of 2 items passed, 1082 s
+   FAIL  gatesim      18 of 20 items passed, 1460 s
+   ERROR power        0 of 1 items passed, 816 s
+   ERROR ir           0 of 1 items passed, 816 s
+   ERROR coverage     1 of 2 items passed, 1002 s
    ERROR record       0 of 1 items passed, 0 s
    SIGNOFF FAIL vas_bank (not signed off): 21 passed; failed: coverage,
    gatesim, power, ir, record; open: bench, mutants
 
 The workload run fails alike on the synthesized and the routed netlist, from
-every start, and the other 16 gate-level runs pass on both.  Power and drop
-need that run's activity, so neither was measured.  The record check wants a
-row of ``runs/signoff.csv``, which only a whole run with ``--record`` writes.
-The deck ran on 36 of the die's 165 windows, and the fakeram macros have no
-layout, so their LEF pins stood in for them in the drc and lvs checks.
+every start, and the other gate-level runs pass on both.  Power and drop need
+that run's activity, so neither was measured.  The record check wants a row
+of ``runs/signoff.csv``, which only a whole run with ``--record`` writes.
+The deck ran on a sample of the die's windows, and the fakeram macros have
+no layout, so their LEF pins stood in for them in the drc and lvs checks.
+Sign-off reads a mean clock latency of 185.5 ps at SS, 11.6 ps of skew and
+32 ps of clock slew.
 
-On B5, ``--only slack,electrical`` passed both checks::
+The ``--only slack,electrical`` run on B5::
 
    PASS  electrical   13 of 13 items passed, 603 s
    PASS  slack        36 of 36 items passed, 604 s

@@ -35,7 +35,7 @@ setup WNS, SS      +62.1 ps     +37.0 ps     +1.0 ps      +20.1 ps     +45.0 ps
 setup TNS, SS      0            0            0            0            0
 hold WNS, FF       +2.3 (ideal) +11.9 ps     +8.0 ps      +5.9 ps      +7.5 ps
 overflow           --           --           0            --           --
-DRC markers        --           --           --           0            --
+DRC markers        --           --           --           0            not run
 cells              24,921       31,246       31,977       31,977       --
 utilization        52.0%        57.1%        57.8%        57.8%        --
 ================== ============ ============ ============ ============ ============
