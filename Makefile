@@ -82,6 +82,9 @@ help:
 	@echo "make sim            the testbench (tb/run.sh)"
 	@echo "make clean-synth    remove the synthesis results"
 	@echo "make ci             the checks of every landing, with a summary in build/ci"
+	@echo "make layout-<level> a level through clock tree, route, GDS and views (layout-vas_top-final for the top)"
+	@echo "make measure        the project's own measurements of the routed levels"
+	@echo "make signoff        every level to GDS, the sign-off runs and the own checks, with a summary in build/signoff"
 
 # synthesis
 synth: synth-bank synth-park synth-top
@@ -153,9 +156,9 @@ ci:
 ci-model:
 	$(call ci_step,model,python3 model/vas_ref_test.py)
 
-# the top's bench at every level, with mutants; signoff/pending holds what is still open
+# the top's bench at every level, with mutants and coverage; signoff/pending holds what is still open
 $(foreach level,$(LEVELS),ci-bench-$(level)):ci-bench-%:
-	$(call ci_step,bench-$*,signoff run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)mutants \
+	$(call ci_step,bench-$*,signoff run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage \
 	  --out $(CI_DIR)/$* -j $(CI_CORES_$*))
 
 # the bank through placement, and equivalence of its placed netlist
@@ -191,3 +194,32 @@ ci-early-vas_bank: ci-place
 ci-early-vas_park ci-early-vas_top: ci-early-%: ci-synthesis
 	$(call ci_step,early-$*,signoff run signoff/$*.toml --early $(BUILD)/$*/synth/$*.v \
 	  --out $(CI_DIR)/early_$* -j $(CI_CORES))
+
+# Sign-off of every level, outside CI: the partitions, then the top on their
+# routed views, then one whole sign-off run at a time, since each needs much
+# memory, and the project's own checks.  Every step runs, and the summary
+# lists each result.
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_STEPS := layout-vas_bank layout-vas_park layout-vas_top signoff-vas_bank signoff-vas_park signoff-vas_top \
+  measure scan-shift reset-check
+
+.PHONY: signoff signoff-vas_bank signoff-vas_park signoff-vas_top
+
+signoff:
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(SIGNOFF_DIR)/summary.txt
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  target=$$step; [ $$step = layout-vas_top ] && target=layout-vas_top-final; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$target > $(SIGNOFF_DIR)/$$step.log 2>&1; then result=pass; else result=FAIL; status=1; fi; \
+	  printf '%-18s %6d s  %s\n' $$step $$(( $$(date +%s) - start )) $$result | tee -a $(SIGNOFF_DIR)/summary.txt; \
+	done; \
+	grep -h '^SIGNOFF' $(SIGNOFF_DIR)/signoff-*.log || true; \
+	exit $$status
+
+signoff-vas_bank signoff-vas_park: signoff-%:
+	signoff run signoff/$*.toml --out $(SIGNOFF_DIR)/$* -j 8
+
+signoff-vas_top:
+	signoff run signoff/vas_top.toml --out $(SIGNOFF_DIR)/vas_top-base -j 8
