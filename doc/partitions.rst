@@ -96,6 +96,14 @@ also waits in the buffer.  The return places of the admission table are the
 top's queue entries and the buffer's entries together (RET_QUEUE_DEPTH +
 HIT_BUFFER_DEPTH), so a hit that reaches cycle 5 always finds room.
 
+When credits are scarce, woken quads could take every credit while the
+oldest buffered hit waits.  When the oldest buffered hit has lost the output
+to woken quads in HIT_WAIT_LIMIT (8) cycles in which a credit was free, it
+takes the next credit ahead of a woken quad.  The count starts again for the
+next buffered hit, so the woken quad at the head of the wake queue gives way
+to such a hit at most once.  A hit sent this way does not count towards
+WAKE_WAIT_LIMIT.
+
 Launches (vas_bank to vas_park)
 -------------------------------
 
@@ -165,14 +173,22 @@ a bank's wake register is never overwritten while woken quads still need it.
 The bank loads attr_data into a free wake register, which the entry keeps
 until its attr_done, and handles the write in one of two ways:
 
-* The entry is active.  The bank inserts one bubble into its pipeline.  At
+* The entry is active, and no earlier write of it, other than a stray, waits
+  at the bank or has its bubble in cycles 2 to 4.  The bank inserts one bubble into its pipeline.  At
   cycle 2 the bubble writes the tag SRAM of the entry's way (if the entry has a
   slot).  At cycle 4 it writes both attribute SRAMs from the entry's wake register,
   marks the slot shaded, stops the entry matching, and sends the entry's list
   close.  The entry stays reserved until its last woken quad has left the
   bank.  attr_done follows that quad.
-* The entry is not active (a stray return).  The bank drops the data, pulses
+* Otherwise the write is a stray return.  The bank drops the data, pulses
   stray, and pulses attr_done, which frees that wake register again.
+
+The bank decides whether a write is a stray in the cycle in which it loads the
+write into a wake register (the cycle in which attr_valid is high), and keeps
+that decision while the write waits for its bubble.  The decision sees the
+pending table of that cycle, so an entry that a miss allocates at the end of
+the cycle still counts as free.  A stray is dropped only in a cycle in which
+no walk ends, so that attr_done pulses once for every wake register freed.
 
 With two registers, the bubble of one write leaves the output free for a woken
 quad of the other, so woken quads also use the bank cycles that attribute

@@ -220,6 +220,11 @@ module vas_bank
   logic [WAKE_REGISTERS-1:0][ENTRY_BITS-1:0]    write_kept_entry;
   logic [WAKE_REGISTERS-1:0][REGISTER_BITS-1:0] write_kept_register;
   logic [WAKE_REGISTERS-1:0]                    write_tail;
+  logic [WAKE_REGISTERS-1:0]                    write_fresh;
+  logic [WAKE_REGISTERS-1:0]                    write_stray;
+  logic [WAKE_REGISTERS-1:0]                    write_decided;
+  logic [WAKE_REGISTERS-1:0]                    write_kept_stray;
+  logic                                         head_stray;
   logic                                         write_pop;
   logic                                         bubble_go;
   logic                                         stray_go;
@@ -232,14 +237,23 @@ module vas_bank
   assign write_kept = write_pop ? write_valid >> 1 : write_valid;
   assign write_kept_entry = write_pop ? write_entry >> ENTRY_BITS : write_entry;
   assign write_kept_register = write_pop ? write_register >> REGISTER_BITS : write_register;
+  assign write_kept_stray = write_pop ? write_decided >> 1 : write_decided;
   assign write_tail = ~write_kept & ((write_kept << 1) | WAKE_REGISTERS'(1));
+  assign head_stray = write_decided[0];
 
   always_ff @(posedge gpu_clk) begin
     if (!reset_n) begin
       write_valid <= '0;
+      write_fresh <= '0;
     end else begin
       write_valid <= write_kept | ({WAKE_REGISTERS{attr_valid}} & write_tail);
+      write_fresh <= {WAKE_REGISTERS{attr_valid}} & write_tail;
     end
+  end
+
+  // a write keeps its stray decision until it leaves the queue
+  always_ff @(posedge gpu_clk) begin
+    write_stray <= write_kept_stray;
   end
 
   // every free position loads from the pins, so that attr_valid reaches
@@ -262,7 +276,6 @@ module vas_bank
   logic [ENTRIES-1:0]    match;
   logic                  match_has_slot;
   logic [WAY_BITS-1:0]   match_way;
-  logic                  lookup_active;
   logic [TAG_BITS-1:0]   lookup_tag;
   logic                  lookup_has_slot;
   logic [WAY_BITS-1:0]   lookup_way;
@@ -294,7 +307,6 @@ module vas_bank
     .match_has_slot    (match_has_slot),
     .match_way         (match_way),
     .lookup_entry      (attr_entry_q),
-    .lookup_active     (lookup_active),
     .lookup_tag        (lookup_tag),
     .lookup_has_slot   (lookup_has_slot),
     .lookup_way        (lookup_way),
@@ -417,22 +429,20 @@ module vas_bank
   // admission to cycle 2
   localparam int WAIT_BITS = $clog2(WAKE_WAIT_LIMIT + 1);
 
-  logic                  attr_written;
-  logic                  attr_live;
   logic                  return_hit;
   logic                  wake_lost;
   logic                  hit_full;
+  logic                  hit_due;
   logic                  wake_hold;
   logic [WAIT_BITS-1:0]  wake_wait;
 
   // A stray waits while a walk ends in the same cycle, so that each attr_done
   // frees exactly one register.
-  assign attr_live = lookup_active & !attr_written;
-  assign stray_go = attr_pending & !attr_live & !vacate;
-  assign bubble_go = attr_pending & attr_live & park_available;
+  assign stray_go = attr_pending & head_stray & !vacate;
+  assign bubble_go = attr_pending & !head_stray & park_available;
 
   assign send_ok = (send_count != '0) | ret_credit_q;
-  assign wake_go = wake_head_valid & send_ok & !(return_hit & hit_full) & return_available;
+  assign wake_go = wake_head_valid & send_ok & !(return_hit & hit_full) & !hit_due & return_available;
   assign admit_return = return_plenty | (return_available & !wake_go);
   assign admit = head_valid & !attr_pending & !wake_hold & admit_return & reserve_ok;
 
@@ -597,10 +607,6 @@ module vas_bank
     check_ahead_newer <= not_older(compare_seq, check_seq, retire_pointer);
   end
 
-  // A write for an entry whose bubble is in cycle 3 or 4 is a stray, because
-  // the entry drains only at cycle 4.
-  assign attr_written = (compare_bubble & (compare_entry == attr_entry_q)) | (check_bubble & (check_entry == attr_entry_q));
-
   // cycle 4
   // the slot read was taken one cycle early, so the previous cycle's update
   // is forwarded here, and the same registers write the slot table a cycle
@@ -658,6 +664,35 @@ module vas_bank
   assign pending_entry = follows_allocation ? allocated_entry : encode_entry(pending_entries);
   assign pending_has_slot = follows_allocation ? allocated_has_slot : check_match_has_slot;
   assign pending_way = follows_allocation ? allocated_way : check_match_way;
+
+  // stray decision
+  // A write is decided in its first cycle in the queue, against the state of
+  // the cycle before, in which it was loaded. An entry allocated at that edge
+  // therefore still counts as free, and a bubble then in cycle 2 or 3 is now
+  // in cycle 3 or 4. A later allocation of the entry never turns a stray into
+  // the entry's return.
+  for (genvar k = 0; k < WAKE_REGISTERS; k++) begin : g_stray
+    logic [ENTRY_BITS-1:0] entry;
+    logic                  allocated;
+    logic                  bubble_ahead;
+    logic                  write_ahead;
+    logic                  fresh_stray;
+
+    assign entry = write_entry[k];
+    assign allocated = allocated_valid & (allocated_entry == entry);
+    assign bubble_ahead = (compare_bubble & (compare_entry == entry)) | (check_bubble & (check_entry == entry));
+
+    // writes ahead of a fresh one were decided in earlier cycles
+    always_comb begin
+      write_ahead = 1'b0;
+      for (int j = 0; j < k; j++) begin
+        write_ahead = write_ahead | (write_valid[j] & !write_stray[j] & (write_entry[j] == entry));
+      end
+    end
+
+    assign fresh_stray = !entry_active[entry] | allocated | bubble_ahead | write_ahead;
+    assign write_decided[k] = write_fresh[k] ? fresh_stray : write_stray[k];
+  end
 
   // decision
   logic [WAYS-1:0]       hit_ways;
@@ -980,6 +1015,7 @@ module vas_bank
     .hit_rtag      (return_rtag),
     .hit_port      (return_port),
     .hit_full      (hit_full),
+    .hit_due       (hit_due),
     .wake          (wake_go),
     .wake_data     (wake_data),
     .wake_register (walk_register),

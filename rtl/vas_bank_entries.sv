@@ -16,7 +16,6 @@ module vas_bank_entries
 
   // attribute write lookup
   input  logic [ENTRY_BITS-1:0] lookup_entry,
-  output logic                  lookup_active,
   output logic [TAG_BITS-1:0]   lookup_tag,
   output logic                  lookup_has_slot,
   output logic [WAY_BITS-1:0]   lookup_way,
@@ -78,7 +77,6 @@ module vas_bank_entries
     end
   end
 
-  assign lookup_active = active[lookup_entry];
   assign lookup_tag = tag[lookup_entry];
   assign lookup_has_slot = has_slot[lookup_entry];
   assign lookup_way = way[lookup_entry];

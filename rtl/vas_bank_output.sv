@@ -14,6 +14,7 @@ module vas_bank_output
   input  logic [RTAG_BITS-1:0]                     hit_rtag,
   input  logic [1:0]                               hit_port,
   output logic                                     hit_full,
+  output logic                                     hit_due,
 
   input  logic                                     wake,
   input  logic [WAKE_REGISTERS-1:0][ATTR_BITS-1:0] wake_data,
@@ -31,6 +32,7 @@ module vas_bank_output
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int ITEM_BITS = ATTR_BITS + RTAG_BITS + 2;
+  localparam int WAIT_BITS = $clog2(HIT_WAIT_LIMIT + 1);
 
   logic [COUNT_BITS-1:0]           count;
   logic [INDEX_BITS-1:0]           write_index;
@@ -43,18 +45,40 @@ module vas_bank_output
   logic                            push;
   logic                            load;
   logic                            load_clk;
+  logic [WAIT_BITS-1:0]            hit_wait;
+  logic [WAIT_BITS-1:0]            hit_wait_next;
+  logic                            hit_lost;
 
   // A woken quad takes the output ahead of a hit, and the hit waits in the
   // buffer for the next cycle without a hit, which misses, parks and bubbles
   // leave.  A full buffer sends its oldest hit and takes the new one, and
   // the woken quad waits.  Nothing leaves without a free entry in the top's
-  // return queue, and a hit then waits in the buffer as well.
+  // return queue, and a hit then waits in the buffer as well.  The bank
+  // holds woken quads back while hit_due is high, so that the oldest
+  // buffered hit takes the next credit.
   assign held = (count != '0);
   assign hit_full = (count == COUNT_BITS'(DEPTH));
   assign send_held = send_ok & !wake & held;
   assign send_hit = send_ok & !wake & !held & hit;
   assign push = hit & !send_hit;
   assign sent = wake | send_held | send_hit;
+
+  // oldest buffered hit held off the output by woken quads
+  // The count rises only while the buffer holds a hit and falls to zero only
+  // when the oldest leaves, so it is never above the limit. hit_due comes
+  // from a register of its own because it joins the admission path.
+  assign hit_lost = held & send_ok & wake;
+  assign hit_wait_next = send_held ? '0 : hit_wait + WAIT_BITS'(hit_lost);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hit_wait <= '0;
+      hit_due <= 1'b0;
+    end else begin
+      hit_wait <= hit_wait_next;
+      hit_due <= (hit_wait_next == WAIT_BITS'(HIT_WAIT_LIMIT));
+    end
+  end
 
   // buffered hits, oldest first
   for (genvar i = 0; i < DEPTH; i++) begin : g_item

@@ -48,6 +48,7 @@ package vas_pkg;
   localparam int HIT_BUFFER_DEPTH = 8;
   localparam int ATTR_BUFFER_DEPTH = 8;
   localparam int WAKE_WAIT_LIMIT = 8;
+  localparam int HIT_WAIT_LIMIT = 8;
   localparam int TILES = 128;
 
   // scan chains
