@@ -34,6 +34,8 @@ OP_STRAY_BURST = 0x1C
 OP_SHOW_CREDITS = 0x1D
 OP_SHOW_RETURN = 0x1E
 OP_RETURNED_BY = 0x1F
+OP_RET_PULSE = 0x20
+OP_OVERTAKEN = 0x21
 
 MODE_AUTO = 0
 MODE_HOLD = 1
@@ -283,14 +285,24 @@ class Script:
         count = self.block.tile_credits - self.mark_credits
         self.emit(OP_EXPECT_TILE_CREDITS, "tile credits since mark", b=count, a=1 if consecutive else 0)
 
-    def expect_shader_credits(self):
-        self.emit(OP_EXPECT_SHADER_CREDITS, "shader credits", b=ref.ATTR_CREDITS)
+    def expect_shader_credits(self, count=ref.ATTR_CREDITS):
+        self.emit(OP_EXPECT_SHADER_CREDITS, "shader credits", b=count)
 
     def order(self, port, rtags):
         self.emit(OP_ORDER, "port %d returns in park order" % port, port=port, a=min(rtags), b=max(rtags))
 
     def ret_ready(self, mask, percent):
         self.emit(OP_RET_READY, "front-end return ready %d%%" % percent, c=mask, b=percent)
+
+    def ret_pulse(self, mask, period, phase=0):
+        """Front-end return ready high in one cycle of every period (0 goes back to the percentage)."""
+        self.emit(OP_RET_PULSE, "front-end return ready one cycle in %d" % period if period else
+                  "front-end return ready by percentage", c=mask, b=period, a=phase)
+
+    def overtaken(self, port, rtag, high, bound):
+        """At most bound later references of the port, up to rtag high, return ahead of rtag."""
+        self.emit(OP_OVERTAKEN, "port %d rtag %x behind at most %d later returns" % (port, rtag, bound),
+                  port=port, a=rtag, b=bound, c=high)
 
     def show_return(self, port, rtag):
         self.emit(OP_SHOW_RETURN, "print when port %d rtag %x returned" % (port, rtag), port=port, b=rtag)

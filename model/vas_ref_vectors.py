@@ -512,7 +512,220 @@ def hazards(sets):
     s.read_record(tiles[0])
     s.read_record(tiles[64])
     s.read_counters()
+
+    # return-path cases of the bank models (model/README.rst)
+    for case in (second_return, stray_at_walk_end, stray_behind_write, hit_behind_wakes):
+        case(s, warm)
+        s.answer()
+        s.quiet()
+        s.read_counters()
     return s
+
+
+# Offsets of the first write's send from the reference that it races, in cycles.  At +1 the miss
+# is in cycle 4 in the cycle in which the first write leaves the head of the bank's writes and the
+# second is delivered, which the interface still counts as a stray (the pending table before that
+# cycle's allocation).  At +2 the second write would be delivered after the allocation and name
+# the new launch, which is outside the interface, so the sweep stops at +1.
+STRAY_OFFSETS = range(-6, 2)
+
+
+def hit_wait_limit():
+    # 8 is the value proposed with the rule, for a package that does not define it yet
+    try:
+        return ref.package_int("HIT_WAIT_LIMIT")
+    except ValueError:
+        return 8
+
+
+def launched_tag(s, key):
+    for launched_key, sc_tag in s.block.launched:
+        if launched_key == key:
+            return sc_tag
+    raise KeyError("%s: no held launch of key %07x" % (s.name, key))
+
+
+def second_return(s, warm):
+    """A duplicate return for an entry whose first write is taken is a stray (model case "stray written")."""
+    s.note("second return for an entry whose write is taken")
+    t = s.open_tile()
+    for gap in range(1, 13):
+        bank = gap % 4
+        key = fresh(s, bank)
+        s.mark()
+        s.hold()
+        items = s.group([(0, key, t, 0), (0, key, t, 1)])
+        s.quiet()
+        sc_tag = launched_tag(s, key)
+        s.emit_base()
+        s.release(key)
+        s.stray(sc_tag, delay=gap)
+        s.quiet()
+        s.read(ref.REG_STRAYS)
+        s.expect_shader_credits()
+        s.order(0, s.rtags_of(items, 0))
+        s.answer()
+        s.group([(1, key, t, 0)])
+        s.drain()
+        s.expect_key_launches(key)
+
+    # the first write waits at the head of the bank's writes for a park credit, because every bank
+    # parks a reference in every cycle and the park store writes one a cycle
+    for gap in range(1, 5):
+        bank = gap % 4
+        key = fresh(s, bank)
+        crowds = [fresh(s, other) for other in range(4)]
+        s.mark()
+        s.hold()
+        items = s.group([(0, key, t, 0), (0, key, t, 1)])
+        s.group([(other, crowds[other], t, 0) for other in range(4)])
+        s.quiet()
+        sc_tag = launched_tag(s, key)
+        s.group([(other, crowds[other], t, number) for other in range(4) for number in range(40)])
+        s.release(key, delay=20)
+        s.stray(sc_tag, delay=20 + gap)
+        # parks still wait in the bank and park queues when the ports look quiet
+        s.quiet()
+        s.wait(200)
+        s.release_all()
+        s.drain()
+        s.read(ref.REG_STRAYS)
+        s.expect_shader_credits()
+        s.order(0, s.rtags_of(items, 0))
+        s.answer()
+        s.group([(1, key, t, 0)])
+        s.drain()
+        s.expect_key_launches(key)
+    s.close_tile(t)
+    s.quiet()
+
+
+def write_credit_probe(s, warm, bank, port):
+    """The bank takes exactly WAKE_REGISTERS writes while its walks cannot end.
+
+    The top's queue of the bank is filled through a port whose front end takes nothing, so woken
+    quads stay in the bank and no attr_done is sent.  A lost attr_done leaves vas_park one register
+    short, and one credit fewer comes back.
+    """
+    t = s.open_tile()
+    s.answer()
+    s.ret_ready(1 << port, 0)
+    s.group([(port, warm[bank][i % 4], t, i) for i in range(12)])
+    s.wait(40)
+    s.hold()
+    keys = [fresh(s, bank) for _ in range(3)]
+    s.group([(port, key, t, i) for i, key in enumerate(keys)])
+    s.wait(60)
+    s.emit_base(wait=False)
+    for number, key in enumerate(keys):
+        s.release(key, delay=number)
+    s.wait(60)
+    s.expect_shader_credits(ref.ATTR_CREDITS - len(keys) + ref.package_int("WAKE_REGISTERS"))
+    s.ret_ready(1 << port, 100)
+    s.answer()
+    s.drain()
+    s.expect_shader_credits()
+    s.close_tile(t)
+
+
+def stray_at_walk_end(s, warm):
+    """A stray dropped as a walk ends frees its own register (model case "stray walk end")."""
+    s.note("stray dropped as a walk ends")
+    bank = 1
+    write_credit_probe(s, warm, bank, 2)
+    t = s.open_tile()
+    for offset in range(24):
+        key = fresh(s, bank)
+        s.hold()
+        s.group([(offset % 4, key, t, 0)])
+        s.quiet()
+        s.emit_base()
+        s.release(key)
+        s.stray((bank << 4) | 15, delay=offset)
+        s.quiet()
+        s.answer()
+        s.group([(1, fresh(s, bank), t, 0), (2, fresh(s, bank), t, 1)])
+        s.drain()
+    s.read(ref.REG_STRAYS)
+    s.expect_shader_credits()
+    s.close_tile(t)
+    write_credit_probe(s, warm, bank, 3)
+
+
+def stray_behind_write(s, warm):
+    """A stray that waits behind another write at its bank stays a stray (model case "stray queued")."""
+    s.note("stray queued behind another write, against a new miss")
+    t = s.open_tile()
+    for genuine in (False, True):
+        for number, offset in enumerate(STRAY_OFFSETS):
+            bank = (number + 2 * genuine) % 4
+            entry = 1 if genuine else 0
+            s.mark()
+            s.hold()
+            if genuine:
+                other = fresh(s, bank)
+                s.group([(2, other, t, 0)])
+                s.quiet()
+            key = fresh(s, bank)
+            late = s.group([(0, key, t, 12)], model=False)
+            if genuine:
+                s.release(other, delay=12 + offset)
+            else:
+                s.stray((bank << 4) | entry, delay=12 + offset)
+            s.stray((bank << 4) | entry, delay=12 + offset + 1)
+            s.model_later(late)
+            s.quiet()
+            s.release(key)
+            s.answer()
+            s.drain()
+            s.group([(1, key, t, 0)])
+            s.drain()
+            s.expect_key_launches(key)
+            s.read(ref.REG_STRAYS)
+            s.expect_shader_credits()
+    s.close_tile(t)
+    s.quiet()
+
+
+def hit_behind_wakes(s, warm):
+    """A buffered hit leaves within HIT_WAIT_LIMIT credits taken by woken quads (model case "hit starvation").
+
+    Port p takes nothing until eleven hits fill the top's queue of bank b and the port's two
+    entries, so the last hit waits in the bank's hit buffer.  Ten vertices with six quads each then
+    wake in bank b while the port takes one return in every four cycles, so a woken quad waits at
+    every credit.
+    """
+    limit = hit_wait_limit()
+    s.note("buffered hit behind a stream of woken quads")
+    t = s.open_tile()
+    for phase in range(4):
+        bank = (phase + 2) % 4
+        port = phase
+        mask = 1 << port
+        s.answer()
+        s.ret_ready(mask, 0)
+        hits = s.group([(port, warm[bank][i % 4], t, i) for i in range(11)])
+        s.wait(40)
+        held = hits[-1][3]
+        s.hold()
+        vertices = [fresh(s, bank) for _ in range(10)]
+        stream = s.group([(port, key, t, 6 * number + quad) for number, key in enumerate(vertices)
+                          for quad in range(6)])
+        s.wait(120)
+        s.emit_base(wait=False)
+        for number, key in enumerate(vertices):
+            s.release(key, delay=number)
+        s.wait(60)
+        s.ret_pulse(mask, 4, phase)
+        s.answer()
+        s.drain()
+        s.ret_pulse(mask, 0)
+        s.ret_ready(mask, 100)
+        s.overtaken(port, held, max(item[3] for item in stream), limit)
+        for number in range(len(vertices)):
+            s.order(port, s.rtags_of(stream[6 * number:6 * number + 6], port))
+    s.close_tile(t)
+    s.quiet()
 
 
 def full(sets):

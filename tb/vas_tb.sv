@@ -450,6 +450,13 @@ module vas_tb;
     if (mask[3]) u_fe3.ret_pct = percent;
   endfunction
 
+  function automatic void set_ret_pulse(input logic [3:0] mask, input int period, input int phase);
+    if (mask[0]) begin u_fe0.ret_period = period; u_fe0.ret_phase = phase; end
+    if (mask[1]) begin u_fe1.ret_period = period; u_fe1.ret_phase = phase; end
+    if (mask[2]) begin u_fe2.ret_period = period; u_fe2.ret_phase = phase; end
+    if (mask[3]) begin u_fe3.ret_period = period; u_fe3.ret_phase = phase; end
+  endfunction
+
   function automatic int offers_pending();
     return fe_pending(0) + fe_pending(1) + fe_pending(2) + fe_pending(3);
   endfunction
@@ -1493,6 +1500,18 @@ module vas_tb;
             fail($sformatf("script word %0d: port %0d rtag %h returned %0d cycles after the base, expected at most %0d",
                            pc, port, a, at < 0 ? -1 : at - base, b));
         end
+        8'h20: set_ret_pulse(c[3:0], int'(b), int'(a));
+        8'h21: begin
+          int count;
+          count = u_score.overtaken(int'(port), a[RTAG_BITS-1:0], c[RTAG_BITS-1:0]);
+          $display("%s: port %0d rtag %h returned %0d cycles after the base, behind %0d later references", test,
+                   port, a, u_score.returned_at(int'(port), a[RTAG_BITS-1:0]) - base, count);
+          if (count < 0)
+            fail($sformatf("script word %0d: port %0d rtag %h has not returned", pc, port, a));
+          else if (count > int'(b))
+            fail($sformatf("script word %0d: port %0d rtag %h returned behind %0d later references, expected at most %0d",
+                           pc, port, a, count, b));
+        end
         default: fail($sformatf("script word %0d: unknown operation %h", pc, op));
       endcase
     end
@@ -1532,7 +1551,8 @@ module vas_tb;
       "parks": test_parks();
       "gpu_reset": test_gpu_reset();
       "cfg_reset": test_cfg_reset();
-      // concurrent events, review R2, R4, R7, R8, R9, R12 and rows 13, 14, 15 and 18
+      // concurrent events, review R2, R4, R7, R8, R9, R12 and rows 13, 14, 15 and 18, and the
+      // return-path cases of the bank models
       "hazards": run_script("tb/vectors/hazards.hex");
       // review R5 and the queue depths of R11: every queue and table full at once
       "full": run_script("tb/vectors/full.hex");

@@ -18,6 +18,8 @@ module vas_tb_frontend
   offer_t offers[$];
   int offer_pct;
   int ret_pct;
+  int ret_period;
+  int ret_phase;
   longint last_accept_cycle;
   longint accepted;
   int errors;
@@ -28,6 +30,8 @@ module vas_tb_frontend
     ret_ready = 1'b0;
     offer_pct = 100;
     ret_pct = 100;
+    ret_period = 0;
+    ret_phase = 0;
     last_accept_cycle = -1;
     accepted = 0;
     errors = 0;
@@ -75,7 +79,11 @@ module vas_tb_frontend
           end
         end
       end
-      ret_ready <= $urandom_range(99, 0) < ret_pct;
+      // with a period set, ready is high in one cycle of every period
+      if (ret_period > 0)
+        ret_ready <= cycle % ret_period == longint'(ret_phase);
+      else
+        ret_ready <= $urandom_range(99, 0) < ret_pct;
     end
   end
 

@@ -101,6 +101,20 @@ module vas_tb_scoreboard
     return 1'b1;
   endfunction
 
+  // later references of the port, up to rtag high, that returned ahead of rtag; -1 until it returns
+  function automatic int overtaken(input int port, input logic [RTAG_BITS-1:0] rtag,
+                                   input logic [RTAG_BITS-1:0] high);
+    int count;
+    if (!return_order[port].exists(rtag))
+      return -1;
+    count = 0;
+    for (logic [RTAG_BITS:0] tag = rtag + 4; tag <= high; tag += 4)
+      if (return_order[port].exists(tag[RTAG_BITS-1:0]) &&
+          return_order[port][tag[RTAG_BITS-1:0]] < return_order[port][rtag])
+        count++;
+    return count;
+  endfunction
+
   function automatic longint returned_at(input int port, input logic [RTAG_BITS-1:0] rtag);
     return return_cycle[port].exists(rtag) ? return_cycle[port][rtag] : -1;
   endfunction
