@@ -315,7 +315,8 @@ returned, or at once for a stray.  The rule above
 holds while attribute writes stay within that bound.  A woken reference that
 has lost the bank's output to hits for eight cycles stops the bank's references
 for the cycles it needs to leave, which costs at most a few bank cycles per
-woken reference in a stream of hits.
+woken reference in a stream of hits.  A hit that waits behind woken
+references returns after at most eight of them.
 
 Measured on the workload of Laitila-VAS plan (Queues and credits), the banks
 take a reference or an attribute write in at least 99.9% of their cycles
