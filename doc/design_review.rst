@@ -6,28 +6,33 @@ concrete cases through it.  Rows R1 to R12 are the first review's findings.
 Rows 13 to 16 come from a second review of the plan, rows 17 to 25 were found
 while the specification was written, and rows 26 to 33 were found by the
 Murphi models of the bank protocol (model/README.rst), each with its case in
-tests/cases.  Every row names the bench run (test=NAME in tb/run.sh), Murphi
-check or layout run that covers it, and gives its status on the committed
-RTL.
+tests/cases.  Rows 34 to 45 come from the review of the return-path change
+(two wake registers per bank, the bank's hit buffer and return places, the
+top's landing registers and pairing), made the same way, and from the
+Murphi models brought up to that change.  Every row names the bench run
+(test=NAME in tb/run.sh), Murphi check or layout run that covers it, and
+gives its status on the committed RTL.
 
-The statuses come from these runs, all with SLOTS at 256:
+The statuses come from these runs, with SLOTS at 192:
 
 ============================ ===================================================
 Run                          Result
 ============================ ===================================================
-bash tb/run.sh               every run passes except test=workload, seed 1,
-                             which fails its credit-stall check (1,718 cycles
-                             waited for an attribute credit), with
-                             bank_cycle_use_pct 98.60 (goal at least 99.9) and
-                             hit_latency_cycles 6 (limit 8), listed in tb/pending
-make model                   all six Murphi checks pass, and each of the eleven
+bash tb/run.sh               all ten runs pass; test=workload, seed 1, gives
+                             bank_cycle_use_pct 99.93 (goal at least 99.9) and
+                             hit_latency_cycles 7 (limit 8), with no credit
+                             stall
+make model                   all eight Murphi checks pass, and each of the 22
                              counterexamples is found again with its rule taken
-                             out (model/README.rst)
+                             out (model/README.rst), run on the models of the
+                             return-path change
 model/vas_ref_test.py        the reference model's ten self-tests pass
-runs/synthesis.rst           first synthesis of all three levels
-runs/place_vas_top.rst,      placement of the top and its first global route
-runs/groute_vas_top.rst
-runs/wake_registers.rst      trial of a second wake register per bank, reverted
+runs/synthesis.rst,          synthesis of all three levels
+runs/slots.rst
+runs/route_vas_bank.rst,     clock trees, routes and sign-off runs of every level
+runs/route_vas_park.rst,
+runs/route_vas_top.rst
+runs/wake_registers.rst      the wake register trials and the return-path change
 ============================ ===================================================
 
 .. list-table::
@@ -49,8 +54,8 @@ runs/wake_registers.rst      trial of a second wake register per bank, reverted
        references per cycle, and a port stalls only when its own reference's
        bank queue is full.
      - test=workload, bank_cycle_use_pct with writes in the window
-     - Failed: bank_cycle_use_pct 98.60 against at least 99.9, listed in
-       tb/pending (row 21).
+     - Passed: bank_cycle_use_pct 99.93 (seed 1) after the return-path change
+       (rows 21 and 34).
    * - R2
      - Single-port tag and attribute SRAMs are read two stages apart, so one
        stolen cycle cannot write both, and a tag SRAM addressed straight from
@@ -117,8 +122,8 @@ runs/wake_registers.rst      trial of a second wake register per bank, reverted
        row 21.
      - test=workload (no credit stall inside the stated bounds),
        test=hazards (the credit loop)
-     - Failed: in test=workload the shader model waited 1,718 cycles for an
-       attribute credit, listed in tb/pending. test=hazards passed.
+     - Passed: test=workload has no credit stall since the return-path
+       change (row 21), and test=hazards.
    * - R8
      - Hits and wakes share a bank's single return output, and a wake and a
        hit from another bank can meet at one port.
@@ -128,8 +133,7 @@ runs/wake_registers.rst      trial of a second wake register per bank, reverted
        a second output entry per port.
      - test=workload with parks, test=random with wakes and hits aimed at
        one port, test=hazards
-     - Passed: test=random (seeds 1 and 2) and test=hazards. test=workload
-       failed (R1, R7).
+     - Passed: test=random (seeds 1 and 2), test=hazards and test=workload.
    * - R9
      - Closes can arrive every cycle with no ready, but each close and retire
        needs a read-modify-write of the single-port tile table, so a run of
@@ -249,28 +253,25 @@ runs/wake_registers.rst      trial of a second wake register per bank, reverted
        Space-Division Packet Switch, IEEE Transactions on Communications,
        1987), below the return load of a steady window.
      - high
-     - Each port picks a bank round robin among those that hold a return for
-       it, each bank accepts one port, and each bank queue offers its oldest
-       return for each port (Laitila-VAS plan, Return crossbar).
+     - Ports and banks are paired a cycle ahead in two request and offer
+       rounds from registered state, and each bank queue offers its oldest
+       return for each port, so a return passes a queue that holds none for
+       its port (Laitila-VAS plan, Return crossbar).
      - test=workload, test=random with fe_ret ready backpressure
-     - Passed: test=random (seeds 1 and 2). test=workload failed (R1, R7).
+     - Passed: test=random (seeds 1 and 2) and test=workload.
    * - 21
      - A bank takes its next attribute write only after the last woken quad
        of the previous one has left, at best 10 + k cycles for a list of k
        quads. Four banks then write at most about 0.36 per cycle, below the
        0.8 writes per cycle of R7.
      - high
-     - Open. The bound of Laitila-VAS interface, Throughput, stands with one
-       wake register per bank. A trial with two wake registers per bank
-       lowered the workload's bank use from 98.60% to 83.82%, because the
-       return credits and port outputs became the limit, and was reverted
-       (runs/wake_registers.rst). With two registers, only 12 return queue
-       entries per bank together with a wake wait limit of 64 came near the
-       goal (99.23%), and the 4,600 more flip-flops do not fit the top's cell
-       ceiling.
+     - Fixed by the return-path change: two wake registers per bank, an
+       8-entry hit buffer that lends the bank's output to woken quads, return
+       places that count the top's queue and the hit buffer, and the top's
+       two-round pairing (Laitila-VAS plan, Queues and credits; the first
+       trial of two registers alone fell to 83.82%, runs/wake_registers.rst).
      - test=workload at the bound, test=parks above it
-     - Failed: test=workload at 98.60%, listed in tb/pending. test=parks
-       passed.
+     - Passed: test=workload at 99.93% (seed 1), and test=parks.
    * - 22
      - Counted from the queues in Partition interfaces, the top holds about
        14,950 flip-flops and 38,300 cells, above its ceiling of 28,000 cells.
@@ -279,9 +280,9 @@ runs/wake_registers.rst      trial of a second wake register per bank, reverted
        request queues of two entries per port and bank). The synthesized top
        stays within the 42,000 cells (1.5 times 28,000) that the
        specification allows its netlist.
-     - first synthesis count (runs/synthesis.rst)
-     - Run: 40,123 cells and 15,322 flip-flops, 96% of the 42,000, so the
-       top's logic has almost no room to grow.
+     - synthesis count (runs/synthesis.rst, runs/slots.rst)
+     - Run: 39,895 cells and 15,262 flip-flops after the return-path change,
+       95% of the 42,000, so the top's logic has almost no room to grow.
    * - 23
      - A park write and a wake read that fall on the same park SRAM in one
        cycle cannot both go, so the store gives less than one park and one
@@ -415,3 +416,123 @@ runs/wake_registers.rst      trial of a second wake register per bank, reverted
        test=hazards (wakes against a stream of hits), test=parks
      - Passed: Murphi, with the counterexample found again without the rule,
        test=hazards and test=parks.
+   * - 34
+     - The bank-use goal holds at the workload's mix (one miss and two parks in
+       16 references of a bank), but not at every mix inside the write bound:
+       at one miss in 13 references bank use is 99.60%, at one in 12 it is
+       97.00%.
+     - high
+     - The specification states the measured limit, one miss in 14 references
+       (Laitila-VAS interface, Throughput; Laitila-VAS plan, Queues and
+       credits). The design is not changed for it.
+     - test=workload with +miss_period (14, 13, 12), seed 1
+     - Stated: 99.95% at 14, 99.60% at 13 and 97.00% at 12. Not run in
+       CI.
+   * - 35
+     - The pairing logic at the top took the bank's return pins in the same
+       cycle, so the route from banks 1 and 3 across the central channel and
+       three pairing rounds had to fit one clock (+2.6 ps before any
+       route).
+     - high
+     - Each return lands in a top register that counts as one of the queue's
+       eight places, and the pairing sees registered state only. A hit takes
+       7 cycles, against the limit of 8.
+     - top synthesis estimate, top layout timing (runs/route_vas_top.rst)
+     - Passed at synthesis: the return pins reach a register through one
+       gate at most. Layout timing in the run record.
+   * - 36
+     - The change put the top at 41,773 synthesized cells, 227 below its
+       ceiling of 42,000, with no room for a timing fix.
+     - high
+     - Landing registers in place of one queue entry each, and two pairing
+       rounds in place of three, which the workload never needed.
+     - synthesis count
+     - Passed: 39,895 cells.
+   * - 37
+     - The bank grows by about 4,500 cells with the hit buffer and the second
+       wake register, so its outline no longer gives 52% utilization.
+     - high
+     - The outline is derived again from the netlist by the floorplan script,
+       with each partition's measured growth through the clock tree and
+       repair.
+     - the project's utilization check (make measure-utilization)
+     - See the partitions' run records.
+   * - 38
+     - The Murphi models still described one wake register and no hit
+       buffer.
+     - high
+     - Both models extended (model/README.rst), with a counterexample for
+       each new rule.
+     - make model
+     - Passed: eight checks, 22 counterexamples.
+   * - 39
+     - The return credit loop was counted one cycle short, and the depth
+       derivation and its text disagreed.
+     - medium
+     - The loop is counted again with the landing register, at 6 cycles
+       (Laitila-VAS plan, Queues and credits).
+     - reading of the plan; no bench assertion measures the loop length
+     - Stated. Not measured by a test.
+   * - 40
+     - vas_park walks one list of a bank at a time with a cycle between two
+       lists, so two writes of 12 quads need 26 cycles, not the 22 of the
+       stated bound.
+     - medium
+     - The bound also counts the walk, one write per k + 1 cycles for lists of
+       k quads (Laitila-VAS plan, Queues and credits).
+     - test=parks with long lists
+     - Stated. test=parks passed.
+   * - 41
+     - The interface gave no throughput figure that a workload could be held
+       to, only a rule that the design enforces itself.
+     - medium
+     - Laitila-VAS interface, Throughput, gives the measured share and the
+       miss rate under which it holds.
+     - test=workload
+     - Passed.
+   * - 42
+     - A port whose return ready stays low fills its banks' return queues and
+       hit buffers and then stops those banks' returns to every port and
+       their references, so a front end that waits for one port before
+       releasing another deadlocks.
+     - medium
+     - None in the design, because the ports share each bank's return path.
+       Laitila-VAS interface, Throughput, requires the front end to take each
+       port's returns independently.
+     - test=random with fe_ret ready backpressure
+     - Stated. No run holds one port low for long.
+   * - 43
+     - A write is decided stray or genuine only when it reaches the head of
+       the bank's write queue, so the second of two back-to-back strays can
+       take the place of a miss allocated between them, and its data goes to
+       the new vertex.
+     - high
+     - The bank decides as the write arrives and keeps the decision while it
+       waits (Partition interfaces, Attribute writes).
+     - Murphi pipeline model, tests/cases/model_stray_queued.txt,
+       test=hazards (two sequences swept over eight offsets)
+     - Passed: the test failed on the RTL before the fix and passes
+       with it.
+   * - 44
+     - When the top's credits are the limit, each freed credit goes to a
+       waiting woken quad, so a buffered hit can wait without end.
+     - high
+     - After HIT_WAIT_LIMIT (8) losses with a credit free, the oldest buffered
+       hit takes the next credit (Partition interfaces, Bank returns).
+     - Murphi pipeline model, tests/cases/model_hit_starvation.txt,
+       test=hazards (four rounds)
+     - Passed: the hit came back behind 60 later references before the fix,
+       and behind 8 with it.
+   * - 45
+     - With two registers, a duplicate return for an entry whose first write
+       has not yet passed cycle 4 could be taken as a second write, and a
+       stray dropped in the cycle in which a walk ends would free two
+       registers for one attr_done pulse.
+     - medium
+     - A write of an entry that already has a genuine write waiting or in
+       its bubble is a stray, and a stray is dropped only in a cycle in which
+       no walk ends (Partition interfaces, Attribute writes).
+     - Murphi models, tests/cases/model_stray_written.txt and
+       model_stray_walk_end.txt, test=hazards
+     - Passed: the RTL already kept both rules; the specification now
+       states them.
