@@ -385,36 +385,43 @@ SLOTS changes only the bank, because vas_park and vas_top do not use it.
 Planned size
 ~~~~~~~~~~~~
 
-================ ========== =============== =============== ===============
-Level            Estimate   SLOTS 256,      SLOTS 256,      SLOTS 192,
-                 (cells)    first synthesis second          as built
-================ ========== =============== =============== ===============
-vas_bank         20,000     29,558          29,496          24,178
-vas_park         19,000     20,631          20,216          20,216
-vas_top          14,000     40,123          40,123          40,123
-block, unique    53,000     90,312          89,835          84,517
-block, bank four 113,000    178,986         178,323         157,051
+================ ========== =============== =============== =============== ===============
+Level            Estimate   SLOTS 256,      SLOTS 256,      SLOTS 192,      SLOTS 192,
+                 (cells)    first synthesis second          one wake        as built
+                                                            register
+================ ========== =============== =============== =============== ===============
+vas_bank         20,000     29,558          29,496          24,178          28,768
+vas_park         19,000     20,631          20,216          20,216          20,631
+vas_top          14,000     40,123          40,123          40,123          39,895
+block, unique    53,000     90,312          89,835          84,517          89,294
+block, bank four 113,000    178,986         178,323         157,051         175,598
 times
-================ ========== =============== =============== ===============
+================ ========== =============== =============== =============== ===============
 
 The estimates are the requirement's.  The last column is the synthesis of
-the built design (runs/slots.rst and the layout records); vas_park changed
-after the first synthesis.  Every level is above its estimate, and the planned
-sizes are corrected to the synthesized counts:
+the built design, with the return path of two wake registers per bank, the
+bank's hit buffer and the top's landing registers (synthesis stamps
+``42860fd93770`` vas_bank, ``db7dac5cd60c`` vas_park and ``88891123d152``
+vas_top).  SLOTS is 192, the least that the requirement accepts.  Every level
+is above its estimate, and the planned sizes are corrected to the synthesized
+counts:
 
-* vas_bank is 21% over its estimate at SLOTS 192 (24,178 cells), and was 47%
-  over at 256 (29,496).  Its planned size is the count at 192.
-* vas_park is 6% over (20,216 cells).  Its planned size is its synthesized
+* vas_bank is 44% over its estimate (28,768 cells, 8,408 flip-flops).  It
+  was 21% over at SLOTS 192 with one wake register (24,178), and the second
+  wake register, the hit buffer and its return places add about 4,600 cells.
+  Its planned size is the count as built.
+* vas_park is 9% over (20,631 cells).  Its planned size is its synthesized
   count.
-* vas_top is 2.9 times its estimate (40,123 cells).  Its return queues alone
-  hold 9,628 flip-flops (four banks, eight entries of 256 data bits and their
-  tag), where the first estimate put 3,440 flip-flops in the whole return
-  path.  The specification lets the synthesized top hold 1.5 times its
-  planned 28,000 cells, 42,000 without buffers and ties, and the first netlist
-  is at 96% of that ceiling, so the top's logic has almost no room to grow
-  (Laitila-VAS design review, row 22).
+* vas_top is 2.8 times its estimate (39,895 cells).  Its return queues alone
+  hold about 9,300 flip-flops (four banks, eight places of 256 data bits and
+  their tag, one of them the landing register), where the first estimate put
+  3,440 flip-flops in the whole return path.  The specification lets the
+  synthesized top hold 1.5 times its planned 28,000 cells, 42,000 without
+  buffers and ties, and the netlist is at 95% of that ceiling, so the top's
+  logic has almost no room to grow (Laitila-VAS design review, rows 22 and
+  36).
 
-The block as a whole is about 1.4 times the requirement's estimate of 113,000
+The block as a whole is about 1.6 times the requirement's estimate of 113,000
 placed cells, before clock tree and repair.
 
 Floorplan
