@@ -17,6 +17,8 @@ if {$level eq "vas_top" && [file exists $top_clock]} {
     -root_buf BUFx16f_ASAP7_75t_L -no_inverters -max_skew 30
 }
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Port budgets count from the tree's mean arrival from here on, so the constraints are read again.
 set clock_tree_built 1
 load_constraints
@@ -25,8 +27,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Setup at SS, then hold at FF with a margin for extraction and for the flat timing at the top.
-# Scan links run flop to flop with no logic, so most of them need a hold buffer, more than the
-# repair's default share of the cells.
+# Scan links run flop to flop with no logic, so each link between two leaf nets needs a hold
+# buffer.  Before the reorder that was most of them, more than the repair's default share of the
+# cells, and the higher limit stays.
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 12 -max_buffer_percent 40
