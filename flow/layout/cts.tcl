@@ -5,6 +5,8 @@ load_constraints
 set_wire_rc -clock -layer M5
 hook checks
 
+source [file join [file dirname [info script]] gate_clones.tcl]
+
 # The top builds its trunk to the partitions' clock pins with a script of its own.
 set top_clock [file join [file dirname [info script]] clock_top.tcl]
 if {$level eq "vas_top" && [file exists $top_clock]} {
