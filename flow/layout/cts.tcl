@@ -21,6 +21,8 @@ if {$level eq "vas_top" && [file exists $top_clock]} {
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
+hold_sinks LOCKED
+
 # Port budgets count from the tree's mean arrival from here on, so the constraints are read again.
 set clock_tree_built 1
 load_constraints
@@ -35,6 +37,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 12 -max_buffer_percent 40
+hold_sinks PLACED
 detailed_placement
 check_placement
 estimate_parasitics -placement

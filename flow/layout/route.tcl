@@ -15,6 +15,8 @@ set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 global_route -allow_congestion
 estimate_parasitics -global_routing
 
+hold_sinks LOCKED
+
 # The constraints hold scan_en by case analysis, under which the repair leaves the enable's tree
 # alone, while sign-off checks its slew in both modes.  The tree is repaired with the case lifted,
 # and with a margin, because extraction read its nets slower than the global route's estimate.
@@ -26,6 +28,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 12 -max_buffer_percent 40
+hold_sinks PLACED
 detailed_placement
 check_placement
 

@@ -50,6 +50,17 @@ proc load_constraints {} {
   set_dont_use [get_lib_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* *_ASAP7_75t_R DFFHQx4_* SDF* ICG* DFFL* DHL* DLL*}]
 }
 
+# Registers and clock gates keep the places that the tree was built for while repair runs, so
+# that only legalizing may shift them.  At the top, repair moved seven registers into the central
+# channel after the tree, 130 to 150 ps behind its mean.
+proc hold_sinks {status} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {PLACED LOCKED}} {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+
 proc instances_of {master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
