@@ -11,8 +11,10 @@ IMAGE_DENSITY_final := 0
 # The second corner reads the SRAMs' one typical view again, which the timer reports as a library
 # read before (STA-1140); that is the view that sign-off uses at every corner.  The run's closing
 # checks name no corner and take the first, the slow one (STA-1556).  The router keeps no step for
-# the M5 pad density rules of the technology LEF (DRT-9890).
-ROUTE_ALLOW := --allow STA-1140 --allow STA-1556 --allow DRT-9890
+# the M5 pad density rules of the technology LEF (DRT-9890).  The hold repair under the shift
+# mode's constraints defines the clocks anew with that mode's period, and again on the way back
+# (STA-9735).
+ROUTE_ALLOW := --allow STA-1140 --allow STA-1556 --allow DRT-9890 --allow STA-9735
 
 CLOCK_TOP := $(wildcard flow/layout/clock_top.tcl)
 CTS_FILES := flow/layout/cts.tcl flow/layout/corners.tcl flow/layout/corner_report.tcl flow/layout/report.tcl
