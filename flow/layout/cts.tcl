@@ -37,6 +37,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 12 -max_buffer_percent 40
+repair_shift_hold placement
 hold_sinks PLACED
 detailed_placement
 check_placement

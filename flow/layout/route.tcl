@@ -28,6 +28,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 12 -max_buffer_percent 40
+repair_shift_hold global_routing
 hold_sinks PLACED
 detailed_placement
 check_placement

@@ -50,6 +50,24 @@ proc load_constraints {} {
   set_dont_use [get_lib_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* *_ASAP7_75t_R DFFHQx4_* SDF* ICG* DFFL* DHL* DLL*}]
 }
 
+# Hold once more under the shift mode's constraints.  The top's scan inputs run straight into the
+# partitions' chains, and the functional mode leaves those paths false.
+proc repair_shift_hold {parasitics} {
+  set ::SIGNOFF_MODE shift
+  unset_path_exceptions -from [get_ports scan_in*]
+  unset_path_exceptions -to [get_ports scan_out*]
+  load_constraints
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -$parasitics
+  repair_timing -hold -hold_margin 12 -max_buffer_percent 40
+  unset ::SIGNOFF_MODE
+  load_constraints
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -$parasitics
+}
+
 # Registers and clock gates keep the places that the tree was built for while repair runs, so
 # that only legalizing may shift them.  At the top, repair moved seven registers into the central
 # channel after the tree, 130 to 150 ps behind its mean.
