@@ -20,7 +20,14 @@ PIN_MARGIN = 1.0
 # partition targets, with the shapes that the top's arrangement takes (height over width)
 UTILIZATION = {"vas_bank": 0.52, "vas_park": 0.54}
 ASPECT = {"vas_bank": 130.0 / 88.0, "vas_park": 50.0 / 166.0}
-GROWTH = 0.12  # clock tree, repair and hold buffers, on top of the scanned netlist
+# Cell area that the clock tree, repair and hold buffers add to the scanned netlist, measured on
+# the routed partitions with the chains reordered by leaf net after the tree: vas_bank grew 8.3%
+# and vas_park 13.7%.  With 12% for both, vas_park had come out at 57.9% while its scan links
+# still crossed leaf nets.  The bank keeps 12% (51.0% routed): at 8% it reached its target, and
+# its port paths into the wake registers' clock gates, which are clocked about 135 ps ahead of
+# the flops, missed setup by 3 ps.
+GROWTH = {"vas_bank": 0.12, "vas_park": 0.14, "vas_top": 0.12}
+CORE_INSET_ROWS = 1  # rows between the core and the north and south edges (floorplan scripts)
 TAP_DISTANCE = 25.0
 
 # Top arrangement.  The west strip widens past its least width when the replay and return
@@ -132,7 +139,7 @@ def cell_areas(masters, sizes):
 
 
 def partition_outline(level, std_area, macro_area, scan_delta):
-    placed_std = (std_area + scan_delta) * (1.0 + GROWTH)
+    placed_std = (std_area + scan_delta) * (1.0 + GROWTH[level])
     core_area = (placed_std + macro_area) / UTILIZATION[level]
     width = math.sqrt(core_area / ASPECT[level])
     # taps take a share of every row, which a second pass counts
@@ -142,7 +149,7 @@ def partition_outline(level, std_area, macro_area, scan_delta):
         core_area = (placed_std + macro_area + taps) / UTILIZATION[level]
         width = math.sqrt(core_area / ASPECT[level])
     width = snap_up(width, 3 * BLOCK_STEP)
-    height = snap_up(core_area / width, ROW_HEIGHT)
+    height = snap_up(core_area / width, ROW_HEIGHT) + 2 * CORE_INSET_ROWS * ROW_HEIGHT
     return width, height, placed_std, taps
 
 
@@ -157,7 +164,7 @@ def strip_logic_area(instances, sizes):
         if stem in SCAN_SWAP:
             width = sizes[f"{SCAN_SWAP[stem]}_ASAP7_75t_{flavor}"][0]
         area += width * height
-    return area * (1.0 + GROWTH)
+    return area * (1.0 + GROWTH["vas_top"])
 
 
 def top_columns(bank_width, strip=WEST_STRIP):
@@ -478,10 +485,11 @@ def main():
     }
     if args.level in UTILIZATION:
         width, height, placed_std, taps = partition_outline(args.level, std_area, macro_area, scan_delta)
-        plan.update({"utilization_target": UTILIZATION[args.level], "growth": GROWTH,
+        plan.update({"utilization_target": UTILIZATION[args.level], "growth": GROWTH[args.level],
                      "placed_std_estimate": round(placed_std, 1), "tap_area_estimate": round(taps, 1),
                      "width": round(width, 3), "height": round(height, 3)})
-        plan["utilization_planned"] = round((placed_std + taps + macro_area) / (width * height), 4)
+        core_height = height - 2 * CORE_INSET_ROWS * ROW_HEIGHT
+        plan["utilization_planned"] = round((placed_std + taps + macro_area) / (width * core_height), 4)
         if args.level == "vas_bank":
             plan["pins"] = bank_pins(ports, width, height)
         else:
