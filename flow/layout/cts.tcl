@@ -30,6 +30,25 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# A clock gate whose enable misses setup on the new tree gets its clock later by a pad buffer
+# ahead of it, and so do the registers behind it.  The bank's wake register gates are clocked
+# about 120 ps ahead of the flops, and their enables come from a port whose budget counts from the
+# flops' mean arrival.  One pad only: three moved the wake registers 57 ps behind the mean, at the
+# port skew limit, and their inputs come from vas_park over nets that the top keeps free of buffers.
+set late_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [get_property [get_pins "[$inst getName]/ENA"] slack_max] < 0} {
+    lappend late_gates $inst
+  }
+}
+foreach inst $late_gates {
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list "[$inst getName]/CLK"] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name gate_pad -net_name gate_pad
+}
+estimate_parasitics -placement
+puts "clock gate pads: [llength $late_gates] gates"
+
 # Setup at SS, then hold at FF with a margin for extraction and for the flat timing at the top.
 # Scan links run flop to flop with no logic, so each link between two leaf nets needs a hold
 # buffer.  Before the reorder that was most of them, more than the repair's default share of the
