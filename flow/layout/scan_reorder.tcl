@@ -49,20 +49,26 @@ proc next_stage {net} {
   return {}
 }
 
-# the load on a net that leads, through buffers, to a port
-proc load_toward {net bterm} {
-  foreach candidate [$net getBTerms] {
-    if {$candidate eq $bterm} {
-      return $candidate
+# The pin where the scan output's own path starts, walking back from the port through buffers
+# and inverters that serve nothing else.  Only that path moves to the new last flop: a buffer that
+# also feeds logic stays on its flop, or the logic would change with it.
+proc output_path {bterm} {
+  set pin $bterm
+  set net [$bterm getNet]
+  while {[llength [load_pins $net]] + [llength [$net getBTerms]] == 1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
-  }
-  foreach iterm [load_pins $net] {
-    set inst [$iterm getInst]
-    if {[is_buffer $inst] && [lindex [next_stage [[$inst findITerm Y] getNet]] 1] eq $bterm} {
-      return $iterm
+    if {$driver eq "" || ![is_buffer $driver]} {
+      break
     }
+    set pin [$driver findITerm A]
+    set net [$pin getNet]
   }
-  error "no path from [$net getName] to [$bterm getName]"
+  return $pin
 }
 
 # the chain behind a scan input, or nothing where the input feeds a partition
@@ -155,8 +161,7 @@ foreach port [$block getBTerms] {
   }
 
   # the last stage hands the scan output to the new last flop
-  set old_last [lindex $flops end]
-  set tail [load_toward [[$old_last findITerm QN] getNet] $out_port]
+  set tail [output_path $out_port]
   set old_nets {}
   set previous $head
   foreach flop $ordered {
