@@ -17,7 +17,8 @@ IMAGE_DENSITY_final := 0
 ROUTE_ALLOW := --allow STA-1140 --allow STA-1556 --allow DRT-9890 --allow STA-9735
 
 CLOCK_TOP := $(wildcard flow/layout/clock_top.tcl)
-CTS_FILES := flow/layout/cts.tcl flow/layout/corners.tcl flow/layout/corner_report.tcl flow/layout/report.tcl
+CTS_FILES := flow/layout/cts.tcl flow/layout/gate_clones.tcl flow/layout/scan_reorder.tcl flow/layout/corners.tcl \
+  flow/layout/corner_report.tcl flow/layout/report.tcl
 ROUTE_FILES := flow/layout/route.tcl flow/layout/corners.tcl flow/layout/corner_report.tcl \
   flow/layout/report.tcl flow/layout/image.tcl
 VIEWS_FILES := flow/layout/views.tcl flow/layout/corners.tcl scripts/block_views.py
