@@ -43,7 +43,9 @@ foreach gate $gates {
     continue
   }
 
-  # loads by square, and the squares with too few loads joined to the nearest full one
+  # Loads by square.  A square with too few loads joins a full one next to it, or else keeps a
+  # clone of its own: at the top, joined across a partition, seven landing registers were left at
+  # the end of a 120 um branch, 170 ps behind the mean.
   set squares {}
   foreach iterm $loads {
     lassign [[$iterm getInst] getLocation] x y
@@ -57,17 +59,20 @@ foreach gate $gates {
     if {[dict exists $full $square]} {
       continue
     }
-    foreach iterm $members {
-      lassign [[$iterm getInst] getLocation] x y
-      set nearest ""
-      dict for {other others} $full {
-        lassign $other column row
-        set distance [expr {abs(($column + 0.5) * $gate_bin - [microns_of $x]) + abs(($row + 0.5) * $gate_bin - [microns_of $y])}]
-        if {$nearest eq "" || $distance < $best} {
-          set nearest $other
-          set best $distance
-        }
+    lassign $square column row
+    set nearest ""
+    dict for {other others} $full {
+      lassign $other other_column other_row
+      set distance [expr {abs($other_column - $column) + abs($other_row - $row)}]
+      if {max(abs($other_column - $column), abs($other_row - $row)) <= 1 && ($nearest eq "" || $distance < $best)} {
+        set nearest $other
+        set best $distance
       }
+    }
+    if {$nearest eq ""} {
+      set nearest $square
+    }
+    foreach iterm $members {
       dict lappend full $nearest $iterm
     }
   }
