@@ -64,9 +64,24 @@ set_max_fanout 24 [current_design]
 global_placement -timing_driven -density $density
 
 # A partition's pins get a buffer each, so that the top's long wires see one small load and one
-# strong driver.  The partition constraints leave time for it.
-if {$level ne "vas_top"} {
-  buffer_ports
+# strong driver.  The partition constraints leave time for it.  The top's ports get one as well,
+# so that no port meets logic directly.  Inputs held by case analysis are left out.
+buffer_ports
+
+# The attribute copies run from vas_park to two banks each, over up to 300 um of top wire with no
+# repeater, and their port buffers were too weak for the banks' slew limit.  They get a strong cell
+# that later repairs keep.
+if {$level eq "vas_park"} {
+  set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  foreach port [get_ports {attr_west_data* attr_east_data*}] {
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        [$iterm getInst] swapMaster $strong
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
+  }
 }
 estimate_parasitics -placement
 repair_design
