@@ -54,7 +54,7 @@ lib = { slow = "build/vas_park/layout/views/vas_park_ss.lib", typical = "build/v
 
 # Supply bumps of 16 um stand on a 43.2 um grid, VDD and VSS alternating along rows and columns,
 # so that each rail's bumps are about 61 um apart.  Each bump feeds the M9 strap of its rail
-# below it at four points 4 um apart.
+# below it at four points 4 um apart.  The grid fills the die of 297.6 x 446.6 um.
 [power]
 sources.VDD = [
   ["M9", 29.340, 15.600], ["M9", 29.340, 19.600], ["M9", 29.340, 23.600], ["M9", 29.340, 27.600],
@@ -95,7 +95,14 @@ sources.VDD = [
   ["M9", 72.540, 404.400], ["M9", 72.540, 408.400], ["M9", 72.540, 412.400],
   ["M9", 72.540, 416.400], ["M9", 158.940, 404.400], ["M9", 158.940, 408.400],
   ["M9", 158.940, 412.400], ["M9", 158.940, 416.400], ["M9", 245.340, 404.400],
-  ["M9", 245.340, 408.400], ["M9", 245.340, 412.400], ["M9", 245.340, 416.400]
+  ["M9", 245.340, 408.400], ["M9", 245.340, 412.400], ["M9", 245.340, 416.400],
+  ["M9", 288.540, 15.600], ["M9", 288.540, 19.600], ["M9", 288.540, 23.600],
+  ["M9", 288.540, 27.600], ["M9", 288.540, 102.000], ["M9", 288.540, 106.000],
+  ["M9", 288.540, 110.000], ["M9", 288.540, 114.000], ["M9", 288.540, 188.400],
+  ["M9", 288.540, 192.400], ["M9", 288.540, 196.400], ["M9", 288.540, 200.400],
+  ["M9", 288.540, 274.800], ["M9", 288.540, 278.800], ["M9", 288.540, 282.800],
+  ["M9", 288.540, 286.800], ["M9", 288.540, 361.200], ["M9", 288.540, 365.200],
+  ["M9", 288.540, 369.200], ["M9", 288.540, 373.200]
 ]
 sources.VSS = [
   ["M9", 69.340, 15.600], ["M9", 69.340, 19.600], ["M9", 69.340, 23.600], ["M9", 69.340, 27.600],
@@ -136,5 +143,12 @@ sources.VSS = [
   ["M9", 26.140, 404.400], ["M9", 26.140, 408.400], ["M9", 26.140, 412.400],
   ["M9", 26.140, 416.400], ["M9", 112.540, 404.400], ["M9", 112.540, 408.400],
   ["M9", 112.540, 412.400], ["M9", 112.540, 416.400], ["M9", 198.940, 404.400],
-  ["M9", 198.940, 408.400], ["M9", 198.940, 412.400], ["M9", 198.940, 416.400]
+  ["M9", 198.940, 408.400], ["M9", 198.940, 412.400], ["M9", 198.940, 416.400],
+  ["M9", 285.340, 58.800], ["M9", 285.340, 62.800], ["M9", 285.340, 66.800],
+  ["M9", 285.340, 70.800], ["M9", 285.340, 145.200], ["M9", 285.340, 149.200],
+  ["M9", 285.340, 153.200], ["M9", 285.340, 157.200], ["M9", 285.340, 231.600],
+  ["M9", 285.340, 235.600], ["M9", 285.340, 239.600], ["M9", 285.340, 243.600],
+  ["M9", 285.340, 318.000], ["M9", 285.340, 322.000], ["M9", 285.340, 326.000],
+  ["M9", 285.340, 330.000], ["M9", 285.340, 404.400], ["M9", 285.340, 408.400],
+  ["M9", 285.340, 412.400], ["M9", 285.340, 416.400]
 ]
