@@ -1,15 +1,16 @@
 vas_bank clock tree, route and views
 ====================================
 
-The bank at SLOTS = 192 (synthesis stamp ``93a3850fd2c3``) is taken to GDS
-by ``make layout-vas_bank``, after ``make place-vas_bank``.  The stages are
-``flow/layout/cts.tcl``, ``flow/layout/route.tcl``, the GDS merge of
-``scripts/merge_gds.py`` and the views of ``flow/layout/views.tcl``.  Each
-stage times the slow corner for setup and the fast corner for hold in one
-session, and writes its database, reports and a summary of both corners
-beside the placement's.  The final run (B5) has the stamps ``480f64ebd349``
-(floorplan), ``44d2d56947fc`` (placement), ``8f10591ca8de`` (clock tree),
-``ad430a29fb8a`` (route), ``cb8387ed3c52`` (GDS) and ``fe7b8f56e6c1`` (views).
+The bank at SLOTS = 192 is taken to GDS by ``make layout-vas_bank``, after
+``make place-vas_bank``.  The stages are ``flow/layout/cts.tcl``,
+``flow/layout/route.tcl``, the GDS merge of ``scripts/merge_gds.py`` and the
+views of ``flow/layout/views.tcl``.  Each stage times the slow corner for
+setup and the fast corner for hold in one session, and writes its database,
+reports and a summary of both corners beside the placement's.  The final run
+(B6) is made on the bank with the stray and buffered-hit fixes (synthesis
+stamp ``42860fd93770``, 28,774 cells) and has the stamps ``2d2032a772b9``
+(floorplan), ``6fa8ca6a5eed`` (placement), ``e6dfa9beddc5`` (clock tree),
+``b02341880fcc`` (route), ``d060a23bd6ac`` (GDS) and ``eabc693630c1`` (views).
 
 Clock tree
 ----------
@@ -17,49 +18,51 @@ Clock tree
 One LVT tree runs from the ``gpu_clk`` pin to every flop, clock gate and SRAM,
 built of BUFx4, BUFx8 and BUFx12f under a BUFx16f root, with clock wires
 estimated on M5 and the skew bounded at 30 ps.  The six SRAMs are leaves of
-the register tree.  In B5 the tree has 163 buffers over 5,785 sinks and five
-levels, with a largest slew of 40 ps at a register.  Latency below is the
-midpoint of early and late arrival at each flop, as the port budgets count
-it, on the routed layout.
+the register tree.  Before the tree, the 11 clock gates whose registers
+spread over more than one 40 um square get 28 clones, one for each square
+(``flow/layout/gate_clones.tcl``).  In B6 the tree has 375 buffers over
+8,414 sinks and seven levels, with a largest slew of 39 ps at a register.
+Latency below is the midpoint of early and late arrival at each flop, as the
+port budgets count it, on the routed layout.
 
 ============================ ================ ================
 Latency from the clock pin   SS               FF
 ============================ ================ ================
-flops, least                 181.8 ps         112.5 ps
-flops, mean                  186.9 ps         116.5 ps
-flops, most                  194.3 ps         121.1 ps
-spread                       12.5 ps          8.6 ps
-SRAM clock pins              186.4 to 189.2   114.2 to 119.5
+flops, least                 207.7 ps         127.5 ps
+flops, mean                  219.7 ps         135.4 ps
+flops, most                  248.2 ps         152.1 ps
+spread                       40.5 ps          24.6 ps
+SRAM clock pins              211.2 to 213.1   128.3 to 132.6
 ============================ ================ ================
 
 The plan allows 250 ps from a partition's clock pin to its sinks and ±30 ps
-about the mean.  The clock gates sit about 130 ps ahead of the last flop, so
-``report_clock_skew`` gives some 160 ps at SS, which is the gates' enable
-checks and not the flops' spread.
+about the mean.  The latest flops are the wake registers, whose clock gates
+each have a pad buffer ahead of them (below), 28.5 ps behind the mean at SS.
+The clock gates sit about 110 ps ahead of the last flop, so
+``report_clock_skew`` gives more than the flops' spread.
 
 Results
 -------
 
 ================== ============ ============ ============ ============ ============
-Figure (B5)        Placement    Clock tree   Global route Route        Sign-off
+Figure (B6)        Placement    Clock tree   Global route Route        Sign-off
 ================== ============ ============ ============ ============ ============
-setup WNS, SS      +87.6 ps     +29.8 ps     +36.9 ps     +49.7 ps     +49.3 ps
-setup TNS, SS      0            0            0            0            0
-hold WNS, FF       +2.8 (ideal) +11.5 ps     +11.3 ps     +6.5 ps      +8.0 ps
-overflow           --           --           0            --           --
+setup WNS, SS      +13.2 ps     -2.4 ps      +6.2 ps      +18.8 ps     +19.9 ps
+setup TNS, SS      0            -2.4 ps      0            0            0
+hold WNS, FF       +11.4 (SS)   +12.0 ps     +12.2 ps     +9.5 ps      +10.6 ps
 DRC markers        --           --           --           0            0
-cells              29,558       31,183       31,643       31,643       --
-utilization        50.2%        51.4%        51.7%        51.7%        --
+cells              35,131       36,618       37,141       37,141       --
+utilization        49.5%        50.7%        51.0%        51.0%        --
 ================== ============ ============ ============ ============ ============
 
 Timing before the route is on estimated wires, and at the route on the
 router's own extraction.  Sign-off extracts afresh and times each corner
-alone (TT: +105.0 ps setup, +14.3 ps hold).  The utilization counts cells,
-taps and SRAMs over the 100.224 x 144.450 um die, without the fillers.  The
-first pass of the global route ran over on 848 gcell edges, which the router
-cleared.  The detailed route has 251 mm of wire on M2 to M6 and 325,081
-vias.  Repair added 1,779 hold buffers after the tree and 459 at the global
-route.
+alone.  The utilization counts cells, taps and SRAMs over the core of
+108.864 x 157.140 um (die 108.864 x 157.680 um), without the fillers, and
+``make measure-utilization`` reads 51.0% against the bank's 52%.  The
+detailed route has 307 mm of wire on M2 to M6 and 310,997 vias.  Repair added
+1,442 hold buffers after the tree, 81 of them for the shift mode, and 520 at
+the global route.
 
 .. image:: route_vas_bank.png
 
@@ -72,6 +75,9 @@ Run Change                                           Setup (SS)  Hold (FF)   Sig
 B4  first run, core equal to the die                 +63.6 ps    +4.0 ps     whole run
 B5  core one row in from the north and south edges,  +49.3 ps    +8.0 ps     whole run
     scan enable tree repaired at the global route
+B6  stray and buffered-hit fixes; chains reordered   +19.9 ps    +10.6 ps    whole run
+    by leaf net, clock gates cloned and padded,
+    registers held through repair, shift-mode hold
 === ================================================ =========== =========== ============
 
 In B4 the rails on the north and south edges, and the vias that join the M5
@@ -90,32 +96,70 @@ from +63.6 to +49.3 ps.  The scan enable's tree is repaired at the global
 route with the case analysis on ``scan_en`` lifted (``route_vas_park.rst``),
 which put one buffer into the bank.
 
+B6 is the first bank with two wake registers, the hit buffer and the two
+fixes, and the first run of the clock stage's new steps.  After the tree the
+scan chains are reordered so that the flops of each leaf net follow each
+other (``flow/layout/scan_reorder.tcl``): 398 links cross leaf nets, against
+5,088 in the order stitched after placement.  Registers and clock gates are
+held in place while the repairs run.  Hold is repaired a second time under
+the shift mode's constraints.
+
+The new logic in front of the wake registers' clock gates cost the port
+paths from ``attr_valid`` their margin.  The gates are clocked about 120 ps
+ahead of the flops, while the port's 880 ps budget counts from the flops'
+mean arrival.  A clock gate whose enable misses setup on the new tree now
+gets one pad buffer ahead of its clock pin, and its registers move with it.
+Three pads met the enable easily, but put the wake registers 57 ps behind
+the mean, at the port skew limit of 58.8 ps, on inputs that come from
+vas_park over nets that the top keeps free of buffers.
+
+==================== ============= ============= ==============
+Setup WNS at SS      no pad        three pads    one pad (B6)
+==================== ============= ============= ==============
+after the tree       -30.5 ps      +12.1 ps      -2.4 ps
+at the route         -4.4 ps       +5.4 ps       +18.8 ps
+latest flop - mean   --            +57.5 ps      +28.5 ps
+==================== ============= ============= ==============
+
+The first and second columns are runs of the same netlist with the earlier
+scan reorder, which also handed the logic behind the last flop's first
+buffer to the new last flop.  Sign-off's equivalence check found three
+registers whose next state had changed (``compare_rtag[27]``,
+``u_input.skid_data[29]``, ``u_output.ret_rtag[1]``), and the reorder now
+moves only the scan output's own path.
+
 Sign-off
 --------
 
-The whole run on B5 (``signoff run signoff/vas_bank.toml``) ended in FAIL,
-as the one on B4 did.  Every layout, timing and logic check passed:
-placement, macros, grid, routing, drc, lvs, equiv, rtl, structure,
-crossings, size, corners, parasitics, slack, clocks, electrical, sdc,
-constrained and exceptions.  What failed follows from the workload run,
-which misses its bank use figure on the RTL already (``tb/pending``)::
+The whole run on B6 (``signoff run signoff/vas_bank.toml --record``) ended
+in FAIL on the supply drop alone, and on the record check, which the pending
+row of the missing ``runs/signoff.csv`` failed once the run had written it
+(the row is gone).  The workload run passes on the RTL and at the gate level,
+so bench, coverage, mutants, gatesim and power ran for the first time on the
+bank and passed::
 
-   FAIL  gatesim      18 of 20 items passed, 1460 s
-   ERROR power        0 of 1 items passed, 816 s
-   ERROR ir           0 of 1 items passed, 816 s
-   ERROR coverage     1 of 2 items passed, 1002 s
-   ERROR record       0 of 1 items passed, 0 s
-   SIGNOFF FAIL vas_bank (not signed off): 21 passed; failed: coverage,
-   gatesim, power, ir, record; open: bench, mutants
+   PASS  slack        36 of 36 items passed, 811 s
+   PASS  equiv        6 of 6 items passed, 902 s
+   PASS  gatesim      20 of 20 items passed, 2094 s
+   PASS  drc          3 of 3 items passed, 2153 s
+   FAIL  ir           0 of 2 items passed, 2219 s
+         fail drop/VDD: 1.4763 % (at most 0.8), 10.3 mV at g_tag[0].u_tag.u_macro (69.337, 93.696)
+         fail drop/VSS: 1.3031 % (at most 0.8), 9.12 mV at g_tag[0].u_tag.u_macro (69.337, 93.696)
+   SIGNOFF FAIL vas_bank (not signed off): 25 passed; failed: ir, record;
+   not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
 
-The workload run fails alike on the synthesized and the routed netlist, from
-every start, and the other gate-level runs pass on both.  Power and drop need
-that run's activity, so neither was measured.  The record check wants a row
-of ``runs/signoff.csv``, which only a whole run with ``--record`` writes.
-The deck ran on a sample of the die's windows, and the fakeram macros have
-no layout, so their LEF pins stood in for them in the drc and lvs checks.
-Sign-off reads a mean clock latency of 185.5 ps at SS, 11.6 ps of skew and
-32 ps of clock slew.
+Sign-off reads +19.9 ps of setup at SS and +10.6 ps of hold at FF, and 34.6 mW
+for the workload run.  The drop is the first measured on the bank, since
+earlier runs had no activity.  It peaks at the first tag SRAM, against a
+limit of 0.8%.  Mending it means changing the bank's grid, and so a new
+floorplan of the bank and of the top, which was not done.  The deck ran on 36 of the die's
+176 windows, and the fakeram macros have no layout, so their LEF pins stood
+in for them in the drc and lvs checks.
+
+On B5 the whole run failed on the workload run, which then missed its bank
+use figure on the RTL, and on the checks that need it (gatesim, power, ir,
+coverage and record).  Every layout, timing and logic check passed there as
+well.
 
 The ``--only slack,electrical`` run on B5::
 

@@ -1,54 +1,53 @@
 vas_park clock tree, route and views
 ====================================
 
-vas_park (synthesis stamp ``3aa08242490a``) is taken to GDS by ``make
+vas_park (synthesis stamp ``2ac29f809ab4``) is taken to GDS by ``make
 layout-vas_park`` with the bank's scripts (``route_vas_bank.rst``).  The
-final run (P6) has the stamps ``3a269e0cf78f`` (floorplan), ``22e8d67d0a1d``
-(placement), ``f6c16488b789`` (clock tree), ``0cd96c726409`` (route),
-``3f6e8e3a1e0d`` (GDS) and ``9a019e604e92`` (views).
+final run (P7) has the stamps ``47a407be568c`` (floorplan), ``b026c2c9954c``
+(placement), ``d1939ec2f323`` (clock tree), ``c162fef219d1`` (route),
+``776d882d405a`` (GDS) and ``7567067fba14`` (views).
 
 Clock tree
 ----------
 
-In P6 the tree has 380 buffers over 7,801 sinks and six levels, with a
+In P7 the tree has 474 buffers over 7,881 sinks and seven levels, with a
 largest slew of 40 ps at a register.  Its cells, wires and skew bound are the
-bank's, and the two record SRAMs are leaves of the register tree.  Latency is
-taken as in the bank's record, on the routed layout.
+bank's, the two record SRAMs are leaves of the register tree, and 17 clock
+gates have 44 clones.  Latency is taken as in the bank's record, on the
+routed layout.
 
 ============================ ================ ================
 Latency from the clock pin   SS               FF
 ============================ ================ ================
-flops, least                 184.9 ps         107.2 ps
-flops, mean                  195.0 ps         114.5 ps
-flops, most                  210.6 ps         124.5 ps
-spread                       25.7 ps          17.2 ps
-SRAM clock pins              187.4 to 189.5   113.5 to 115.5
+flops, least                 181.0 ps         108.9 ps
+flops, mean                  188.9 ps         114.4 ps
+flops, most                  199.5 ps         119.4 ps
+spread                       18.5 ps          10.5 ps
+SRAM clock pins              182.4 to 184.4   111.8 to 113.9
 ============================ ================ ================
 
 Results
 -------
 
 ================== ============ ============ ============ ============ ============
-Figure (P6)        Placement    Clock tree   Global route Route        Sign-off
+Figure (P7)        Placement    Clock tree   Global route Route        Sign-off
 ================== ============ ============ ============ ============ ============
-setup WNS, SS      +62.1 ps     +37.0 ps     +1.0 ps      +20.1 ps     +45.0 ps
-setup TNS, SS      0            0            0            0            0
-hold WNS, FF       +2.3 (ideal) +11.9 ps     +8.0 ps      +5.9 ps      +7.5 ps
-overflow           --           --           0            --           --
-DRC markers        --           --           --           0            not run
-cells              24,921       31,246       31,977       31,977       --
-utilization        52.0%        57.1%        57.8%        57.8%        --
+setup WNS, SS      +50.0 ps     +32.1 ps     -10.4 ps     +8.7 ps      +37.5 ps
+setup TNS, SS      0            0            -13.0 ps     0            0
+hold WNS, FF       +5.6 (SS)    +12.0 ps     +10.8 ps     +7.6 ps      +8.2 ps
+DRC markers        --           --           --           0            0
+cells              25,427       27,196       27,802       27,802       --
+utilization        51.0%        53.1%        53.6%        53.6%        --
 ================== ============ ============ ============ ============ ============
 
-The utilization counts cells, taps and SRAMs over the 193.536 x 58.050 um
-die, without the fillers.  At TT sign-off reads +113.1 ps of setup and
-+13.7 ps of hold.  The first pass of the global route ran over on 4,421 gcell
-edges, which the router cleared.  The detailed route has 228 mm of wire on M2
-to M6 and 316,686 vias.  The worst setup paths at the global route are the
-attribute copies' output registers into their pins (``attr_west_data``),
-which the global route's estimate reads about 20 ps slower than the
-extraction of the routed wires.  Repair added 6,286 hold buffers after the
-tree and 628 at the global route.
+The utilization counts cells, taps and SRAMs over the core of 196.992 x
+58.590 um (die 196.992 x 59.130 um), without the fillers, and ``make
+measure-utilization`` reads 53.6% against vas_park's 54%.  The detailed
+route has 246 mm of wire on M2 to M6 and 243,026 vias.  Repair added 1,527
+hold buffers after the tree, 8 of them for the shift mode, and 413 at the
+global route.  The worst setup paths are again the attribute copies' output
+registers into their pins, which the global route reads slower than the
+extraction of the routed wires.
 
 .. image:: route_vas_park.png
 
@@ -62,6 +61,10 @@ P4  first run                                               +44.6 ps    +3.2 ps 
 P5  hold repair's limit on buffers raised to 40% of cells   +40.6 ps    +7.8 ps     whole run
 P6  core one row in from the north and south edges, scan    +45.0 ps    +7.5 ps     slack, electrical,
     enable tree repaired at the global route                                        structure
+P7  chains reordered by leaf net after the tree, outline    +37.5 ps    +8.2 ps     whole run
+    from vas_park's own growth, strong attribute port
+    buffers, clock gates cloned, registers held, shift-mode
+    hold
 === ======================================================= =========== =========== =================
 
 In P4 the hold repair after the tree stopped at its default limit of
@@ -89,30 +92,64 @@ of the slew limit and 10% of the load limit in hand, and reads the
 constraints again after it, which put 11 buffers on 10 nets of the tree and
 cleared them.
 
+P6 still came out at 57.9% against vas_park's 54%.  Its outline allowed 12%
+for what the tree and the repairs add to the scanned netlist, and the hold
+buffers alone took more: the chains were stitched by location before the
+tree existed, so 5,900 of the 7,900 scan links ran between flops of
+different leaf nets, each across the leaves' skew with no logic to absorb
+it.  The chains are now reordered after the tree, each keeping its flops and
+ends, so that the flops of one leaf net follow each other.  Only the links
+between leaf nets are then at risk, 417 of them in P7.  On P6's netlist the
+reorder alone brought the hold buffers after the tree from 6,286 to 1,730 and
+the routed utilization from 57.9% to 54.3%.
+
+What remains of the growth was measured on the reordered runs: 13.7% over
+the scanned netlist, against 8.3% in the bank.  ``scripts/plan_floorplan.py``
+now takes each partition's own share (14% for vas_park) and counts the
+core's inset of one row at the north and south edges, which it had left in
+the core area.  The outline grew from 195.264 x 58.320 um to 196.992 x
+59.130 um.
+
+==================== ============ ============ ============
+Figure               P6           reorder only P7
+==================== ============ ============ ============
+links across leaves  5,900        420          417
+hold buffers, tree   6,286        1,730        1,527
+utilization, routed  57.9%        54.3%        53.6%
+==================== ============ ============ ============
+
+The attribute copies leave vas_park through its port buffers and run down
+the top's channels to two banks each, up to 300 um with no repeater.  Their
+port buffers, BUFx2 and BUFx3 after repair, left 53 bank pins over the slew
+limit at the top (0.445 ns against 0.320 ns).  The placement now gives these
+512 buffers a BUFx6f and keeps the later repairs off them.
+
 Sign-off
 --------
 
-The whole run on P5 ended in FAIL.  Every layout and timing check passed:
-placement, macros, grid, routing, drc, lvs, equiv, rtl, crossings, size,
-corners, parasitics, slack, clocks, electrical, sdc, constrained and
-exceptions.  The rest failed::
+The whole run on P7 (``signoff run signoff/vas_park.toml --record``) failed
+on two rows of ``signoff/pending`` alone, which the run read as it started
+and which no longer held: the mutant draw now passes both bars, and the run
+wrote its own rows of ``runs/signoff.csv``.  Both rows are gone, and no check
+failed on the design::
 
-   FAIL  structure    5 of 6 items passed, 66 s
-   FAIL  bench        11 of 13 items passed, 1353 s
-   FAIL  gatesim      16 of 20 items passed, 1722 s
-   ERROR coverage     1 of 2 items passed, 887 s
-   ERROR power        0 of 1 items passed, 1356 s
-   ERROR ir           0 of 1 items passed, 1356 s
-   ERROR record       0 of 1 items passed, 0 s
-   SIGNOFF FAIL vas_park (not signed off): 20 passed; failed: bench,
-   coverage, gatesim, structure, power, ir, record; open: mutants
+   FAIL  mutants      2 of 3 items passed, 1721 s
+         fail pending/*: nothing fails under the pending row vas_park:mutants: remove the row
+   PASS  ir           2 of 2 items passed, 977 s
+   PASS  gatesim      20 of 20 items passed, 1602 s
+   PASS  drc          3 of 3 items passed, 1603 s
+   SIGNOFF FAIL vas_park (not signed off): 25 passed; failed: mutants, record;
+   not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
 
-Bits 63 to 34 of ``sc_launch_data`` are reserved and driven low (Laitila-VAS
-interface, Shading launch), which structure counts as 30 constant outputs.
-They are now listed under ``[[allow]]`` in ``signoff/vas_park.toml``.  The
-workload run and the new ``cfg_reset`` run fail on the RTL, and alike on the
-synthesized and the routed netlist, so gatesim, coverage, power and drop
-follow them, and the record check wants a row of ``runs/signoff.csv``.
+Sign-off reads +37.5 ps of setup at SS, +8.2 ps of hold at FF and 17.2 mW for
+the workload run, and the drop is 0.29% of VDD and 0.25% of VSS against 0.8%.
+The flow's own extraction had read +8.7 ps of setup on the attribute copies'
+output paths, which sign-off's extraction reads faster.
+
+On P5 the whole run failed on the workload run, which then missed its bank
+use figure on the RTL, on the checks that need it, and on 30 constant outputs
+(bits 63 to 34 of ``sc_launch_data``, reserved and driven low), which are now
+listed under ``[[allow]]`` in ``signoff/vas_park.toml``.
 
 On P6, ``--only slack,electrical`` and ``--only structure`` passed::
 

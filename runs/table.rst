@@ -34,6 +34,11 @@ P5    vas_park 192   route         +40.6      0          +7.8     0        0    
 B5    vas_bank 192   route         +49.3      0          +8.0     0        0        100.224 x 144.450  51.7% route_vas_bank.rst
 P6    vas_park 192   route         +45.0      0          +7.5     0        0        193.536 x 58.050   57.8% route_vas_park.rst
 T7    vas_top  192   detailed      +15.7      0          -9.1     1        5,865    281.016 x 421.740  69.6% route_vas_top.rst
+T8    vas_top  192   global route  -106.1     n/a        n/a      n/a      not run  297.648 x 446.580  69.5% route_vas_top.rst
+T9    vas_top  192   route         +3.3       0          -2.5     0        0        297.648 x 446.580  69.1% route_vas_top.rst
+B6    vas_bank 192   route         +19.9      0          +10.6    0        0        108.864 x 157.680  51.0% route_vas_bank.rst
+P7    vas_park 192   route         +37.5      0          +8.2     0        0        196.992 x 59.130   53.6% route_vas_park.rst
+T10   vas_top  192   route         -1.2       -2.6       -35.6    0        0        297.648 x 446.580  69.6% route_vas_top.rst
 ===== ======== ===== ============= ========== ========== ======== ======== ======== ================== ===== ======================
 
 The WNS and TNS of runs T-A to T-D are the figures that ``place_vas_top.rst``
@@ -62,3 +67,11 @@ T7 is the first top run with a clock tree, on the partitions' routed views.
 Its WNS, TNS and overflow are those of the global route, and its hold WNS is
 at FF after the tree.  The DRC count is the detailed router's, where it
 stopped after four rounds.
+
+T8 is the top on the partitions' views after the return-path change, with
+the scripts of T7, and stopped at the global route on setup.  T9 is the same
+netlist with the chains reordered after the tree, the clock gates cloned,
+the registers held through repair, the hold repair in the shift mode and
+buffered ports.  B6, P7 and T10 are the final runs, on the bank with the
+stray and buffered-hit fixes.  The timing of B6 and P7 is sign-off's, that
+of T9 and T10 the route stage's own, setup at SS and hold at FF.
