@@ -2,11 +2,14 @@ vas_top clock tree and route
 ============================
 
 The top is taken from placement through the clock tree, global and detailed
-routing by ``make layout-vas_top-final``, on the routed views of the
-partitions at SLOTS = 192.  ``flow/layout/clock_top.tcl`` builds the top's
-clock and ``flow/layout/top_clock_report.tcl`` gives the latency of every
-sink group.  The run reached detailed routing and stopped there with 5,865
-router violations, so no GDS of the top exists yet.
+routing, the GDS merge by ``make layout-vas_top-final``, on the routed views
+of the partitions at SLOTS = 192 (B6 and P7).  ``flow/layout/clock_top.tcl``
+builds the top's clock and ``flow/layout/top_clock_report.tcl`` gives the
+latency of every sink group.  The final run (T10) routes with no router
+violation, and its GDS holds the partitions' own.  Its stamps are
+``e88df40fbce9`` (floorplan), ``6e38dda23a00`` (placement), ``76734b6e67dc``
+(clock tree), ``eaf201fef1e5`` (route) and ``5efd7a72313b`` (GDS), on the
+synthesis stamp ``c0e93597d793``.
 
 Clock structure
 ---------------
@@ -28,12 +31,14 @@ were not balanced against the rest, and on the scratch placement the gated
 registers of the west strip came 270 ps behind the others (740 ps against
 466 ps at SS), so the taps were given up.  The tile table memory gets
 a buffer of its own beside the leaf buffer of its nearest register, on that
-buffer's input.  cfg_clk gets the builder's tree from its own pin.
+buffer's input.  cfg_clk gets the builder's tree from its own pin.  Before
+the tree, the 72 clock gates whose registers spread over more than one 40 um
+square are cloned, 360 clones in all (below).
 
 Each branch is judged by the mean latency of the registers it ends at.  For a
 partition that is its pin's arrival plus the middle of the least and most
 insertion that its timing view gives at SS for a 20 ps slew (vas_bank
-197.7 ps, vas_park 187.0 ps).  Branches that arrive early get BUFx2 pads
+222.0 ps, vas_park 183.9 ps).  Branches that arrive early get BUFx2 pads
 ahead of their first cell.  The balance is made twice, on placement
 estimates and again on a trial global route inside the clock stage, because
 the trunk on M6 and M7 runs faster and the register tree's leaves on M2 and
@@ -44,169 +49,207 @@ later.
 ======== ========== ============ ======
 Branch   Pads       Latency (ps) Target
 ======== ========== ============ ======
-top      0          508.8        508.8
-u_bank0  7          504.4
-u_bank1  7          503.0
-u_bank2  12         510.6
-u_bank3  12         509.8
-u_park   5          515.3
+top      0          534.7        534.7
+u_bank0  7          534.8
+u_bank1  7          533.7
+u_bank2  12         538.2
+u_bank3  12         538.0
+u_park   6          539.4
 ======== ========== ============ ======
 
 The figures are the clock stage's last balance on its trial global route, at
-SS.
+SS.  The route's extraction reads the register tree much faster than that
+estimate (below).
 
 .. image:: route_vas_top_clock.png
 
 The trunk (red) and the register tree's upper levels (green, nets of 60
-loads or fewer), drawn from the clock stage's database.  Blue squares are the
-partitions' clock pins, and the tile table memory is at the top right.
-
-The trunk was first laid out on a copy of the SLOTS = 256 placement with
-placed views whose clock arcs were shifted by an assumed insertion (230 ps
-for the bank, 210 ps for vas_park).  After that copy's route stage global
-route, every sink lay within 90.6 ps at SS and the latest late arrival was
-575.0 ps.  The FF figures of that copy mean nothing, because its views had
-the SS insertion at every corner.
+loads or fewer), drawn from the first run's clock stage.  Blue squares are
+the partitions' clock pins, and the tile table memory is at the top right.
 
 Stages
 ------
 
 ================================ ========== ========== ========== ==========
-Figure                           placement  clock tree global     detailed
+Figure (T10)                     placement  clock tree global     detailed
                                                        route      route
 ================================ ========== ========== ========== ==========
-setup WNS at SS (ps)             +95.4      +6.9       +15.7      not timed
-setup TNS (ps)                   0          0          0
-hold WNS at FF (ps)              +7.7 (SS)  +12.0      -9.1
-hold TNS at FF (ps)              0          0          -116.8
-cells                            61,162     81,607     93,522
-utilization                      67.4%      68.8%      69.6%
-router overflow (gcell edges)                          1
-router violations                                                 5,865
+setup WNS at SS (ps)             +124.4     +41.4      +43.3      -1.2
+setup TNS (ps)                   0          0          0          -2.6
+hold WNS at FF (ps)              +25.9 (SS) +12.0      +3.1       -35.6
+hold WNS at SS (ps)                         +29.3      +26.9      -48.7
+cells                            62,335     67,112     76,202     76,202
+utilization                      68.6%      69.0%      69.6%      69.6%
+router violations                                                 0
 ================================ ========== ========== ========== ==========
 
-The die is 281.016 x 421.740 um.  The clock stage added 20,610 hold buffers
-and the route stage another 11,888, most of them on scan links, which run
-from register to register with no logic and cross the branches of the
-gated trees.  Global routing leaves an overflow of one gcell edge, and the
-tightest area, at (6.8, 149.3) um in the west strip, is 120% of what
-detailed routing can fill.
-
-================================ ====== ====== ====== ===========
-Region at the global route       Wires  Tracks Use    Busiest cut
-================================ ====== ====== ====== ===========
-central channel                  357    737    48.4%  y = 169.9
-middle channel                   480    746    64.3%  x = 99.9
-upper channel                    232    746    31.1%  x = 133.9
-west strip                       1,885  2,367  79.6%  y = 164.0
-M7 over banks 0 and 2            385    1,565  24.6%  y = 181.9
-M7 over banks 1 and 3            375    1,566  23.9%  y = 322.9
-================================ ====== ====== ====== ===========
-
-Clock at the global route, by sink group (mean of early and late arrival)::
-
-  ss  u_park   min  497.1  mean  515.4  max  533.7  latest late  557.7
-  ss  u_bank0  min  494.2  mean  508.1  max  522.0  latest late  544.9
-  ss  u_bank1  min  490.4  mean  504.3  max  518.3  latest late  541.0
-  ss  u_bank2  min  502.2  mean  516.2  max  530.1  latest late  553.9
-  ss  u_bank3  min  502.1  mean  516.1  max  530.0  latest late  553.8
-  ss  top      min  492.1  mean  523.4  max  673.5  latest late  718.6
-  ss  memory   min  515.3  mean  515.3  max  515.3  latest late  550.9
-  ss  all levels: skew 183.1 ps, from 490.4 to 673.5
-  ff  top      min  316.1  mean  340.5  max  464.5  latest late  494.0
-  ff  all levels: skew 167.3 ps, from 297.2 to 464.5
-
-A partition counts as two sinks, its pin plus the least and the most
-insertion of its view.  cfg_clk reaches its 86 registers in 379.7 to 441.1 ps
-at SS.
+The die is 297.648 x 446.580 um, grown with the bank from 281.016 x
+421.740 um.  Timing at the detailed route is the route stage's own
+extraction, and cells are counted before fillers.  Repair added 3,180 hold
+buffers after the tree, 114 of them for the shift mode, and 8,939 at the
+global route, against 20,610 and 11,888 in T7.  The detailed route has
+1,191 mm of wire on M2 to M7 and 688,166 vias.
 
 .. image:: route_vas_top.png
 
-The detailed route as written, M7 alone: the attribute copies over banks 0
-and 1, and the west strip's north-south runs.
+The detailed route as written, M2 to M7.
 
-Power grid
-----------
+Runs
+----
 
-The top's grid is that of the placement, with two via settings changed.  The
-default arrays between the M5 and M8 straps put V6 cuts 34 nm apart where the
-DRC deck wants 45, so that stack now has a cut pitch of 78 nm, and the wide V6
-cuts on the partitions' M6 straps get a pitch of 340 by 80 nm.  The supply is
-fed from bumps of 16 um on a 43.2 um grid, VDD and VSS alternating, each
-feeding its rail's M9 strap at four points (``[power]`` of
-``signoff/vas_top.toml``).  Neither the vias nor the drop have been checked.
+==== ======================================================= =========== =========== ==========
+Run  Change                                                  Setup (SS)  Hold (FF)   Router
+==== ======================================================= =========== =========== ==========
+T7   first run on the routed views                           +15.7 (GR)  -9.1 (GR)   5,865
+T8   the partitions after the return-path change, scripts    -106.1 (GR) --          not run
+     of T7
+T9   chains reordered after the tree, clock gates cloned,    +3.3        -2.5        0
+     registers held through repair, shift-mode hold, port
+     buffers, strong attribute drivers in vas_park
+T10  the bank with the stray and buffered-hit fixes, clock   -1.2        -35.6       0
+     gate pads, clones kept to their squares
+==== ======================================================= =========== =========== ==========
 
-Sign-off
---------
-
-``signoff run signoff/vas_top.toml --only slack,electrical`` on the final
-DEF as written (shorts included) gives setup met at every corner and mode,
-hold missed at a few port paths into the partitions, and slew missed on the
-unbuffered nets between the partitions::
-
-  FAIL  electrical   6 of 13 items passed
-        fail slew/func/SS: 53 pins over; worst u_bank3/attr_data[128] 0.4448 ns (at most 0.3197)
-        fail slew/func/TT: 9 pins over; worst g_ret_queue[2].u_ret_queue.g_item[3].u_gate.u_icg/ENA 0.3577 ns (at most 0.32)
-        fail port_buffers: 74 ports meet logic with no buffer or pad between: cfg_rst_n, fe_ref0_data[28], ...
-  FAIL  slack        36 of 42 items passed
-        fail hold/func/FF: -0.010021 ns (at least 0), sc_launch_ready to u_park/sc_launch_ready; 17 of 32854 endpoints miss
-        fail hold/shift/SS: -0.037287 ns (at least 0), scan_in[14] to u_bank3/scan_in[2]; 7 of 32882 endpoints miss
-  figures: period_ns=1.176 setup_slack_ns=0.002607 hold_slack_ns=-0.037287
-
-The worst setup path, +2.6 ps at SS, runs from bank 0's return port into the
-return crossbar's output register.  Hold at FF on the extracted layout is
-+12.4 ps on the top's own paths, against -9.1 ps on the global route.
+GR marks the global route's figures.  T8 stopped there: the route stage
+starts detailed routing only with setup better than -30 ps.
 
 Cause and fix
 -------------
 
-**Noise repairs over the partitions.**  The first route of the final views
-inserted 14,120 buffers on 11,839 nets that run over the partitions on M7, to
-sharpen their edges against neighbouring wires, which no limit asks for.  The
-global route then missed setup by 79.6 ps and held 102,051 cells.  The
-router's setting that turns these repairs off is set by the clock stage
-through ``tools/top_hooks.tcl`` and kept in the database, and the second run
-inserted 19 buffers at the same step.  The second run also bounded the
-register tree's skew, and its partition views had been written anew.
+**Shorts at the partitions' edges.**  T7's 3,970 shorts against the
+partitions' obstructions are gone with the views of B5 and later, whose
+obstructions end at the outlines.  T9 and T10 route with no violation.
 
-=========================== ========== ==========
-Figure at the global route  first run  second run
-=========================== ========== ==========
-repair buffers              14,120     19
-setup WNS at SS             -79.6 ps   +15.7 ps
-cells                       102,051    93,522
-=========================== ========== ==========
+**Hold buffers on the scan links.**  The chains were stitched by location
+after the first global placement, walking each stripe of the die up and back
+over some 30 um.  Neighbouring stages then sat on different leaf nets of the
+tree, and with the 12 ps margin and 8 ps of hold uncertainty a link with no
+logic between two flops holds only if its capture clock is no more than
+about 4 ps later than its launch.  T8 put 22,381 hold buffers in after the
+tree and 15,405 at the global route, and the displacement that they caused
+moved registers away from their leaves.  The chains are now reordered after
+the tree so that the flops of each leaf net follow each other
+(``flow/layout/scan_reorder.tcl``), which leaves 1,380 of 13,017 links
+across leaf nets.  The same change brought vas_park from 57.9% to its target
+(``route_vas_park.rst``).
 
-**Shorts at the partitions' edges.**  The detailed route stopped after four
-rounds with 5,865 violations, 3,970 of them shorts on M5 and M6 against the
-partitions, in lines along their north and south edges (y = 170.3, 326.4,
-338.1 and 396.1 um).  The views' obstructions reach 23 nm beyond the outline
-at the top and the bottom, over the pins of the south and north edges.  With
-the obstructions cut to the outline in copies of the two LEF views, the same
-global route was routed with no violation in 60 s.  The fix belongs in the
-views and needs no change at the top.
+**Late registers and the top's insertion.**  Every return queue item's clock
+gate reached its 287 registers along the whole west strip, 314 um tall, and
+the builder's trees behind those gates set the top's latency: 593 to 616 ps
+after the tree in a run of T8's netlist, and 620 ps at its global route.
+Each gate is now cloned, one clone for each 40 um square that holds eight or
+more of its registers, and a square with fewer joins a full one next to it
+or keeps a clone of its own.  The first rule joined small squares to the
+nearest full one at any distance, and left seven landing registers 170 ps
+behind the mean.  Registers and clock gates are also held in place while the
+repairs run, so that only legalizing may move them.
 
-**Late registers in the central channel.**  Seven registers of the reference
-counter and the replay ports' accepted flags, at (140, 222) um in the central
-channel, get their clock 130 to 150 ps after the mean.  Setup repair moved
-them there after the tree was built, and their leaf wire grew with the move.
-They carry the all-level skew from 79 ps to 183 ps.  Fixing the registers in
-place once the tree is built, or evening the tree out after the repairs,
-would hold them to it.
+============================== ========== ========== ==========
+Top register tree at SS        T8         T9         T10
+============================== ========== ========== ==========
+after the tree (builder)       550 - 565  489 - 503  512 - 526
+spread after repair            --         46.4       38.1
+tree wire                      73.7 mm    57.5 mm    59.4 mm
+============================== ========== ========== ==========
+
+**Clock gate enables.**  The enables of 30 clock gates at the top and five
+in the bank missed setup on the new tree, because each gate is clocked well
+ahead of its registers.  Such a gate now gets one pad buffer ahead of its
+clock pin.
+
+**Slew into the banks.**  The attribute copies run from vas_park to two
+banks each with no repeater, and their port buffers in vas_park were BUFx2
+and BUFx3.  vas_park's placement now gives them BUFx6f and keeps them so.
+
+**Ports without buffers.**  The top's placement now buffers its ports as
+the partitions' does, which leaves out only the inputs held by case analysis
+(``scan_en`` and ``scan_mode``).
+
+**Hold into the partitions in the shift mode.**  The scan inputs run
+straight from the top's ports into the partitions' chains, and the
+functional mode leaves them false, so no repair saw them.  The clock and
+route stages now repair hold a second time under the shift mode's
+constraints.
+
+**Balance on the estimate.**  The branches are balanced on the clock stage's
+trial global route.  Extraction after the detailed route reads the top's
+register tree some 90 ps faster than that estimate (mean 543.2 ps at the
+global route, 451.5 ps routed, at SS), while the branches to the
+partitions, on M6 and M7, come out slightly slower.  In T10 the partitions'
+registers therefore run late against the top's.  The global route's hold
+repair, which saw the top's registers late instead, put 8,375 buffers into
+the paths from the banks into the landing registers, and on the extracted
+layout ``sc_launch_ready`` into vas_park misses hold by 48.7 ps at SS.  The
+balance needs parasitics that track extraction, or a second balance after
+the detailed route.
+
+The project's flat measurement (``make measure-clock``, every register of
+every copy, midway between early and late arrival) shows it::
+
+  SS: gpu_clk   u_bank0      8414      499.7      540.2     582.5
+  SS: gpu_clk   u_bank2      8414      504.0      544.5     587.4
+  SS: gpu_clk   u_park       7881      515.1      534.0     574.9
+  SS: gpu_clk   vas_top     15177      433.9      488.8     527.3
+  PASS  insertion SS           gpu_clk 544.5 ps at u_bank2/g_wake_register[0].data[57]$_DFF_P_/CLK, limit 600
+  FAIL  skew SS                gpu_clk 110.6 ps, 433.9 at g_ret_queue[3].u_ret_queue.land_item[248]$_DFF_P_/CLK to 544.5, limit 100
+
+========================== ========== ==========
+All levels, gpu_clk        T7         T10
+========================== ========== ==========
+insertion at SS            673.5 ps   544.5 ps
+latest late arrival at SS  718.6 ps   587.4 ps
+skew at SS                 183.1 ps   110.6 ps
+skew at TT                 --         76.4 ps
+skew at FF                 167.3 ps   58.6 ps
+========================== ========== ==========
+
+T7's figures are its clock report at the global route.  The top's own
+registers span 55 ps and the banks' 45 ps, but the banks sit
+some 50 ps later than the top, which the balance on the global route's
+estimate did not see.
+
+Sign-off
+--------
+
+Only ``signoff run signoff/vas_top.toml --only slack,electrical,levels``
+ran on T10.  Setup is met at every corner and mode (+76.2 ps at SS), the
+ports are buffered but for ``gpu_rst_n``, and 15 partition pins remain over
+the slew limit at SS, against 53 in T7::
+
+  OPEN  electrical   8 of 13 items passed, 1162 s
+        fail slew/func/SS: 15 pins over; worst u_bank3/attr_entry[2] 0.3595 ns (at most 0.3174), u_bank3/launch_credit 0.3554 ns (at most 0.3192)
+        fail slew/func/TT: 1 pins over; worst u_bank2/attr_data[130] 0.32 ns (at most 0.3103)
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: gpu_rst_n
+  OPEN  slack        36 of 42 items passed, 1164 s
+        fail hold/func/SS: -0.036517 ns (at least 0), sc_launch_ready to u_park/sc_launch_ready; 1 of 33095 endpoints miss, by 0.03652 ns in all
+        fail hold/func/FF: -0.029683 ns (at least 0), sc_launch_ready to u_park/sc_launch_ready; 1 of 33095 endpoints miss, by 0.02968 ns in all
+        fail hold/shift/SS: -0.036517 ns (at least 0), sc_launch_ready to u_park/sc_launch_ready; 3 of 33123 endpoints miss, by 0.04391 ns in all
+  OPEN  levels       0 of 2 items passed, 1 s
+  figures: period_ns=1.176 setup_slack_ns=0.076197 hold_slack_ns=-0.036517
+
+Every hold miss is the one port path into vas_park, which the balance leaves
+with vas_park late (above).  The slew misses are on nets between the
+partitions that the floorplan keeps free of buffers, now mostly the banks'
+own outputs (``attr_entry``, ``launch_credit``, ``wake_rtag``) and vas_park's
+``bank_launch_*`` inputs.  The levels check reads the partitions' whole runs,
+which ended in FAIL (``signoff.rst``).
 
 Open and unchecked
 ------------------
 
-* Detailed routing ends with 5,865 violations, so extraction, fill, the GDS
-  merge and ``final.gds`` are missing.
-* The skew over all levels is 183.1 ps at SS and 167.3 ps at FF against the
-  limit of 100 ps.  The latest late arrival, 718.6 ps, is over the limit of
-  600 ps at one of the seven late registers.
-* Hold misses on the extracted layout at 17 paths from sc_launch_ready into
-  vas_park (10.0 ps at FF) and at 7 paths from the scan inputs into the banks
-  in the shift mode (37.3 ps at SS).
-* Slew misses at 53 partition pins (0.445 ns against 0.320 ns at worst) on
-  the nets from vas_park, which the floorplan keeps free of buffers, and 74
-  ports have no buffer, because the top's placement buffers none.
-* IR drop, DRC, LVS and the full sign-off were not run.  The feed points of
-  the supply bumps are in ``signoff/vas_top.toml``.
+* The skew over all levels is 110.6 ps at SS against the limit of 100 ps
+  (``make measure-clock``), because the branches are balanced on the global
+  route's estimate of the register tree.  Insertion is 544.5 ps at SS,
+  within its 600 ps.
+* Hold misses on the paths from ``sc_launch_ready`` into vas_park: 48.7 ps
+  at SS on the route stage's extraction, 11.6 ps at FF in the functional
+  mode and 7.9 ps in the shift mode on the flat timing.  Setup misses by
+  1.2 ps at SS on vas_park's ``sc_launch`` outputs on the route stage's
+  extraction.
+* The global route's hold repair put 8,375 buffers into the paths from the
+  banks into the landing registers, which the extracted layout does not
+  need.
+* The whole sign-off run of the top was not made: the partitions' whole
+  runs took 51 and 43 minutes, and no time was left for the top's.  drc,
+  lvs, routing, ir, gatesim and the rest are unchecked on T10, and the bump
+  column added at the east edge is untried.
