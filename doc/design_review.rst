@@ -438,8 +438,9 @@ runs/wake_registers.rst      the wake register trials and the return-path change
        eight places, and the pairing sees registered state only. A hit takes
        7 cycles, against the limit of 8.
      - top synthesis estimate, top layout timing (runs/route_vas_top.rst)
-     - Passed at synthesis: the return pins reach a register through one
-       gate at most. Layout timing in the run record.
+     - Passed: the return pins reach a register through one gate at most,
+       and the top meets setup by 76.2 ps at sign-off (T10,
+       runs/route_vas_top.rst).
    * - 36
      - The change put the top at 41,773 synthesized cells, 227 below its
        ceiling of 42,000, with no room for a timing fix.
@@ -455,8 +456,9 @@ runs/wake_registers.rst      the wake register trials and the return-path change
      - The outline is derived again from the netlist by the floorplan script,
        with each partition's measured growth through the clock tree and
        repair.
-     - the project's utilization check (make measure-utilization)
-     - See the partitions' run records.
+     - the project's utilization check (make measure-utilization), sign-off
+       of B6 and P7
+     - Passed: vas_bank 51.0% and vas_park 53.6% on the final layouts.
    * - 38
      - The Murphi models still described one wake register and no hit
        buffer.

@@ -10,9 +10,13 @@ Laitila-VAS interface, and the signals between the partitions in Partition
 interfaces.
 
 Sizes, areas, delays and track counts below come from the runs recorded in
-runs/, each named where it is used, and were made with SLOTS at 256.  Figures
-that rest on the SRAM models are estimates, because the fakeram macros come
-with a typical view only.
+runs/, each named where it is used; runs made with SLOTS at 256 say so.
+Figures that rest on the SRAM models are estimates, because the fakeram
+macros come with a typical view only.
+
+The RTL is frozen at commit 6175783.  A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.  The routed base
+outline of the top is 297.648 x 446.580 um (132,924 um2).
 
 Levels
 ------
@@ -662,8 +666,12 @@ insertion, so that every sink meets one target latency L, which the front end
 and the shader cores also use.  Port budgets therefore count from L.
 
 Insertion delay is at most 600 ps at every corner.  The budget is set at the
-slow corner, where delays are largest.  No clock tree has been built yet, so
-the figures below are the budget and not results.
+slow corner, where delays are largest.  On the final layouts (runs/route_vas_top.rst,
+T10, measured flat over every level by ``make measure``) the latest sink is at
+544.5 ps at SS and the skew over all sinks is 110.6 ps, above the 100 ps
+allowed, because the top's branches are balanced on the global route's
+estimate and the partitions' sinks come about 50 ps behind the top's
+registers after extraction.
 
 ============================================== ===============================
 Segment                                        Budget at SS, 0.63 V, 100 C
