@@ -74,6 +74,14 @@ Both failures are rows of ``signoff/pending`` that the run read as it started
 and that no longer held (``vas_park:mutants`` and ``vas_park:record:run``).
 Both rows are gone, and every check passed on the design itself.
 
+A second whole run on the same layout, with those rows gone, passed::
+
+   SIGNOFF PASS vas_park: 27 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, goals, faults
+
+It ran from a copy of the project without the lock folder beside it, so the
+lock check had nothing to compare there; CI compares it on every landing.
+
 =========== ======= ============
 Check       Result  Items passed
 =========== ======= ============
