@@ -12,11 +12,13 @@ gds = "build/vas_top/layout/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/vas_top.sdc"]
+# the block's constraints, then the outputs that the partitions drive as constants
+sdc = ["flow/sdc/vas_top.sdc", "flow/sdc/vas_top_constants.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/sdc/vas_top.sdc"]
+# the block's constraints, then the outputs that the partitions drive as constants
+sdc = ["flow/sdc/vas_top.sdc", "flow/sdc/vas_top_constants.sdc"]
 
 [[macro]]
 name = "fakeram7_128x64"

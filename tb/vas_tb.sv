@@ -350,6 +350,14 @@ module vas_tb;
   end
 
   // a cfg_clk reset ends the access: reg_ack low from the third cfg_clk edge of the reset
+  // The launch's reserved bits [63:34] are zero on every edge, in reset too, not only on accepted
+  // launches: the top's constraints hold those outputs constant.
+  always @(posedge gpu_clk) begin
+    if (sc_launch_data[LAUNCH_BITS-1:KEY_BITS+SC_TAG_BITS] !== '0)
+      fail($sformatf("reserved launch bits are %h at edge %0d, expected zero",
+                     sc_launch_data[LAUNCH_BITS-1:KEY_BITS+SC_TAG_BITS], cycle));
+  end
+
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       cfg_low_edges++;
