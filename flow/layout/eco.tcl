@@ -314,7 +314,7 @@ proc space_slow_partition_nets {share} {
   if {[dict size $names] == 0} {
     return 0
   }
-  create_ndr -name partition_spaced -spacing {M7 *3}
+  create_ndr -name partition_spaced -width *1 -spacing {M7 *3}
   foreach name [dict keys $names] {
     set net [$block findNet $name]
     assign_ndr -ndr partition_spaced -net $name
