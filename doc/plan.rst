@@ -737,6 +737,14 @@ for its own logic and route (flow/sdc).  The longest top routes are the
 request crossbar's paths into banks 1 and 3 and bank 1's return, 330 to 420 um
 of wire through the central and horizontal channels.
 
+The top's constraints are ``flow/sdc/vas_top.sdc`` and, read after it,
+``flow/sdc/vas_top_constants.sdc``.  The second file holds the launch's
+reserved bits ``sc_launch_data[63:34]`` at zero in both modes.  vas_park ties
+those bits low, but its timing view has no arc for them, so without the case
+analysis the top's outputs would be unconstrained endpoints.  Synthesis and
+layout read only the first file, since those pins carry no path.  Sign-off
+and chip integration read both.
+
 ==================== ============== ========= =========== ===========================
 Level                Synthesis      Placement Global      Worst path after placement
                      (estimate)               route
