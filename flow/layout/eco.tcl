@@ -101,6 +101,60 @@ proc begin_round {} {
   global_route -start_incremental
 }
 
+# T18's first ECO left 11 shorts in the west strip by bank 2's corner, among the return nets
+# and their hold buffers, after three calls and the router's own pass.  The nets of each marker
+# lose their wires and are routed again from new guides; a clock net is taken only where both
+# nets of a marker are clock nets.
+proc route_marked_nets_again {report} {
+  set block [ord::get_db_block]
+  set names {}
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      continue
+    }
+    set nets {}
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set net_name [string range $source 4 end]
+      if {[$block findNet $net_name] ne "NULL"} {
+        lappend nets $net_name
+      }
+    }
+    set signals [lsearch -all -inline -not -glob $nets clknet_*]
+    foreach net_name [expr {[llength $signals] > 0 ? $signals : [lrange $nets 0 0]}] {
+      dict set names $net_name 1
+    }
+  }
+  close $stream
+  if {[dict size $names] == 0} {
+    error "no net named in $report"
+  }
+  puts "eco: [dict size $names] marked nets routed again"
+  global_route -start_incremental
+  foreach net_name [dict keys $names] {
+    set net [$block findNet $net_name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterms [$net getITerms]
+    set loads [lmap iterm $iterms {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set iterm [lindex [concat $loads $iterms] 0]
+    if {$iterm eq ""} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set held [list [$net isDoNotTouch] [$inst isDoNotTouch]]
+    $net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $net setDoNotTouch [lindex $held 0]
+    $inst setDoNotTouch [lindex $held 1]
+  }
+  global_route -end_incremental -allow_congestion
+  route_in_detail $report $::top_layer
+}
+
 proc end_round {name} {
   set block [ord::get_db_block]
   # resized cells may move as well
@@ -132,7 +186,10 @@ proc end_round {name} {
   }
   puts "eco $name: $changed nets routed again"
   global_route -end_incremental -allow_congestion
-  route_in_detail $::layout_dir/eco.drc.rpt $::top_layer
+  if {[catch {route_in_detail $::layout_dir/eco.drc.rpt $::top_layer} message]} {
+    puts "eco $name: $message"
+    route_marked_nets_again $::layout_dir/eco.drc.rpt
+  }
   filler_placement $::fillers
   global_connect
   check_placement
