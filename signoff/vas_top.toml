@@ -103,12 +103,6 @@ from = ["scan_in"]
 to = ["u_bank*.scan_in", "u_park.scan_in"]
 reason = "scan data: in the functional mode the partitions' scan multiplexers hold scan_en low inside the partitions, which the top sees only as pins, so scan_in is never sampled; the shift mode times these paths"
 
-[[crossing]]
-scheme = "static"
-from = ["u_park.sc_launch_data"]
-to = ["sc_launch_data"]
-reason = "bits 63 to 34 of the launch are tied to zero inside vas_park, whose launch register holds the 28-bit key, the bank and the entry (34 bits), so its timing view has no arc for them"
-
 [[macro]]
 name = "vas_bank"
 lef = "build/vas_bank/layout/views/vas_bank.lef"
