@@ -309,8 +309,10 @@ proc flat_hold_allowance {} {
 # three times the spacing, which takes most of the couplings to its neighbours.  T17's sign-off
 # read u_bank3/attr_data[152] at 0.334 ns against 0.306 at SS, with 41 of its 48 fF coupled to the
 # two neighbouring attribute nets and lumped at the far end of its M7 run.  The layout's own
-# extraction of the same wires read 0.232 ns: for the pins that sign-off put at 0.9 of their
-# limit or more, the layout read 0.58 to 0.76 of it, so the share here is 0.55 (37 pins on T17).
+# extraction of the same wires read 0.232 ns, and read every pin that sign-off put at 0.9 of its
+# limit or more at 0.58 to 0.76 of it.  A share of 0.55 took 34 nets, whose new routes left the
+# round's detailed route with 11 to 39 shorts in the west strip by bank 2 (T18), so the share is
+# 0.70: the two nets over their limit and one more.
 # M7's widths are a table, so the rule widens no wire.  The net's wires are taken up and a load
 # pin is joined again, so that the global router counts it among the changed nets of the round.
 proc is_partition_net {net} {
@@ -441,7 +443,7 @@ extract
 report_branches balanced
 begin_round
 buffer_bare_inputs
-space_slow_partition_nets 0.55
+space_slow_partition_nets 0.70
 # The enable's tree under case analysis is left alone by the repair, while sign-off checks its
 # slew in both modes; T15 had a clock gate's enable pin over the limit after the hold repair.
 unset_case_analysis [get_ports scan_en]
