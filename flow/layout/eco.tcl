@@ -101,60 +101,6 @@ proc begin_round {} {
   global_route -start_incremental
 }
 
-# T18's first ECO left 11 shorts in the west strip by bank 2's corner, among the return nets
-# and their hold buffers, after three calls and the router's own pass.  The nets of each marker
-# lose their wires and are routed again from new guides; a clock net is taken only where both
-# nets of a marker are clock nets.
-proc route_marked_nets_again {report} {
-  set block [ord::get_db_block]
-  set names {}
-  set stream [open $report]
-  while {[gets $stream line] >= 0} {
-    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      continue
-    }
-    set nets {}
-    foreach source [regexp -all -inline {net:\S+} $sources] {
-      set net_name [string range $source 4 end]
-      if {[$block findNet $net_name] ne "NULL"} {
-        lappend nets $net_name
-      }
-    }
-    set signals [lsearch -all -inline -not -glob $nets clknet_*]
-    foreach net_name [expr {[llength $signals] > 0 ? $signals : [lrange $nets 0 0]}] {
-      dict set names $net_name 1
-    }
-  }
-  close $stream
-  if {[dict size $names] == 0} {
-    error "no net named in $report"
-  }
-  puts "eco: [dict size $names] marked nets routed again"
-  global_route -start_incremental
-  foreach net_name [dict keys $names] {
-    set net [$block findNet $net_name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set iterms [$net getITerms]
-    set loads [lmap iterm $iterms {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set iterm [lindex [concat $loads $iterms] 0]
-    if {$iterm eq ""} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set held [list [$net isDoNotTouch] [$inst isDoNotTouch]]
-    $net setDoNotTouch 0
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $net setDoNotTouch [lindex $held 0]
-    $inst setDoNotTouch [lindex $held 1]
-  }
-  global_route -end_incremental -allow_congestion
-  route_in_detail $report $::top_layer
-}
-
 proc end_round {name} {
   set block [ord::get_db_block]
   # resized cells may move as well
@@ -186,10 +132,7 @@ proc end_round {name} {
   }
   puts "eco $name: $changed nets routed again"
   global_route -end_incremental -allow_congestion
-  if {[catch {route_in_detail $::layout_dir/eco.drc.rpt $::top_layer} message]} {
-    puts "eco $name: $message"
-    route_marked_nets_again $::layout_dir/eco.drc.rpt
-  }
+  route_in_detail $::layout_dir/eco.drc.rpt $::top_layer
   filler_placement $::fillers
   global_connect
   check_placement
@@ -304,96 +247,6 @@ proc flat_hold_allowance {} {
   puts "hold allowance: [llength $pins] registers whose data come from the partitions alone"
 }
 
-# Nets between partitions carry no buffers (floorplan), and they run over the banks on M7 beside
-# each other for up to 180 um.  A net whose pins reach a share of their slew limit gets M7 at
-# three times the spacing, which takes most of the couplings to its neighbours.  T17's sign-off
-# read u_bank3/attr_data[152] at 0.334 ns against 0.306 at SS, with 41 of its 48 fF coupled to the
-# two neighbouring attribute nets and lumped at the far end of its M7 run.  The layout's own
-# extraction of the same wires read 0.232 ns, and read every pin that sign-off put at 0.9 of its
-# limit or more at 0.58 to 0.76 of it.  A share of 0.55 took 34 nets, whose new routes left the
-# round's detailed route with 11 to 39 shorts in the west strip by bank 2 (T18), so the share is
-# 0.70: the two nets over their limit and one more.
-# M7's widths are a table, so the rule widens no wire.  The net's wires are taken up and a load
-# pin is joined again, so that the global router counts it among the changed nets of the round.
-proc is_partition_net {net} {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
-    return 0
-  }
-  set ends 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] || ![string match vas_* [$master getName]]} {
-      return 0
-    }
-    incr ends
-  }
-  return [expr {$ends >= 2}]
-}
-
-proc space_slow_partition_nets {share} {
-  set block [ord::get_db_block]
-  set report $::layout_dir/eco.partition_slew.rpt
-  file delete $report
-  foreach net [$block getNets] {
-    if {[is_partition_net $net]} {
-      report_check_types -max_slew -net [$net getName] -max_count 100 -digits 4 -no_line_splits >> $report
-    }
-  }
-  set stream [open $report]
-  set rows 0
-  set names {}
-  while {[gets $stream line] >= 0} {
-    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $line -> pin limit slew]} {
-      continue
-    }
-    incr rows
-    if {$limit <= 0 || $slew < $share * $limit} {
-      continue
-    }
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$slash < 0 || $inst eq "NULL" || ![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![is_partition_net [$iterm getNet]]} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {[dict exists $names [$net getName]]} {
-      continue
-    }
-    dict set names [$net getName] 1
-    puts [format "eco: %s at %.1f of %.1f, M7 spaced" [$net getName] $slew $limit]
-  }
-  close $stream
-  if {$rows == 0} {
-    error "no slew row read from $report"
-  }
-  if {[dict size $names] == 0} {
-    return 0
-  }
-  create_ndr -name partition_spaced -width *1 -spacing {M7 *3}
-  foreach name [dict keys $names] {
-    set net [$block findNet $name]
-    assign_ndr -ndr partition_spaced -net $name
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $net
-        break
-      }
-    }
-    $net setDoNotTouch $held
-  }
-  return [dict size $names]
-}
-
 # An input port that meets logic gets a buffer by its pin, which later repairs keep.  The one
 # that placement put on gpu_rst_n was gone by T15's sign-off, which failed port_buffers on it.
 proc buffer_bare_inputs {} {
@@ -443,7 +296,6 @@ extract
 report_branches balanced
 begin_round
 buffer_bare_inputs
-space_slow_partition_nets 0.70
 # The enable's tree under case analysis is left alone by the repair, while sign-off checks its
 # slew in both modes; T15 had a clock gate's enable pin over the limit after the hold repair.
 unset_case_analysis [get_ports scan_en]
