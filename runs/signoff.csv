@@ -27,3 +27,18 @@ vas_park,setup_slack_ns,0.04554
 vas_park,synth_cells,20631
 vas_park,timed_endpoints,33392
 vas_park,wire_length_um,245402
+vas_top-base,bench_bank_cycle_use_pct,99.93
+vas_top-base,bench_hit_latency_cycles,7
+vas_top-base,cell_area_um2,10778.2
+vas_top-base,core_area_um2,132121
+vas_top-base,die_area_um2,132924
+vas_top-base,excepted_endpoints,804
+vas_top-base,exceptions,12
+vas_top-base,hold_slack_ns,0.012782
+vas_top-base,max_delays_ns,11.176
+vas_top-base,period_ns,1.176
+vas_top-base,power_mw,191.744
+vas_top-base,setup_slack_ns,0.04379
+vas_top-base,synth_cells,39895
+vas_top-base,timed_endpoints,68684
+vas_top-base,wire_length_um,1.17334e+06
