@@ -424,6 +424,43 @@ bits) and the four-state reset check (``make reset-check``: 973 checks of 12
 control outputs) pass on T17's netlists.  Its sign-off run is in
 ``signoff.rst``.
 
+T18: spaced M7 for the slow attribute nets
+------------------------------------------
+
+T17's sign-off failed electrical on two of vas_park's attribute nets into
+bank 3, ``u_bank3/attr_data[152]`` at 0.334 ns against 0.306 at SS and
+``[153]`` at 0.329 ns against 0.311.  Each runs 170 um of M7 over bank 1
+beside its neighbours, and sign-off's extraction puts 41 of its 48 fF in the
+couplings to the neighbouring attribute nets, lumped at the far end of the
+run (2,125 ohm).  Inside vas_park the output buffers of these two bits stand
+20 um from their pins, so the nets start slower than the others.  The ECO's
+own extraction read the same pins at 0.232 ns, and every pin that sign-off
+put at 0.9 of its limit or more at 0.58 to 0.76 of what sign-off read, so the
+ECO did not see the misses.
+
+T18 gave the slow partition nets M7 at three times the spacing in the ECO's
+repair round (``create_ndr``, ``assign_ndr``), with their wires taken up and
+routed again.  Every attempt started from T17's routed database:
+
+====== ================================= ========================= ===========================
+Run    Spaced nets                       Detailed route, 3 calls   Then
+====== ================================= ========================= ===========================
+T18a   34 (at 0.55 of the limit)         15, 15, 11 markers        stopped on 11 markers
+T18b   34, marked nets routed again      15, 15, 11 markers        17 after one more call,
+                                                                   stopped by hand
+T18c   3 (at 0.70), marked nets routed   9, 8, 5 markers           5 after one more call,
+       again                                                       stopped by hand
+====== ================================= ========================= ===========================
+
+Every marker was in the west strip at bank 2's north-west corner, among
+bank 2's return nets, their hold buffers and the landing registers of
+return queue 2, where T17's placement fills 76% of the rows against about
+45% elsewhere in the strip.  T17's own ECO closed there in its third call.
+No T18 attempt reached the GDS, so the ECO is back to T17's and the two slew
+misses stay open.  A fix needs either room at that corner in the placement,
+or the spacing given before the top's first detailed route rather than in
+the ECO, or vas_park's output buffers at their pins.
+
 Sign-off
 --------
 
@@ -453,15 +490,10 @@ which ended in FAIL (``signoff.rst``).
 Open and unchecked
 ------------------
 
-* T17's whole sign-off run had not ended its drc when this was written
-  (``signoff.rst``); the markers beyond the stock rules that T15's finished
-  windows held (M4.W.5, GCUT.AUX.1, M5.W.5, M6.W.5 and a few others, in the
-  west and south strips) are open in ``signoff/pending``.  They are the
-  router's short wire pieces and cell-level shapes that the technology LEF
-  does not describe, not the grid's stacks.
 * Two of vas_park's attribute nets into bank 3 are over their slew limit at
   sign-off (0.334 ns at SS against 0.306), on the nets that the floorplan
-  keeps free of buffers.
+  keeps free of buffers.  The ECO's extraction reads their slew about 30% lower than
+  sign-off's, and the spaced M7 of T18 did not close its route (above).
 * The drop on T17 is 1.82% of VDD and 2.05% of VSS at sign-off, within the
   2.2% share by 0.15% on VSS; it rests on the SRAMs' configured power and
   the fakeram macros' typical view, so it is an estimate.

@@ -4,12 +4,12 @@ Sign-off runs
 The partitions' final layouts are B7 (``route_vas_bank.rst``) and P8
 (``route_vas_park.rst``).  Their whole runs were made by ``make signoff`` in a
 fresh clone of the project with the lock folder beside it, each with
-``--record``, and both pass; in this pass both were run again with
-``--record`` on the same layouts (rebuilt, the same routed DEFs byte for
-byte) and recorded the same figures.  ``runs/signoff.csv`` holds them.  The
-top's final layout is T17 (``route_vas_top.rst``); its whole run had not
-ended when this was written (below).  What fails is listed in
-``signoff/pending``.
+``--record``, and both pass.  Both were run again with ``--record`` on the
+same layouts at commit 1680049, whose testbench checks the launch's reserved
+bits on every edge, and both pass with the same figures.
+``runs/signoff.csv`` holds them.  The top's final layout is T17
+(``route_vas_top.rst``).  Its second whole run has ended, and only electrical
+is open (below).  What fails is listed in ``signoff/pending``.
 
 ``make signoff``
 ----------------
@@ -141,44 +141,91 @@ record      N/A     --
 vas_top
 -------
 
-The whole run on T17 (``signoff run signoff/vas_top.toml --record``, 12 jobs,
-in a clone of the layout's commit with the partitions' runs beside it) had
-ended these checks when this was written::
+The second whole run on T17 (``signoff run signoff/vas_top.toml --record``,
+10 jobs, at commit 1680049 in the layout's clone with the partitions' runs
+beside it) ended after 9,052 s.  It read the constants file of the top's
+constraints for the first time::
 
-   PASS  lock, size, structure, design, bench, placement, coverage, equiv,
-         crossings, rtl, gatesim, mutants, parasitics, corners, slack,
-         power, grid, lvs
-   FAIL  electrical   7 of 13 items passed, 2855 s
+   PASS  lock, size, structure, design, bench, coverage, equiv, rtl,
+         placement, gatesim, grid, mutants, power, parasitics, slack,
+         corners, lvs, macros, ir, exceptions, clocks, sdc, routing,
+         levels, goals
+   OPEN  electrical   7 of 13 items passed, 2787 s
          fail slew/func/SS: 2 pins over; worst u_bank3/attr_data[152] 0.3342 ns (at most 0.3059), u_bank3/attr_data[153] 0.3293 ns (at most 0.3111)
          (the same two pins at TT and FF, and in the shift mode)
+   FAIL  crossings    11 of 12 items passed, 385 s
+         fail static/u_park.sc_launch_data: u_park.sc_launch_data, sc_launch_data: matches no crossing that an earlier entry has not taken
+   FAIL  constrained  19 of 20 items passed, 6552 s
+         fail pending/endpoints/*: nothing fails under the pending row vas_top:constrained:endpoints/*: remove the row
+   FAIL  drc          3 of 4 items passed, 9052 s
+         fail pending/*: nothing fails under the pending row vas_top:drc: remove the row
+         note: the deck ran on 270 of the die's 1350 windows; --seed draws others
+         note: 169451 markers lie in 16 rules that stock blocks break too, and are not judged
+   SIGNOFF FAIL vas_top-base (not signed off): 25 passed; failed: crossings, drc, constrained; open: electrical
+   figures: ... setup_slack_ns=0.04379 hold_slack_ns=0.012782 timed_endpoints=68684 exceptions=12 excepted_endpoints=804
 
-Its timing reports read setup +43.8 ps at SS and hold +34.5 ps at SS,
-+22.0 ps at TT and +12.8 ps at FF in the function mode, and the same hold
-in the shift mode.  Later it printed::
+With the reserved launch bits held at zero, no endpoint is unconstrained,
+and crossings no longer meets those outputs, so its static entry for them
+matched nothing.  The entry and the pending rows for drc and constrained are
+removed in the commits after the run.  ``signoff run signoff/vas_top.toml
+--only crossings`` on the same layout with the entry removed passes (11 of
+11 items).  drc, constrained and crossings were not run whole again on the
+configuration as it now stands.
 
-   FAIL  ir           2 of 3 items passed, 6521 s
-         fail pending/drop/*: nothing fails under the pending row vas_top:ir:drop/*: remove the row
-   PASS  macros       15 of 15 items passed, 6555 s
-
-The drop is 1.82% of VDD and 2.05% of VSS against 2.2%, both fed at the 420
-points of the bumps' pads; ir failed only on the pending row for the drop,
-which its clone still held and which is now removed.  The deck had finished
-about 60 of its 270 windows.  Then clocks (16 of 16), exceptions and sdc
-passed, and constrained failed on the top's constant outputs::
-
-   FAIL  constrained  17 of 19 items passed, 7146 s
-         fail endpoints/func: 30 endpoints are unconstrained: sc_launch_data[34], sc_launch_data[35], sc_launch_data[36], sc_launch_data[37], sc_launch_data[38] and 25 more
-
-routing and levels had not printed when this was written.  ``port_buffers`` and the slew of the clock
-gates' enable pins, which T15's run failed, pass.
+Setup is +43.8 ps at SS, and hold +34.5 ps at SS, +22.0 ps at TT and
++12.8 ps at FF in both modes.  The drop is 1.82% of VDD and 2.05% of VSS
+against 2.2%, both fed at the 420 points of the bumps' pads, and it is an
+estimate because it rests on the SRAMs' configured power.  The first whole
+run on T17, at the layout's own commit, gave the same figures for every
+check that it ended, failed constrained on the 30 outputs
+``sc_launch_data[63:34]`` as unconstrained endpoints, and was stopped by the
+end of the session with its deck at 196 of the 270 windows.  A count of that
+run's markers that took in the 0.6 um margin around each window had put
+M4.W.5, GCUT.AUX.1 and M5.W.5 markers in ``signoff/pending``.  Those markers
+lie outside the windows that hold them, and drc does not count them.
 
 T15's whole run (the legal stacks on the old grid) was stopped in its drc,
 after slack (42 of 42) and lvs had passed; its drop was 5.14% of VDD and
 5.87% of VSS, and electrical failed on ``gpu_rst_n`` without a port buffer
 and on a clock gate's enable pin (0.336 ns against 0.32), which the ECO now
-mends.  Its 112 finished windows are the source of ``vas_top:drc`` in
-``signoff/pending``.
+mends.
 
 T11's whole run, the first on the top, was stopped after about 100 minutes
 with ir at 4.06% of VDD and 4.16% of VSS, and structure and crossings
 failed on entries that the configuration now holds.
+
+Mutation survivors
+------------------
+
+The mutants check passes at every level, but each of these mutants leaves
+the bench passing, so each is an open weakness of the bench.  The lists are
+the same in the partitions' runs at commit 1680049 and in the top's run of
+this pass.  Four kinds are argued to be equivalent, by reading the RTL
+against the specification, without a proof:
+
+* vas_top 6: bit 3 of a return queue's owed count stuck at 0.  The count
+  never exceeds 8, so the bit is always 0.
+* vas_top 29: vas_park's walk arbiter not reset.  Which bank is walked first
+  after reset is free.
+* vas_top 30: the odd park store SRAM's write enable stuck at 1.  The stray
+  write hits only the record that is being read and freed.
+* vas_bank 0: a returned credit spent one cycle later, and vas_park 90 and
+  109: the wake port and last flag loaded in every cycle.  The partition
+  interface allows the first, and the bank stores the second only with
+  ``wake_valid``.
+
+The others need a test that the bench does not have yet:
+
+* vas_bank 5 (the hash's residue compare off by one), vas_bank 106 and
+  vas_top 90 (one slot's count loaded on the wrong wake): a test that fills
+  every way of every set and checks each slot's reuse.
+* vas_bank 19 (a tag SRAM write on a stray return): a stray return to a
+  freed pending entry whose slot was taken again.
+* vas_bank 100 (a wake sent with no return credit): return credits
+  exhausted while wakes wait.
+* vas_top 27 (the return match's port pointer never advances): a fairness
+  test, which the specification does not bound.
+* vas_park 14, 18 and 30 (the free-record finder above record 150 of the
+  even half): most even records in use at once.
+
+No test was added for any of them in this pass.

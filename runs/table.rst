@@ -52,6 +52,9 @@ T16b  vas_top  192   global route  -10.5      -13.7      +6.3     15       not r
 T16c  vas_top  192   ECO           +15.5      0          -16.4    0        5        297.648 x 446.580  69.3% route_vas_top.rst
 T16d  vas_top  192   detailed      n/a        n/a        n/a      0        stopped  297.648 x 446.580  n/a   route_vas_top.rst
 T17   vas_top  192   ECO           +54.5      0          +13.7    0        0        297.648 x 446.580  69.3% route_vas_top.rst
+T18a  vas_top  192   ECO, stopped  n/a        n/a        n/a      0        11       297.648 x 446.580  n/a   route_vas_top.rst
+T18b  vas_top  192   ECO, stopped  n/a        n/a        n/a      0        17       297.648 x 446.580  n/a   route_vas_top.rst
+T18c  vas_top  192   ECO, stopped  n/a        n/a        n/a      0        5        297.648 x 446.580  n/a   route_vas_top.rst
 ===== ======== ===== ============= ========== ========== ======== ======== ======== ================== ===== ======================
 
 The WNS and TNS of runs T-A to T-D are the figures that ``place_vas_top.rst``
@@ -113,4 +116,9 @@ T16d took the stacks out of the middle and upper channels and was stopped
 when the drop analysis showed the channels starved.  T17 is the final top of
 this pass: the committed scripts on T16c's routed database, whose placement
 and global route are the same files, with its ECO's figures
+(``route_vas_top.rst``).
+
+T18a to T18c are ECOs from T17's routed database that gave the slow
+attribute nets spaced M7; none closed its detailed route, so they have no
+timing of their own, and their DRC count is the router's last
 (``route_vas_top.rst``).
