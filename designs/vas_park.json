@@ -79,7 +79,8 @@
       "+test=gpu_reset +seed=1",
       "+test=cfg_reset +seed=1",
       "+test=parks +seed=1",
-      "+test=sets +seed=1"
+      "+test=sets +seed=1",
+      "+test=ways +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -15,6 +15,7 @@ runs=(
   "+test=cfg_reset +seed=1"
   "+test=parks +seed=1"
   "+test=sets +seed=1"
+  "+test=ways +seed=1"
 )
 
 mkdir -p "$out"

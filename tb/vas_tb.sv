@@ -1070,6 +1070,74 @@ module vas_tb;
     check_counters(0);
   endtask
 
+  // way allocation: the one retired way of a set is the one a miss takes
+
+  function automatic logic [KEY_BITS-1:0] way_key(input int bank, input int set_index, input int number);
+    return join_key(bank, set_index, 'h5A5A5 + number * 'h1111 + set_index * 1237 + bank * 77);
+  endfunction
+
+  task automatic test_ways();
+    int first;
+    int second;
+    int port;
+    logic [KEY_BITS-1:0] key;
+
+    cycle_limit = 20000;
+    power_up();
+    wait_initial_credits();
+    set_shader(SHADER_AUTO, 2, 10, 100);
+    set_offer(100);
+    set_ret_ready('1, 100);
+    u_tiles.auto_mode = 1'b0;
+    wait_tile_credit();
+    first = u_tiles.open_tile();
+    u_shader.mark();
+
+    // one port per set, so that keys 1 to 4 take ways 0 to 3
+    for (int s = 0; s < SETS; s++)
+      for (int b = 0; b < BANKS; b++)
+        for (int n = 1; n <= WAYS; n++)
+          offer((s + b) % PORTS, way_key(b, s, n), 0);
+    drain();
+    u_tiles.request_close(first, 0);
+    wait_quiet(16);
+
+    // keys 1, 2 and 4 move to an open tile, and key 5 takes way 2
+    wait_tile_credit();
+    second = u_tiles.open_tile();
+    for (int s = 0; s < SETS; s++)
+      for (int b = 0; b < BANKS; b++) begin
+        port = (s + b) % PORTS;
+        offer(port, way_key(b, s, 1), 0);
+        offer(port, way_key(b, s, 2), 0);
+        offer(port, way_key(b, s, 4), 0);
+        offer(port, way_key(b, s, 5), 0);
+      end
+    drain();
+
+    // no way is free for key 3, and key 5 hits
+    for (int s = 0; s < SETS; s++)
+      for (int b = 0; b < BANKS; b++) begin
+        port = (s + b) % PORTS;
+        offer(port, way_key(b, s, 3), 0);
+        offer(port, way_key(b, s, 5), 0);
+      end
+    drain();
+
+    for (int s = 0; s < SETS; s++)
+      for (int b = 0; b < BANKS; b++)
+        for (int n = 1; n <= WAYS + 1; n++) begin
+          key = way_key(b, s, n);
+          if (u_shader.key_count(key) != (n == 3 ? 2 : 1))
+            fail($sformatf("bank %0d set %0d key %0d (%h) launched %0d times, expected %0d", b, s, n, key,
+                           u_shader.key_count(key), n == 3 ? 2 : 1));
+        end
+
+    u_tiles.request_close(second, 0);
+    wait_quiet(16);
+    check_counters(0);
+  endtask
+
   // gpu_clk reset alone, in mid-traffic
 
   task automatic gpu_reset_in_traffic(input int hold_cycles);
@@ -1567,6 +1635,7 @@ module vas_tb;
       "regs": run_script("tb/vectors/regs.hex");
       // every pending entry and every slot of every bank
       "sets": run_script("tb/vectors/sets.hex", 60000);
+      "ways": test_ways();
       "script": begin
         string path;
         path = "";
