@@ -16,6 +16,10 @@ runs=(
   "+test=parks +seed=1"
   "+test=sets +seed=1"
   "+test=ways +seed=1"
+  "+test=counts +seed=1"
+  "+test=strays +seed=1"
+  "+test=records +seed=1"
+  "+test=credits +seed=1"
 )
 
 mkdir -p "$out"

@@ -1138,6 +1138,275 @@ module vas_tb;
     check_counters(0);
   endtask
 
+  // slot counts: a way whose quads were parked and woken is free again once its tile retires
+
+  task automatic test_counts();
+    logic [KEY_BITS-1:0] kept[BANKS][2];
+    logic [KEY_BITS-1:0] parked[BANKS];
+    logic [KEY_BITS-1:0] fresh[BANKS];
+    int tile;
+    int sets[2];
+
+    cycle_limit = 20000;
+    power_up();
+    wait_initial_credits();
+    set_offer(100);
+    set_ret_ready('1, 100);
+    u_tiles.auto_mode = 1'b0;
+    wait_tile_credit();
+    tile = u_tiles.open_tile();
+    u_shader.mark();
+    sets[0] = 10;
+    sets[1] = 37;
+
+    // way 2 of each set is slot 42 or 150
+    foreach (sets[k]) begin
+      for (int b = 0; b < BANKS; b++) begin
+        kept[b][0] = join_key(b, sets[k], 1001 + b);
+        kept[b][1] = join_key(b, sets[k], 1011 + b);
+        parked[b] = join_key(b, sets[k], 1021 + b);
+        fresh[b] = join_key(b, sets[k], 1031 + b);
+      end
+
+      // ways 0 and 1, then way 2 with two more quads parked on its launch
+      set_shader(SHADER_AUTO, 2, 10, 100);
+      for (int b = 0; b < BANKS; b++) begin
+        offer(b, kept[b][0], 0);
+        offer(b, kept[b][1], 0);
+      end
+      drain();
+      set_shader(SHADER_HOLD, 2, 10, 100);
+      for (int b = 0; b < BANKS; b++)
+        for (int i = 0; i < 3; i++)
+          offer(b, parked[b], 0);
+      wait_offers();
+      wait_held(BANKS);
+      gpu_cycles(20);
+      set_shader(SHADER_AUTO, 2, 10, 100);
+      drain();
+
+      // the parked key's tile retires, so the new key must take way 2 ahead of the free way 3.
+      // No slot of these banks may wake in between, since a wake is what sets the count.
+      u_tiles.request_close(tile, 0);
+      wait_quiet(16);
+      wait_tile_credit();
+      tile = u_tiles.open_tile();
+      for (int b = 0; b < BANKS; b++) begin
+        offer(b, kept[b][0], 0);
+        offer(b, kept[b][1], 0);
+      end
+      drain();
+      for (int b = 0; b < BANKS; b++)
+        offer(b, fresh[b], 0);
+      drain();
+      for (int b = 0; b < BANKS; b++)
+        offer(b, parked[b], 0);
+      drain();
+
+      for (int b = 0; b < BANKS; b++) begin
+        if (u_shader.key_count(parked[b]) != 2)
+          fail($sformatf("bank %0d set %0d: key %h launched %0d times, expected 2 after its way was taken", b,
+                         sets[k], parked[b], u_shader.key_count(parked[b])));
+        if (u_shader.key_count(fresh[b]) != 1)
+          fail($sformatf("bank %0d set %0d: key %h launched %0d times, expected 1", b, sets[k], fresh[b],
+                         u_shader.key_count(fresh[b])));
+      end
+    end
+
+    u_tiles.request_close(tile, 0);
+    wait_quiet(16);
+    check_counters(0);
+  endtask
+
+  // a stray return names a freed entry whose slot another entry has taken since
+
+  task automatic wait_held(input int count);
+    longint start;
+    start = cycle;
+    while (u_shader.held_count() < count) begin
+      @(negedge gpu_clk);
+      if (cycle - start > QUIET_TIMEOUT) begin
+        fail($sformatf("%0d launches held, expected %0d", u_shader.held_count(), count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_outstanding(input int count);
+    longint start;
+    start = cycle;
+    while (u_score.outstanding() > count || offers_pending() > 0) begin
+      @(negedge gpu_clk);
+      if (cycle - start > DRAIN_TIMEOUT) begin
+        fail($sformatf("%0d references outstanding, expected %0d", u_score.outstanding(), count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_strays();
+    logic [KEY_BITS-1:0] held_key[BANKS];
+    logic [KEY_BITS-1:0] old_key[BANKS];
+    logic [KEY_BITS-1:0] fresh_key[BANKS];
+    int first;
+    int second;
+
+    cycle_limit = 20000;
+    power_up();
+    wait_initial_credits();
+    set_offer(100);
+    set_ret_ready('1, 100);
+    u_tiles.auto_mode = 1'b0;
+    wait_tile_credit();
+    first = u_tiles.open_tile();
+    u_shader.mark();
+    for (int b = 0; b < BANKS; b++) begin
+      held_key[b] = join_key(b, 20, 301 + b);
+      old_key[b] = join_key(b, 5, 401 + b);
+      fresh_key[b] = join_key(b, 5, 501 + b);
+    end
+
+    // entry 0 waits on its launch while the old key takes entry 1 and way 0 of set 5
+    set_shader(SHADER_HOLD, 2, 10, 100);
+    for (int b = 0; b < BANKS; b++)
+      offer(b, held_key[b], 0);
+    wait_held(BANKS);
+    for (int b = 0; b < BANKS; b++)
+      offer(b, old_key[b], 0);
+    wait_held(2 * BANKS);
+    for (int b = 0; b < BANKS; b++)
+      void'(u_shader.release_key(old_key[b], cycle + 4));
+    wait_outstanding(BANKS);
+    for (int b = 0; b < BANKS; b++)
+      void'(u_shader.release_key(held_key[b], cycle + 4));
+    drain();
+    u_tiles.request_close(first, 0);
+    wait_quiet(16);
+
+    // the new key evicts the old one through entry 0, and entry 1 still names way 0
+    set_shader(SHADER_AUTO, 2, 10, 100);
+    wait_tile_credit();
+    second = u_tiles.open_tile();
+    for (int b = 0; b < BANKS; b++)
+      offer(b, fresh_key[b], 0);
+    drain();
+
+    // a stray to entry 1 must leave the tag of way 0 alone
+    for (int b = 0; b < BANKS; b++)
+      u_shader.send_stray(SC_TAG_BITS'(b * ENTRIES + 1), cycle);
+    wait_quiet(16);
+    for (int b = 0; b < BANKS; b++) begin
+      offer(b, old_key[b], 0);
+      offer(b, fresh_key[b], 0);
+    end
+    drain();
+
+    for (int b = 0; b < BANKS; b++) begin
+      if (u_shader.key_count(old_key[b]) != 2)
+        fail($sformatf("bank %0d: evicted key %h launched %0d times, expected 2", b, old_key[b],
+                       u_shader.key_count(old_key[b])));
+      if (u_shader.key_count(fresh_key[b]) != 1)
+        fail($sformatf("bank %0d: key %h launched %0d times, expected 1", b, fresh_key[b],
+                       u_shader.key_count(fresh_key[b])));
+    end
+
+    u_tiles.request_close(second, 0);
+    wait_quiet(16);
+    check_counters(BANKS);
+  endtask
+
+  // park store full: one held launch per bank with 111 references parked on it
+
+  task automatic test_records();
+    logic [KEY_BITS-1:0] keys[BANKS];
+    logic [31:0] parks_start;
+    logic [31:0] parks_end;
+    longint start;
+    int queued;
+
+    cycle_limit = 20000;
+    power_up();
+    wait_initial_credits();
+    set_offer(100);
+    set_ret_ready('1, 100);
+    u_tiles.auto_mode = 1'b0;
+    wait_tile_credit();
+    void'(u_tiles.open_tile());
+    u_shader.mark();
+    queued = RECORD_SHARE;
+
+    // the second pass takes the records in the order that the first one freed them
+    for (int pass = 0; pass < 2; pass++) begin
+      set_shader(SHADER_HOLD, 2, 10, 100);
+      u_regs.read(REG_PARKS, parks_start);
+      for (int b = 0; b < BANKS; b++)
+        keys[b] = join_key(b, 30 + pass, 701 + b);
+      for (int i = 0; i < queued; i++)
+        for (int b = 0; b < BANKS; b++)
+          offer((i + b) % PORTS, keys[b], 0);
+      wait_offers();
+      wait_held(BANKS);
+      start = cycle;
+      do
+        u_regs.read(REG_PARKS, parks_end);
+      while (parks_end - parks_start != 32'(BANKS * queued) && cycle - start < 2000);
+      if (parks_end - parks_start != 32'(BANKS * queued))
+        fail($sformatf("pass %0d: %0d parks with every launch held, expected %0d", pass, parks_end - parks_start,
+                       BANKS * queued));
+      set_shader(SHADER_AUTO, 2, 10, 100);
+      drain();
+      for (int b = 0; b < BANKS; b++)
+        if (u_shader.key_count(keys[b]) != 1)
+          fail($sformatf("pass %0d: key %h launched %0d times, expected 1", pass, keys[b],
+                         u_shader.key_count(keys[b])));
+    end
+
+    close_open_tiles();
+    check_counters(0);
+  endtask
+
+  // woken quads and hits of bank 0 meet a return queue that stops draining
+
+  task automatic test_credits();
+    logic [KEY_BITS-1:0] key;
+    longint start;
+
+    cycle_limit = 40000;
+    power_up();
+    wait_initial_credits();
+    set_offer(100);
+    set_ret_ready('1, 100);
+    u_tiles.auto_mode = 1'b0;
+    wait_tile_credit();
+    void'(u_tiles.open_tile());
+    for (int i = 0; i < 16; i++)
+      offer(i % PORTS, hot_key(0, i), 0);
+    drain();
+
+    // the stop moves by one cycle a round against the release of the launch
+    for (int delay = 0; delay < 24; delay++) begin
+      key = join_key(0, 40, 900 + delay);
+      set_shader(SHADER_HOLD, 2, 10, 100);
+      for (int i = 0; i < 24; i++)
+        offer(i % PORTS, key, 0);
+      wait_offers();
+      wait_held(1);
+      gpu_cycles(20);
+      start = cycle + 4;
+      void'(u_shader.release_key(key, start));
+      for (int i = 0; i < 64; i++)
+        offer(i % PORTS, hot_key(0, i % 16), start);
+      gpu_cycles(4 + delay);
+      set_ret_ready('1, 0);
+      gpu_cycles(80);
+      set_ret_ready('1, 100);
+      drain();
+    end
+
+    close_open_tiles();
+    check_counters(0);
+  endtask
+
   // gpu_clk reset alone, in mid-traffic
 
   task automatic gpu_reset_in_traffic(input int hold_cycles);
@@ -1636,6 +1905,10 @@ module vas_tb;
       // every pending entry and every slot of every bank
       "sets": run_script("tb/vectors/sets.hex", 60000);
       "ways": test_ways();
+      "counts": test_counts();
+      "strays": test_strays();
+      "records": test_records();
+      "credits": test_credits();
       "script": begin
         string path;
         path = "";
