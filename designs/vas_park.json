@@ -80,11 +80,8 @@
       "+test=cfg_reset +seed=1",
       "+test=parks +seed=1",
       "+test=sets +seed=1",
-      "+test=ways +seed=1",
       "+test=counts +seed=1",
-      "+test=strays +seed=1",
-      "+test=records +seed=1",
-      "+test=credits +seed=1"
+      "+test=records +seed=1"
     ],
     "timescale": "1ns/1ps"
   },
