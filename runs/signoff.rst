@@ -233,7 +233,10 @@ credits vas_bank 100, a wake sent with no return credit   the run hangs (watchdo
 
 The mutants of vas_park 14, 18 and 30 were made from the file, line and
 logic that the check names, so their exact form is a reading of it.
-Sign-off takes at most 12 bench runs, so its bench lists only counts and
-records of the five, and ways, strays and credits run in ``make sim``
-alone.  No sign-off run has been made with the new tests; CI's bench and
-mutants steps run them (counts and records) at every level.
+vas_top 27 (the return match's port pointer never advances) still needs a
+fairness test, whose bound the specification does not give.  Sign-off takes
+at most 12 bench runs, so its bench lists only counts and records of the
+five, and ways, strays and credits run in ``make sim`` alone.  No whole
+sign-off run has been made with the new tests.  CI's mutants steps at commit
+bc41c6e ran counts and records at every level and left vas_bank 0, 5, 19
+and 100, vas_park 90 and 109, and vas_top 6, 27, 29 and 30.
