@@ -83,3 +83,7 @@ min = 99.9
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 133000
