@@ -27,6 +27,9 @@ TOP_SIGNAL_LAYER = {"vas_bank": 6, "vas_park": 6, "vas_top": 7}
 TOP_SUPPLY_LAYER = {"vas_bank": 6, "vas_park": 6, "vas_top": 9}
 ORIENTATIONS = {"N": "R0", "FN": "MY"}
 TRANSPARENT = ("BUF", "INV", "HB")
+# A partition's output buffer stands by its pin, so that the top's long wire sees the whole drive
+# (the pin plus the wire inside the partition, centre to pin, Manhattan).
+PORT_BUFFER_REACH = 10.0
 
 
 class Design:
@@ -405,6 +408,41 @@ def reach(design, by_net, driven, net, accept, depth=64):
     return None
 
 
+def port_buffers(check, level, design, sizes):
+    if level == "vas_top":
+        return
+    by_net = collections.defaultdict(list)
+    for net, entries in design.nets.items():
+        by_net[net] = entries
+    far = []
+    count = 0
+    for name, pin in design.pins.items():
+        if pin["use"] != "SIGNAL" or pin["x"] is None or name.startswith("scan_out"):
+            continue
+        drivers = [entry for entry, port in by_net.get(pin["net"], [])
+                   if entry != "PIN" and port in ("Y", "QN", "Q")]
+        if len(drivers) != 1 or drivers[0] not in design.components:
+            continue
+        master, location = design.components[drivers[0]]
+        if not master.startswith("BUF") or location is None:
+            continue
+        count += 1
+        width, height = sizes.get(master, (0.0, 0.0))
+        centre_x, centre_y = location[0] + width / 2.0, location[1] + height / 2.0
+        distance = abs(centre_x - pin["x"]) + abs(centre_y - pin["y"])
+        if distance > PORT_BUFFER_REACH:
+            far.append((distance, name))
+    outputs = sum(1 for pin in design.pins.values() if pin["use"] == "SIGNAL" and pin["x"] is not None)
+    if count == 0:
+        check.item("port buffers", False, f"no output port buffer found among {outputs} pins")
+        return
+    far.sort(reverse=True)
+    detail = f"{count} output buffers, {len(far)} farther than {PORT_BUFFER_REACH} um from their pins"
+    if far:
+        detail += ", farthest " + ", ".join(f"{name} {distance:.1f} um" for distance, name in far[:3])
+    check.item("port buffers", not far, detail)
+
+
 def layers(check, level, design, settings, abstracts):
     high = [f"{name} {layer}" for name, pin in design.pins.items() if pin["use"] not in ("POWER", "GROUND")
             for layer in pin["layers"] if layer_number(layer) > TOP_SIGNAL_LAYER[level]]
@@ -458,6 +496,7 @@ def main():
     macros(check, args.level, design, sizes)
     if check.only is None or "scan chains" in check.only or "scan enable tree" in check.only:
         chains(check, args.level, design)
+    port_buffers(check, args.level, design, sizes)
     layers(check, args.level, design, args.settings, args.abstract)
     sys.exit(0 if check.report(args.pending, args.level) else 1)
 

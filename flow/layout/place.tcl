@@ -90,6 +90,31 @@ if {$level ne "vas_top"} {
     }
   }
   puts "strong output port buffers: $strong_count"
+
+  # Timing-driven placement left vas_park's attribute buffers up to 42 um inside the edge
+  # (median 6 um), and that wire inside the partition put two of bank 3's attribute pins over
+  # their slew limit at the top (T17).  Each output port's buffer now starts at its pin and is
+  # held there once legal.
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pin_buffers {}
+  foreach port [get_ports -filter "direction == output"] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isOutputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+      $inst setLocation $x $y
+      lappend pin_buffers $inst
+    }
+  }
+  puts "output port buffers at their pins: [llength $pin_buffers]"
 }
 
 # The port buffering leaves out inputs under case analysis in some mode, such as the top's
@@ -131,6 +156,11 @@ puts "input port buffers added: $added_port_buffers"
 estimate_parasitics -placement
 repair_design
 detailed_placement
+if {$level ne "vas_top"} {
+  foreach inst $pin_buffers {
+    $inst setPlacementStatus FIRM
+  }
+}
 improve_placement
 check_placement
 global_connect
