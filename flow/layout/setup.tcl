@@ -2,7 +2,9 @@ set platform $::env(LAYOUT_PLATFORM)
 set level $::env(LAYOUT_LEVEL)
 set layout_dir $::env(LAYOUT_DIR)
 file mkdir $layout_dir
-set_thread_count 4
+
+# fixed counts, so that a stage repeats its result; the top's route sets the length of a build
+set_thread_count [expr {$level eq "vas_top" ? 8 : 4}]
 
 # technology, cells and memories
 read_lef $platform/lef/asap7_tech_1x_201209.lef
