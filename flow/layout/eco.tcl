@@ -196,56 +196,11 @@ set_dont_touch $trunk_nets
 end_round clock
 
 # --- round 2: hold and slew on the extracted wires, in both modes ----------------------------
-# Flat timing across the levels (make measure) read the paths from a bank's return registers into
-# the top's landing registers 39 to 45 ps worse for hold than this stage does on the partitions'
-# views (T13: -25.2 ps flat at FF where this stage read at least +13.7 ps), because a view gives
-# one clock-to-output arc for registers that sit early or late on the partition's own tree.  With
-# 40 ps more (T15) flat hold still ended at -0.0 ps at FF, from bank 2's return port register.  The
-# top's registers whose data come from partitions' outputs alone are given that much more hold
-# uncertainty for the repair, so that it leaves those flat paths a margin; a register that also
-# takes data from the top's own registers or ports is left as it is, since its other paths would
-# get buffers they don't need.  This is the repair's target only: sign-off's constraints are
-# unchanged.
-set hold_uncertainty 8.0
-set partition_hold_allowance 50.0
-proc partition_fed_clock_pins {} {
-  set blocks [get_cells -filter "ref_name =~ vas_*"]
-  set block_names [lmap block $blocks {get_full_name $block}]
-  set pins {}
-  foreach end [get_fanout -from [get_pins -of_objects $blocks -filter "direction == output"] -endpoints_only -flat] {
-    # output ports and the partitions' own inputs end some paths too
-    if {[catch {get_cells -of_objects $end} inst] || $inst eq ""
-        || [get_full_name $inst] in $block_names} {
-      continue
-    }
-    set clock [get_pins -quiet [get_full_name $inst]/CLK]
-    if {$clock eq ""} {
-      continue
-    }
-    # every start of the register's data must be a partition's clock pin
-    set own 0
-    foreach start [get_fanin -to $end -startpoints_only -flat] {
-      if {[catch {get_cells -of_objects $start} source] || $source eq ""
-          || [get_full_name $source] ni $block_names} {
-        set own 1
-        break
-      }
-    }
-    if {!$own} {
-      lappend pins [get_full_name $clock]
-    }
-  }
-  return [lsort -unique $pins]
-}
-proc flat_hold_allowance {} {
-  set pins [partition_fed_clock_pins]
-  if {[llength $pins] == 0} {
-    error "no register found whose data come from the partitions alone"
-  }
-  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::partition_hold_allowance}] [get_pins $pins]
-  set ::allowance_pins $pins
-  puts "hold allowance: [llength $pins] registers whose data come from the partitions alone"
-}
+# The repair works on the partitions' views and its own margin.  With the levels' parasitics
+# joined, flat timing reads the paths from the banks into the landing registers at most 2.9 ps
+# worse for hold than the views do (T17 at FF, sign-off's parasitics), inside the 8 ps margin.
+# The 50 ps allowance that these registers had up to T17 made up for the flat check's missing
+# wire, and is gone.
 
 # An input port that meets logic gets a buffer by its pin, which later repairs keep.  The one
 # that placement put on gpu_rst_n was gone by T15's sign-off, which failed port_buffers on it.
@@ -304,10 +259,7 @@ load_constraints
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin 5
-flat_hold_allowance
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-# the shift mode and the reports below take the constraints as they are
-unset_clock_uncertainty -hold [get_pins $::allowance_pins]
 set ::SIGNOFF_MODE shift
 unset_path_exceptions -from [get_ports scan_in*]
 unset_path_exceptions -to [get_ports scan_out*]
