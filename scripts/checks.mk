@@ -81,18 +81,27 @@ $(foreach level,$(LEVELS),$(MEASURE_DIR)/$(level).spef): $(MEASURE_DIR)/%.spef: 
 
 $(foreach level,$(LEVELS),$(eval $(MEASURE_DIR)/$(level).spef: $(MEASURE_DEF_$(level))))
 
-# One sta session a corner and mode, on the three netlists linked flat, each copy
-# with its parasitics under its instance path. A session writes the timing report,
-# the clock table or both.
+# the levels' parasitics of a corner joined into one file for the flat netlist
+define measure_joined
+$(MEASURE_DIR)/flat_$(1).spef: scripts/flat_spef.py $(foreach level,$(LEVELS),$(call measure_spef,$(level),$(1)))
+	@mkdir -p $(MEASURE_DIR)
+	python3 -B scripts/flat_spef.py --top $(call measure_spef,vas_top,$(1)) \
+	  --block vas_bank $(call measure_spef,vas_bank,$(1)) --block vas_park $(call measure_spef,vas_park,$(1)) --out $$@.part
+	mv $$@.part $$@
+endef
+$(foreach corner,$(MEASURE_CLOCK_CORNERS),$(eval $(call measure_joined,$(corner))))
+
+# One sta session a corner and mode, on the three netlists linked flat with the joined
+# parasitics. A session writes the timing report, the clock table or both.
 measure_session = MEASURE_PLATFORM=$(KIT) MEASURE_CORNER=$(1) MEASURE_MODE=$(2) MEASURE_CLOCK_TREE=$(MEASURE_TREE) \
   MEASURE_SDC=$(SDC_vas_top) $(foreach level,$(LEVELS),MEASURE_NETLIST_$(level)=$(MEASURE_NETLIST_$(level)) \
-  MEASURE_SPEF_$(level)=$(call measure_spef,$(level),$(1))) \
+  MEASURE_SPEF_$(level)=$(call measure_spef,$(level),$(1))) MEASURE_SPEF_FLAT=$(MEASURE_DIR)/flat_$(1).spef \
   MEASURE_TIMING_REPORT=$(if $(filter $(1),$(MEASURE_TIMING_CORNERS)),$(3)/timing_$(1)_$(2).rpt) \
   MEASURE_CLOCK_TABLE=$(if $(filter func,$(2)),$(3)/clock_$(1).txt) $(4) \
   sta -no_init -threads $(MEASURE_THREADS) -exit scripts/measure_flat.tcl
 
 define measure_flat
-$(MEASURE_DIR)/flat_$(1)_$(2).done: $(MEASURE_FLAT_FILES) $(foreach level,$(LEVELS),$(MEASURE_NETLIST_$(level)) $(call measure_spef,$(level),$(1)))
+$(MEASURE_DIR)/flat_$(1)_$(2).done: $(MEASURE_FLAT_FILES) $(foreach level,$(LEVELS),$(MEASURE_NETLIST_$(level))) $(MEASURE_DIR)/flat_$(1).spef
 	@mkdir -p $(MEASURE_DIR)
 	@rm -f $(MEASURE_DIR)/timing_$(1)_$(2).rpt $(if $(filter func,$(2)),$(MEASURE_DIR)/clock_$(1).txt)
 	@echo "sta scripts/measure_flat.tcl $(1) $(2)"
@@ -153,8 +162,11 @@ measure-bad-clock: $(foreach level,$(LEVELS),$(call measure_spef,$(level),SS))
 	@mkdir -p $(MEASURE_BAD_DIR)/clock
 	python3 -B tests/cases/bad_clock.py --netlist $(MEASURE_NETLIST_vas_bank) --spef $(call measure_spef,vas_bank,SS) \
 	  --out-netlist $(MEASURE_BAD_DIR)/clock/vas_bank.v --out-spef $(MEASURE_BAD_DIR)/clock/vas_bank.spef
+	python3 -B scripts/flat_spef.py --top $(call measure_spef,vas_top,SS) --block vas_bank $(MEASURE_BAD_DIR)/clock/vas_bank.spef \
+	  --block vas_park $(call measure_spef,vas_park,SS) --out $(MEASURE_BAD_DIR)/clock/flat_SS.spef
 	$(call measure_session,SS,func,$(MEASURE_BAD_DIR)/clock,MEASURE_TIMING_REPORT= \
-	  MEASURE_NETLIST_vas_bank=$(MEASURE_BAD_DIR)/clock/vas_bank.v MEASURE_SPEF_vas_bank=$(MEASURE_BAD_DIR)/clock/vas_bank.spef) \
+	  MEASURE_NETLIST_vas_bank=$(MEASURE_BAD_DIR)/clock/vas_bank.v MEASURE_SPEF_vas_bank=$(MEASURE_BAD_DIR)/clock/vas_bank.spef \
+	  MEASURE_SPEF_FLAT=$(MEASURE_BAD_DIR)/clock/flat_SS.spef) \
 	  > $(MEASURE_BAD_DIR)/clock/flat.log 2>&1
 	@$(call measure_expect,python3 -B scripts/measure_clock.py --table SS $(MEASURE_BAD_DIR)/clock/clock_SS.txt,$(MEASURE_BAD_DIR)/clock.log,"clocked sinks SS")
 	head -n -1 $(MEASURE_BAD_DIR)/clock/clock_SS.txt > $(MEASURE_BAD_DIR)/clock/clock_cut.txt
@@ -163,7 +175,10 @@ measure-bad-clock: $(foreach level,$(LEVELS),$(call measure_spef,$(level),SS))
 measure-bad-timing: $(foreach level,$(LEVELS),$(call measure_spef,$(level),SS))
 	@mkdir -p $(MEASURE_BAD_DIR)/timing
 	python3 -B tests/cases/bad_timing.py --spef $(call measure_spef,vas_bank,SS) --out $(MEASURE_BAD_DIR)/timing/vas_bank.spef
+	python3 -B scripts/flat_spef.py --top $(call measure_spef,vas_top,SS) --block vas_bank $(MEASURE_BAD_DIR)/timing/vas_bank.spef \
+	  --block vas_park $(call measure_spef,vas_park,SS) --out $(MEASURE_BAD_DIR)/timing/flat_SS.spef
 	$(call measure_session,SS,func,$(MEASURE_BAD_DIR)/timing,MEASURE_CLOCK_TABLE= \
-	  MEASURE_SPEF_vas_bank=$(MEASURE_BAD_DIR)/timing/vas_bank.spef) > $(MEASURE_BAD_DIR)/timing/flat.log 2>&1
+	  MEASURE_SPEF_vas_bank=$(MEASURE_BAD_DIR)/timing/vas_bank.spef MEASURE_SPEF_FLAT=$(MEASURE_BAD_DIR)/timing/flat_SS.spef) \
+	  > $(MEASURE_BAD_DIR)/timing/flat.log 2>&1
 	@$(call measure_expect,python3 -B scripts/measure_timing.py --clocks $(if $(filter 1,$(MEASURE_TREE)),propagated,ideal) \
 	  --report SS func $(MEASURE_BAD_DIR)/timing/timing_SS_func.rpt,$(MEASURE_BAD_DIR)/timing.log,"parasitics func SS" "setup func SS")

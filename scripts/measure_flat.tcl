@@ -25,16 +25,15 @@ foreach level {vas_bank vas_park vas_top} {
 }
 link_design vas_top
 
-# parasitics: the top's own, and each copy's under its instance path
+# Parasitics come joined into one file (scripts/flat_spef.py).  Read a level at a time, a net
+# that crosses a partition's edge kept only the part read first, so the top's wire on the
+# partitions' ports went missing: a bank's return wire into its landing register read 0.6 fF
+# against 33 fF, and hold on those paths 50 ps worse than it is.
 set found {}
 foreach {level count} $copies {
-  set instances [get_cells -quiet -filter "ref_name == $level" *]
-  dict set found $level [llength $instances]
-  foreach inst $instances {
-    read_spef -path [get_full_name $inst] $::env(MEASURE_SPEF_$level)
-  }
+  dict set found $level [llength [get_cells -quiet -filter "ref_name == $level" *]]
 }
-read_spef $::env(MEASURE_SPEF_vas_top)
+read_spef $::env(MEASURE_SPEF_FLAT)
 
 # where each level's parasitics come from, for the reports
 set sources {}
@@ -63,7 +62,7 @@ if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# drivers with loads but no parasitics; nets that cross a partition's edge are stitched and count as annotated
+# drivers with loads but no parasitics, or with only part of their net's
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated {}
 set section ""
@@ -74,7 +73,7 @@ foreach line [split $annotation "\n"] {
     set annotation_read 1
   } elseif {[regexp {^Found \d+ partially} $line]} {
     set section partial
-  } elseif {$section eq "full" && [regexp {^ (\S+)$} $line -> name]} {
+  } elseif {$section in {full partial} && [regexp {^ (\S+)$} $line -> name]} {
     set pin [get_pins -quiet $name]
     if {$pin ne ""} {
       set net [get_nets -quiet -of_objects $pin]
