@@ -205,7 +205,7 @@ ci-early-vas_park ci-early-vas_top: ci-early-%: ci-synthesis
 
 # Sign-off of every level, outside CI.  The partitions are laid out side by side; then the top
 # is laid out on their routed views while their sign-off runs go on, each with 4 threads; the top's
-# own run (8 threads) waits for theirs, since its levels check reads them, and the project's
+# own run (10 jobs) waits for theirs, since its levels check reads them, and the project's
 # checks follow the top's layout.  Every step that can run runs (make -k): a step whose
 # prerequisite failed is listed as not run.  The summary in build/signoff lists each result, and
 # each sign-off run adds its figures to runs/signoff.csv.
@@ -245,4 +245,4 @@ signoff-vas_bank signoff-vas_park: signoff-%:
 	signoff run signoff/$*.toml --record --out $(SIGNOFF_DIR)/$* -j 4
 
 signoff-vas_top:
-	signoff run signoff/vas_top.toml --record --out $(SIGNOFF_DIR)/vas_top-base -j 8
+	signoff run signoff/vas_top.toml --record --out $(SIGNOFF_DIR)/vas_top-base -j 10
