@@ -66,13 +66,26 @@ SDC_vas_top := flow/sdc/vas_top.sdc
 key_command = { printf '%s\n' $(2); for file in $(1); do printf '%s\n' "$$file"; cat "$$file"; done; } | sha256sum | cut -c1-64
 content_key = $(shell $(call key_command,$(1),$(2)))
 
+# Routed layouts for the hand-off, the pin plan and the comparison of the top's revisions.  The
+# top's revisions (base, reduced) each have a layout folder of their own; HANDOFF_SOURCE may name
+# another build folder.
+HANDOFF_SOURCE ?= $(BUILD)
+HANDOFF_LAYOUT_vas_bank ?= $(HANDOFF_SOURCE)/vas_bank/layout
+HANDOFF_LAYOUT_vas_park ?= $(HANDOFF_SOURCE)/vas_park/layout
+HANDOFF_LAYOUT_vas_top-base ?= $(firstword $(wildcard $(HANDOFF_SOURCE)/vas_top/base/layout) $(HANDOFF_SOURCE)/vas_top/layout)
+HANDOFF_LAYOUT_vas_top-reduced ?= $(HANDOFF_SOURCE)/vas_top/reduced/layout
+# the flat timing's reports, one a corner and mode, which a comparison with the views will read
+HANDOFF_FLAT_TIMING ?= $(BUILD)/checks/final
+
 include tools/tools.mk
 -include tools/layout.mk
 -include tools/route.mk
 -include tools/sim.mk
+-include tools/handoff.mk
 -include scripts/checks.mk
 
-.PHONY: help synth synth-bank synth-park synth-top eq-bank lint model sim clean-synth rebuild
+.PHONY: help synth synth-bank synth-park synth-top eq-bank lint model sim clean-synth rebuild \
+  pin-plan compare-pins compare-pins-bad compare-plans compare-partitions compare-partitions-bad
 
 help:
 	@echo "make synth          synthesis of every level (synth-bank, synth-park, synth-top)"
@@ -85,6 +98,10 @@ help:
 	@echo "make layout-<level> a level through clock tree, route, GDS and views (layout-vas_top-final for the top)"
 	@echo "make measure        the project's own measurements of the routed levels"
 	@echo "make signoff        every level to GDS, the sign-off runs and the own checks, with a summary in build/signoff"
+	@echo "make handoff        the hand-off views of every level in build/handoff (handoff-<level>, handoff-vas_top-<revision>)"
+	@echo "make pin-plan       doc/pins.rst from the routed DEFs"
+	@echo "make compare-pins   the reduced top's pins against the base's (compare-plans for their plans)"
+	@echo "make compare-partitions  the reduced top's partition files against the base's"
 
 # synthesis
 synth: synth-bank synth-park synth-top
@@ -246,3 +263,58 @@ signoff-vas_bank signoff-vas_park: signoff-%:
 
 signoff-vas_top:
 	signoff run signoff/vas_top.toml --record --out $(SIGNOFF_DIR)/vas_top-base -j 10
+
+# Pin plan of the routed levels, written to doc/pins.rst, which is committed.  The top's revisions
+# in PIN_PLAN_REVISIONS get a table each, and PIN_PLAN_RUN names the run in the text.
+PIN_PLAN_REVISIONS ?= base
+PIN_PLAN_RUN ?=
+
+pin-plan:
+	python3 -B scripts/pin_plan.py $(foreach revision,$(PIN_PLAN_REVISIONS),--top $(revision) $(HANDOFF_LAYOUT_vas_top-$(revision))/final.def) \
+	  $(foreach level,vas_bank vas_park,--partition $(level) $(HANDOFF_LAYOUT_$(level))/final.def) \
+	  $(if $(PIN_PLAN_RUN),--run $(PIN_PLAN_RUN)) --command "make pin-plan" --out doc/pins.rst
+
+# The reduced top keeps the base's west, north and south pins and moves the east ones onto its
+# own east edge.  The comparison takes two routed DEFs, or two plans (plan.json), and must fail on
+# a copy of the base with one west pin moved by two tracks.
+COMPARE_PINS_BASE ?= $(HANDOFF_LAYOUT_vas_top-base)/final.def
+COMPARE_PINS_REDUCED ?= $(HANDOFF_LAYOUT_vas_top-reduced)/final.def
+COMPARE_PINS_DIR := $(BUILD)/compare_pins
+
+compare-pins:
+	python3 -B scripts/compare_pins.py $(COMPARE_PINS_BASE) $(COMPARE_PINS_REDUCED)
+
+compare-plans:
+	python3 -B scripts/compare_pins.py $(HANDOFF_LAYOUT_vas_top-base)/plan.json $(HANDOFF_LAYOUT_vas_top-reduced)/plan.json
+
+compare-pins-bad:
+	mkdir -p $(COMPARE_PINS_DIR)
+	python3 tests/cases/moved_pin.py --source $(COMPARE_PINS_BASE) --pin fe_ref0_valid \
+	  --out $(COMPARE_PINS_DIR)/moved$(suffix $(COMPARE_PINS_BASE))
+	{ ! python3 -B scripts/compare_pins.py $(COMPARE_PINS_BASE) $(COMPARE_PINS_DIR)/moved$(suffix $(COMPARE_PINS_BASE)) \
+	    > $(COMPARE_PINS_DIR)/moved.log; }
+	grep -q '^FAIL  west pins' $(COMPARE_PINS_DIR)/moved.log
+	grep -q '^      fe_ref0_valid: ' $(COMPARE_PINS_DIR)/moved.log
+	grep -A1 '^FAIL' $(COMPARE_PINS_DIR)/moved.log
+
+# The reduced top must use the base's partitions unchanged.  Each side is a build folder with the
+# partitions' layouts; the table in build/compare_partitions lists every file's sha256 and the
+# top's netlists.  The comparison must fail on a tree with one Liberty file changed.
+COMPARE_PARTITIONS_BASE ?= $(HANDOFF_SOURCE)
+COMPARE_PARTITIONS_REDUCED ?= $(BUILD)
+COMPARE_NETLIST_base ?= $(HANDOFF_LAYOUT_vas_top-base)/final.v
+COMPARE_NETLIST_reduced ?= $(HANDOFF_LAYOUT_vas_top-reduced)/final.v
+COMPARE_PARTITIONS_DIR := $(BUILD)/compare_partitions
+
+compare-partitions:
+	python3 -B scripts/compare_partitions.py --base $(COMPARE_PARTITIONS_BASE) --reduced $(COMPARE_PARTITIONS_REDUCED) \
+	  --netlist $(COMPARE_NETLIST_base) $(COMPARE_NETLIST_reduced) --out $(COMPARE_PARTITIONS_DIR)/partitions.sha256
+
+compare-partitions-bad:
+	python3 -B tests/cases/changed_partition.py --source $(COMPARE_PARTITIONS_BASE) --out $(COMPARE_PARTITIONS_DIR)/changed
+	{ ! python3 -B scripts/compare_partitions.py --base $(COMPARE_PARTITIONS_BASE) --reduced $(COMPARE_PARTITIONS_DIR)/changed \
+	    --netlist $(COMPARE_NETLIST_base) $(COMPARE_NETLIST_base) --out $(COMPARE_PARTITIONS_DIR)/changed.sha256 \
+	    > $(COMPARE_PARTITIONS_DIR)/changed.log; }
+	grep -q '^FAIL  vas_bank/layout/views/vas_bank_tt.lib' $(COMPARE_PARTITIONS_DIR)/changed.log
+	test $$(grep -c '^FAIL' $(COMPARE_PARTITIONS_DIR)/changed.log) -eq 1
+	grep '^FAIL\|^compare' $(COMPARE_PARTITIONS_DIR)/changed.log
