@@ -9,3 +9,6 @@ Laitila-VAS documents
   vas_bank and vas_park, and the bank's state
 * `Laitila-VAS design review <design_review.rst>`_: the review findings, their
   fixes and the runs that cover them
+* `Hand-off views <handoff.rst>`_: the views that each level is delivered
+  with, their checks, and the comparison of the top's revisions
+* `Pin plan <pins.rst>`_: every pin of every level, as routed

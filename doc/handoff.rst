@@ -1,0 +1,143 @@
+Hand-off views
+==============
+
+Each level is handed off as a set of views written from its final routed
+database.  A unit is one partition (vas_bank, vas_park) or one revision of
+vas_top (base, reduced), and ``make handoff`` writes every unit into
+``build/handoff/<unit>/`` (for example ``build/handoff/vas_top-base/``).
+The chip takes vas_top as a black box through its LEF, its Liberty and its
+black-box module.
+
+Views
+-----
+
+============================= ========================================= ================================================
+File                          View                                      Source
+============================= ========================================= ================================================
+``<level>.gds``               layout                                    copy of the level's ``final.gds``
+``<level>.lef``               abstract with pins and obstructions       partitions: their routed views; vas_top: written
+                                                                        from ``final.odb``
+``<level>_<corner>.lib``      timing model at SS, TT and FF             partitions: their routed views; vas_top: a model
+                                                                        of the whole block on its extracted wires
+``<level>.v``                 netlist without supply pins               written from ``final.odb``, without fillers and
+                                                                        taps
+``<level>.pg.v``              netlist with supply pins                  written from ``final.odb``, every cell
+``<level>_<corner>.spef``     parasitics at SS, TT and FF               one extraction a corner
+``<level>_<mode>.sdc``        constraints of the func and shift modes   written by the timer after reading the level's
+                                                                        constraints in that mode
+``<level>.blackbox.v``        module with the level's ports only        from the netlist, checked against the LEF
+``manifest.sha256``           sha256 of every file above                in the format of ``sha256sum -c``
+============================= ========================================= ================================================
+
+Every view is written in a session of its own corner, because with several
+corners loaded a fast timing model takes the slow clock-to-output.  Each
+session reads the final database, extracts it with the platform's rules and
+then reads the constraints, so the port budgets refer to the extracted clock
+tree, as in sign-off.  The timing model is written from constraints without
+the port drivers, which would otherwise be counted into every arc.  The
+partitions' own views are copied rather than written again, since they come
+from the same kind of session (views.tcl).  On T17, the slow model and the
+abstract of each partition, written again in a hand-off session, equal its
+views byte for byte.
+
+vas_top's model keeps no exception that names a ``-through`` or ``-to``
+point.  The scan outputs that the functional mode leaves false and the
+crossings bounded by ``set_max_delay`` are therefore timed as ordinary paths
+in it, which errs on the tight side.  The top's constraints are its block
+SDC followed by the constants file for the launch's reserved bits, in both
+modes, as sign-off reads them.
+
+The layout folders are make variables: ``HANDOFF_SOURCE`` names the build
+folder, and ``HANDOFF_LAYOUT_<unit>`` a single unit's folder.  The base top
+lies in ``vas_top/base/layout`` where that exists and in ``vas_top/layout``
+otherwise, and the reduced one in ``vas_top/reduced/layout``.  ``make handoff
+HANDOFF_TOP_REVISIONS="base reduced"`` adds the reduced revision, whose views
+come from the same rules.  The sessions run one after another with
+``HANDOFF_THREADS`` threads (3 by default).
+
+Constraints
+-----------
+
+The level's SDC takes its port budgets from a helper of the sign-off
+command, which picks the register nearest the mean clock arrival as the
+reference pin.  The timer resolves these budgets when it reads the file, and
+``write_sdc`` writes the result as plain SDC with the pin named, so the
+delivered file needs no helper and no file of this machine.
+
+Every delivered SDC is checked in two ways, and fails on either:
+
+* no line outside comments may run a command that reads a file or defines a
+  procedure (``source``, ``proc``, ``open`` and the like), call the helper's
+  procedures, read the environment or name an absolute path;
+* a plain timer session, in a mount namespace where the sign-off command's
+  folder, the project and its build folder are empty, reads the kit's slow
+  libraries, the delivered netlist and the SDC from a folder of their own.
+  Any message while the constraints are read fails the check, as does a
+  session that stops early or defines no clock.
+
+``make handoff-sdc-bad`` runs the check on a delivered SDC with a ``source``
+of the helper put at its head, and passes only when the check fails on that
+line and the session could not read the helper.
+
+Views against flat timing
+-------------------------
+
+The comparison is not built yet.  ``HANDOFF_FLAT_TIMING`` names the folder of
+the flat timing's reports that it will read, one report a corner and mode.
+
+A boundary path crosses a partition pin.  Its slack is read twice, in the
+same corner and mode: once at the top on the partitions' views (the top's
+netlist, its SPEF and the partitions' Liberty), and once flat (every netlist,
+with the levels' parasitics joined into one file as ``make measure`` reads
+them, so that a net across a partition's edge is one net).  The
+pin's name is the same in both sessions (``u_bank2/attr_data[17]``), so each
+session reports the worst setup and hold path through every partition pin,
+and the two are paired by pin.
+
+* For a partition input, the view gives the setup and hold checks at the pin
+  against the partition's clock pin.  The flat path runs on to the first
+  register inside.
+* For a partition output, the view gives the clock-to-output arc.  The flat
+  path starts at the register inside.
+* The top's own model is read the same way at vas_top's ports, against flat
+  paths from each port to its first register, at whatever level that lies.
+
+For every pin the difference between view slack and flat slack is listed,
+per corner and mode.  A view that reads a path better than flat timing by
+more than the margin of the ECO's hold repair is a finding, and so is a pin
+that only one of the two sessions times.
+
+Revisions of the top
+--------------------
+
+The reduced revision of vas_top has the same netlist and partitions on a die
+0.9 times as wide.  Its west, north and south pins stay where they are, and
+the east pins (``ts_*``) move onto the new east edge in the same order.
+
+``make compare-pins`` compares the two routed DEFs (``COMPARE_PINS_BASE``,
+``COMPARE_PINS_REDUCED``), and ``make compare-plans`` the two pin plans
+(``plan.json``) in the same way, so the plans can be compared before any
+layout.  The comparison passes only when
+
+* both revisions have the same signal pins, each on one edge, and the same
+  die height;
+* every west, north and south pin is identical in layer, location and shape
+  (a plan holds no shapes);
+* every east pin lies on the reduced die's east edge, with the base's layer
+  and shape;
+* the east pins keep the base's order from south to north.
+
+Supply pins are straps over the whole die and are not compared.
+``make compare-pins-bad`` moves one west pin of the base by two tracks and
+passes only when the comparison fails on that pin.
+
+``make compare-partitions`` passes only when the reduced revision's partition
+files (LEF, Liberty at every corner, GDS and DEF) equal the base's byte for
+byte.  ``COMPARE_PARTITIONS_BASE`` and ``COMPARE_PARTITIONS_REDUCED`` name the
+two build folders, and the table in ``build/compare_partitions`` lists the
+sha256 of every file and of each revision's top netlist.
+``make compare-partitions-bad`` changes one Liberty file in a copy and passes
+only when the comparison fails on exactly that file.
+
+The pin tables of every level are in `Pin plan <pins.rst>`_, which ``make
+pin-plan`` writes from the routed DEFs.
