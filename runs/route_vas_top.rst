@@ -461,6 +461,49 @@ misses stay open.  A fix needs either room at that corner in the placement,
 or the spacing given before the top's first detailed route rather than in
 the ECO, or vas_park's output buffers at their pins.
 
+The partitions' views against flat timing
+-----------------------------------------
+
+Flat timing had read the paths from a bank's return registers into the
+landing registers up to some 54 ps worse for hold than the top's timing on
+the views, and the ECO gave those registers a 50 ps allowance.  The cause lay
+in the flat check, not in the views.  The flat session read each level's
+SPEF in turn, and a net that crosses a partition's edge kept only the part
+read first, the partition's few microns from its output buffer to its pin.
+The top's wire on the same net was dropped.  On T17, bank 2's return bit 217
+at FF read::
+
+  flat, a level at a time    u_bank2/output3597/Y   0.6 fF    D arrives 334.2 ps   slack  +3.8 ps
+  flat, top's SPEF first     u_bank2/output3597/Y  33.1 fF    D arrives 380.2 ps   slack +54.4 ps
+  views (sign-off)           u_bank2/ret_data[217] 33.1 fF    D arrives 404.1 ps   slack +63.3 ps
+
+The flat check now joins the levels' SPEF into one file in which each such
+net runs from its driver to its loads (``scripts/flat_spef.py``), and a
+driver whose net is only partly annotated fails the check.  With the joined
+parasitics, and sign-off's own extraction at every level, the views and flat
+timing compare as follows on T17 (worst hold path to each endpoint of the
+top, in the function mode):
+
+=========================== ============ ============ ============
+Hold, T17                   FF           SS           Endpoints
+=========================== ============ ============ ============
+landing registers: view     at most      at most      2,332 (FF),
+less flat                   +2.9 ps      +6.9 ps      1,936 (SS)
+landing registers: median   0.0 ps       0.0 ps
+least flat slack            +16.3 ps     +42.3 ps
+flat hold WNS, whole top    +10.9 ps     +29.9 ps
+=========================== ============ ============ ============
+
+The views are thus up to 6.9 ps more optimistic than flat timing on the
+landing paths at SS, inside the 8 ps hold margin of the ECO's repair, and
+the allowance is dropped (T17's ECO put 5,187 hold buffers in with it).
+The top's other endpoints differ by up to 14 ps either way, on paths from
+and to the top's own ports, where the two sessions apply the port
+constraints differently; those paths do not cross a partition.  TT was not
+compared.  The residual is not yet removed from the views themselves: they
+are written on the layout's own extraction, which reads lighter than
+sign-off's.
+
 Sign-off
 --------
 
