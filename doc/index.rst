@@ -12,3 +12,5 @@ Laitila-VAS documents
 * `Hand-off views <handoff.rst>`_: the views that each level is delivered
   with, their checks, and the comparison of the top's revisions
 * `Pin plan <pins.rst>`_: every pin of every level, as routed
+* `Integration notes <integration.rst>`_: what chip integration needs to place,
+  connect, time, test and power vas_top

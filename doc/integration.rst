@@ -1,0 +1,430 @@
+Laitila-VAS integration notes
+=============================
+
+Laitila-VAS is the vertex-attribute shading scheduler of one render slice,
+delivered as the hard block vas_top in ASAP7 at 850 MHz.  It contains four
+placements of the cache bank vas_bank, one of the park-and-launch partition
+vas_park, and the top-level logic with the tile table SRAM.  The fragment
+front end connects on the west edge, the shader cores on the north edge and
+the tile scheduler on the east edge.  Clocks, resets, scan and the register
+port enter from the south.  The ports, their protocols and the registers are
+specified in `Laitila-VAS interface <interface.rst>`_, and the views that the
+block is delivered with in `Hand-off views <handoff.rst>`_.
+
+Each figure below names the run that made it.  B7 and P8 are the final
+layouts of vas_bank and vas_park, and T17 is the final layout of the base
+top (``runs/table.rst``).  Their sign-off runs are recorded in
+``runs/signoff.rst``, and T17's clock, flat timing and ECO figures in
+``runs/route_vas_top.rst``.  The SRAM macros come with a typical view only,
+and their power for the drop analysis is a configured figure, so figures
+that rest on either are marked as estimates.
+
+Outline and pins
+----------------
+
+Base revision
+~~~~~~~~~~~~~
+
+The base revision of vas_top is 297.648 x 446.580 um (132,924 um2), with
+the height 1.50 times the width (T17).  Coordinates are measured from the
+die's lower left corner, and a pin's location is the centre of its shape.
+The block has 1,896 signal pins, all on the die's edges.
+
+===== ===== ===== ============= ========================== ==================================
+Edge  Layer Pins  Edge position Span (um)                  Ports
+===== ===== ===== ============= ========================== ==================================
+west  M4    1,412 x = 0.042     y = 6.108 to 362.268       fe_ref<p>_*, fe_ret<p>_*
+north M5    330   y = 446.538   x = 36.396 to 229.884      sc_launch_*, sc_attr_*
+east  M4    9     x = 297.606   y = 368.700 to 436.284     ts_close_valid, ts_close_tile,
+                                                           ts_tile_credit
+south M5    145   y = 0.042     x = 1.788 to 229.788       gpu_clk, cfg_clk, gpu_rst_n,
+                                                           cfg_rst_n, reg_*, scan_*
+===== ===== ===== ============= ========================== ==================================
+
+On the west edge the reference pins of the four ports stand side by side,
+bit by bit, between y = 171.900 and 203.484 um, facing the channel between
+the bank rows.  The return buses lie below and above them, with bit i of
+ports 0 to 3 side by side.  North and south pins stay west of 0.78 of the
+base width less 1 um (x = 231.17 um), which keeps them out of the east-most
+12% of those edges in both revisions.  The layer and location of each pin
+are listed in `Pin plan <pins.rst>`_, which ``make pin-plan`` writes from T17's
+routed DEF.
+
+The supply pins VDD and VSS are the top's M9 straps, 1.6 um wide at a
+7.2 um pitch and alternating between the nets, 41 shapes of each net over
+the whole height of the base die.  The block routes signals on M1 to M7 and
+uses M8 and M9 for its supply grid.
+
+Reduced revision
+~~~~~~~~~~~~~~~~
+
+The change order takes a strip of 10% of the width off the east edge
+(Laitila-VAS requirements, section 4).  The reduced revision is 0.9 of the
+base width (267.88 um before it is snapped to the layout grid) and 446.580 um
+tall, so its height is about 1.67 times its width.  The partitions keep
+their databases and positions, and the top is placed and routed again from
+the same netlist.  The base's east reserve, 10% of the width and 4 um more,
+holds only top cells that may move, so the new east edge lies about 4 um
+east of banks 1 and 3.
+
+The west, north and south pins of the reduced revision are identical to the
+base's in layer, location and shape.  The nine ts_* pins stand on the new
+east edge, on M4 with the base's shape, in the base's order from south to
+north.  ``make compare-pins`` holds the two routed DEFs to these rules, and
+``make compare-partitions`` requires the reduced revision's partition views
+to equal the base's byte for byte (`Hand-off views <handoff.rst>`_, Revisions
+of the top).  The reduced revision has not been built.  Its pin table joins
+`Pin plan <pins.rst>`_ with ``make pin-plan PIN_PLAN_REVISIONS="base
+reduced"``, and its outline and figures will be given by its run record.
+
+Clocks
+------
+
+======= ===== ======== ======== ======== ======================================
+Pin     Edge  x (um)   func     shift    Domain
+======= ===== ======== ======== ======== ======================================
+gpu_clk south 149.196  1.176 ns 10 ns    all levels, except the register
+                                         port's cfg_clk side
+cfg_clk south 1.788    5.0 ns   10 ns    register port, cfg_clk side
+======= ===== ======== ======== ======== ======================================
+
+cfg_clk is asynchronous to gpu_clk.  Apart from the resets, only the
+register port crosses between them, by a four-phase handshake through
+two-stage synchronizers.
+
+The insertion delay from the gpu_clk pin to each flip-flop and SRAM clock
+pin is at most 600 ps at all corners, and the skew over all of them at most
+100 ps (Laitila-VAS requirements, section 3).  The top drives each
+partition's clock pin early by that partition's mean insertion, so that the
+registers of all levels meet one target latency.  The front end, the shader
+cores and the tile scheduler balance their clocks to the same latency,
+because the port budgets count from the block's mean register arrival.
+The plan budgets that latency at 550 ps at SS.  The delivered constraints
+name the register whose arrival lies nearest the mean as the reference pin
+of the port delays.
+
+On T17, the ECO's final balance at SS, on the ECO's extraction, put the mean
+arrival of the top's registers at 492.6 ps, of bank 2's at 490.7 ps and of
+vas_park's at 485.6 ps.  The flat measurement over all levels (``make
+measure``, arrival midway between early and late) gives the window of all
+sinks:
+
+====== ============= =========== ======= ===========
+Corner Earliest sink Latest sink Skew    Run
+====== ============= =========== ======= ===========
+SS     453.8 ps      517.2 ps    63.4 ps T17, flat
+TT     337.7 ps      383.9 ps    46.2 ps T17, flat
+FF     270.7 ps      307.3 ps    36.6 ps T17, flat
+====== ============= =========== ======= ===========
+
+The earliest sink at each corner is an attribute SRAM's clock pin, whose load
+comes from the macro's typical view, so the earliest arrivals and the skews
+are estimates.  The insertion delay of cfg_clk is not in the run records.
+The register port's budgets leave 2.965 ns of its 5.0 ns period inside the
+block.
+
+Port budgets
+------------
+
+The port budgets are the external delays of the requirements, counted from
+the mean register arrival of the port's clock.  They stand in
+``flow/sdc/vas_top.sdc`` and in the ``[[timing.port]]`` entries of
+``signoff/vas_top.limits.toml``, which hold the same figures for the func and
+shift modes.  Each port of the fe_*, sc_*, ts_* and reg_* interfaces goes
+to or from a register next to its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Ports
+     - Clock
+     - Input delay, max / min
+     - Output delay, max / min
+     - Left inside, func
+   * - fe_ref<p>_valid, fe_ref<p>_data, fe_ret<p>_ready
+     - gpu_clk
+     - 530 / 0 ps
+     -
+     - 611 ps
+   * - fe_ref<p>_ready, fe_ret<p>_valid, fe_ret<p>_data, fe_ret<p>_tag
+     - gpu_clk
+     -
+     - 470 / 0 ps
+     - 671 ps
+   * - sc_launch_ready, sc_attr_valid, sc_attr_data, sc_attr_tag,
+       sc_launch_valid, sc_launch_data, sc_attr_credit
+     - gpu_clk
+     - 640 / 0 ps
+     - 640 / 0 ps
+     - 501 ps
+   * - ts_close_valid, ts_close_tile, ts_tile_credit
+     - gpu_clk
+     - 590 / 0 ps
+     - 590 / 0 ps
+     - 551 ps
+   * - reg_*
+     - cfg_clk
+     - 2.0 / 0 ns
+     - 2.0 / 0 ns
+     - 2.965 ns
+   * - scan_en, scan_mode, scan_in[26:0], scan_out[26:0]
+     - gpu_clk
+     - 2.0 / 0 ns
+     - 2.0 / 0 ns
+     - 7.965 ns in shift
+   * - scan_in[27], scan_out[27]
+     - cfg_clk
+     - 2.0 / 0 ns
+     - 2.0 / 0 ns
+     - 7.965 ns in shift
+
+The figure left inside is the period less the external delay and the 35 ps
+of setup uncertainty.  In the shift mode both clocks run at 10 ns and the
+same external delays apply.  In the functional mode scan_in and scan_out
+carry no timed path, and scan_en and scan_mode are held at 0 by case
+analysis (1 in the shift mode).
+
+Each input is driven by a BUFx2_ASAP7_75t_L and each output loaded with
+4 fF, the clocks and resets included.  Setup uncertainty is 35 ps and hold
+uncertainty 8 ps, with 5% of on-chip variation on cells and wires and 10% on
+the SRAM macros.  Each reset pin has a maximum delay of one gpu_clk period
+to its synchronizer and no hold check, because it asserts asynchronously and
+is released through the synchronizer.  The launch's reserved bits
+``sc_launch_data[63:34]`` are driven low, and ``flow/sdc/vas_top_constants.sdc``
+holds them at 0 by case analysis.  Chip timing reads it after
+``flow/sdc/vas_top.sdc``, as sign-off does.  The delivered SDC of each mode
+contains both.
+
+========================================= ======================== ========================
+Timing of vas_top                         Value                    Run
+========================================= ======================== ========================
+setup WNS at SS, func and shift           +43.8 ps                 T17 sign-off
+hold WNS at SS, TT and FF, func and shift +34.5, +22.0, +12.8 ps   T17 sign-off
+setup WNS at SS, flat over all levels     +71.0 ps                 T17, ``make measure``,
+                                                                   a level at a time
+hold WNS at SS and FF, flat, func         +29.9, +10.9 ps          T17, levels' parasitics
+                                                                   joined
+========================================= ======================== ========================
+
+The flat setup figure was measured with the levels' parasitics read one at
+a time, which left out the top's wire on the nets that cross a
+partition's edge, and it has not been measured again with them joined.
+Paths through an SRAM are timed on its typical view with the wider derate,
+so their slack is an estimate.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and are released through
+separate two-stage synchronizers.  Only the synchronizers reset
+asynchronously, and the logic behind them resets synchronously, so gpu_clk
+must run while gpu_rst_n is low and cfg_clk while cfg_rst_n is low.  In the
+shift mode scan_mode takes both reset pins past their synchronizers.
+
+gpu_rst_n is the render slice's reset, and the front end, the shader cores
+and the tile scheduler are reset with the block.  The block's ready, valid
+and credit outputs are low from the third rising edge of gpu_clk after
+gpu_rst_n falls.  After gpu_rst_n rises, the gpu_clk logic has left reset by
+the fourth rising edge of gpu_clk (the fifth if the rise falls in the
+synchronizer's setup window).  A gpu_clk reset clears the cache, the pending
+tables, the park store, the tile table state, all queues and all counters.
+Transfers that were outstanding before it are void.  From the first cycle
+out of reset the block grants its initial credits, one per cycle.  Each
+neighbour must restart as follows.
+
+============== ==============================================================
+Neighbour      After gpu_rst_n
+============== ==============================================================
+front end      Offers references only while fe_ref<p>_ready is high, and
+               expects no return for a reference accepted before the reset.
+shader cores   Restart with no attribute credits.  They send a return only
+               against the 8 credits that sc_attr_credit grants after the
+               reset and the credits that follow, and send none for a launch
+               made before the reset.
+tile scheduler Restarts with no tile credits.  It issues tile slots in order
+               against the 128 credits that ts_tile_credit grants after the
+               reset, from slot 0, where the block's retire pointer restarts.
+register port  An access that meets a gpu_clk reset waits for reg_ack until
+master         the reset has ended and is then carried out, so a write can
+               take effect twice and a read returns the value after reset.
+============== ==============================================================
+
+Because the shader cores and the tile scheduler hold no credits until the
+block grants them, no transfer can reach logic that is still in reset,
+whatever the skew between the neighbours' reset synchronizers.
+
+A cfg_clk reset alone ends any register access in progress on the cfg_clk
+side.  reg_ack falls, and the gpu_clk side returns to idle without starting
+another access.  A write whose request had already reached the gpu_clk side
+may or may not have taken effect.  The cache keeps running, and a new access
+may start in the first cfg_clk cycle after cfg_rst_n is released.
+
+The four-state reset check (``make reset-check``, 973 checks of 12 control
+outputs) passes on T17's netlists.
+
+Scan
+----
+
+The block has 28 scan chains, chain n from scan_in[n] to scan_out[n].
+All flip-flops are on a chain except the synchronizers' first stages and the
+reset synchronizers.  A chain stays within one clock domain and one level and
+holds at most 2,500 flip-flops, and each partition's chains are connected
+one to one to the top's scan pins.
+
+======== ===================== ======= ==================================
+Chains   Level                 Clock   Flip-flops per chain, SLOTS 192
+======== ===================== ======= ==================================
+0 to 15  bank b takes 4b to    gpu_clk 1,444 to 1,445 (B2)
+         4b+3
+16 to 19 vas_park              gpu_clk 1,949 to 1,950 (P2)
+20 to 26 vas_top               gpu_clk 2,176 to 2,177 (T2 to T5)
+27       vas_top               cfg_clk 83 (T2 to T5)
+======== ===================== ======= ==================================
+
+The lengths are those that the placement records give
+(``runs/place_vas_bank.rst``, ``runs/place_vas_park.rst`` and
+``runs/place_vas_top.rst``).  They predate the return-path change, which
+changed the netlists of all levels, and the final layouts' lengths are not
+in the run records.  The shift test traces each chain in the final netlists
+and prints its length.  Its trace fails a chain over 2,500 flip-flops, a
+chain with flip-flops of two clocks and a scan flip-flop on no chain.  The
+scan flip-flop has an inverting output, so a chain may invert its data, and
+the trace counts each chain's inversions.
+
+For shifting, scan_en and scan_mode are both 1, and both clocks run at
+100 MHz.  scan_en is the shift enable and the test enable of the clock
+gates, and scan_mode takes the reset pins past their synchronizers.  Both are
+0 in the functional mode.  The scan shift test (``make scan-shift``) passes
+through all 28 chains on T17's netlists and compares 1,792 bits, a window of
+64 bits at each chain's output.
+
+Power
+-----
+
+The block's static drop is at most 3% of the supply on each rail.  The drops
+of the levels add, so the budget is shared out as 2.2% at the top and 0.8% in
+each partition.  Each partition is fed over its M6 straps, which the top's M9
+straps join by stacked vias.  The top's grid has M5 straps of 0.216 um at a
+10.8 um pitch over the top's rows, M8 straps of 1.6 um at 10.8 um and M9
+straps of 1.6 um at 7.2 um over the whole die (``flow/floorplan/grid_top.tcl``).
+
+The sign-off analysis feeds the grid from supply bumps on M9.  They are 16 um
+pads on a 43.2 um grid, with VDD and VSS alternating along rows and columns,
+so that the bumps of one rail are about 61 um apart.  The first VDD pad is
+centred at (29.34, 21.6) um, and each VSS pad stands 3.2 um west of its grid
+point.  A pad joins the M9 straps of its rail that lie wholly under it,
+three straps at four points each.  On the base die this gives 35 pads and 420
+feed points per rail (``scripts/bump_sources.py``, written into
+``signoff/vas_top.toml``).  The chip's bumps must match this pattern, or the
+drop must be analysed again on the chip's bumps.
+
+=========== ===== ================================ ==================
+Level       Share Static drop (estimate)           Run
+=========== ===== ================================ ==================
+vas_top     2.2%  1.82% of VDD, 2.05% of VSS       T17 sign-off
+vas_bank    0.8%  0.41% of VDD, 0.48% of VSS       B7 sign-off
+vas_park    0.8%  0.27%                            P8 sign-off
+total       3.0%  2.23% of VDD, 2.53% of VSS       sum of the above,
+                                                   top and bank
+=========== ===== ================================ ==================
+
+The drops rest on the configured SRAM power (3.0 mW for each 256x128,
+2.0 mW for each 256x64, 1.5 mW for the 128x64 and 0.6 mW for each 64x21), so
+they are estimates.
+
+========== ======================================== ==============
+Level      Power (estimate)                         Run
+========== ======================================== ==============
+vas_bank   34.96 mW                                 B7 sign-off
+vas_park   17.20 mW                                 P8 sign-off
+vas_top    191.74 mW, the whole block, with each    T17 sign-off
+           partition at its sign-off figure
+========== ======================================== ==============
+
+The power is sign-off's figure on the testbench's workload in the functional
+mode, and it rests on the same configured SRAM power.
+
+Delivered views
+---------------
+
+``make handoff`` writes the views of each unit (vas_bank, vas_park,
+vas_top-base and, once built, vas_top-reduced) from its final routed
+database.  The chip takes vas_top as a black box through its LEF, its
+Liberty and its black-box module.
+
+============================= ============================= ================
+File                          View                          Corners or modes
+============================= ============================= ================
+``vas_top.gds``               layout                        --
+``vas_top.lef``               abstract with pins and        --
+                              obstructions
+``vas_top_<corner>.lib``      timing model of the whole     SS, TT, FF
+                              block on its extracted wires
+``vas_top.v``, ``.pg.v``      netlist without and with      --
+                              supply pins
+``vas_top_<corner>.spef``     parasitics                    SS, TT, FF
+``vas_top_<mode>.sdc``        constraints, resolved to      func, shift
+                              plain SDC
+``vas_top.blackbox.v``        module with the ports only    --
+``manifest.sha256``           sha256 of the files above     --
+============================= ============================= ================
+
+SS is 0.63 V and 100 C.  Each view is written in a session of a single
+corner, on the layout's extraction.  The timing model of vas_top keeps
+no exception that names a ``-through`` or ``-to`` point, so the scan outputs
+that the functional mode leaves false and the crossings bounded by a maximum
+delay are timed in it as ordinary paths, which errs on the tight side.  The
+partitions' views have the same files under their names.  Each delivered
+SDC is checked to read in a plain timer session with no file of the project.
+
+The SRAMs have a typical view only, which the SS and FF sessions also read.
+The following therefore rest on that view and are estimates: the arcs of the
+timing models and the slack of paths through an SRAM, and the SRAM
+clock pins' loads in the insertion and skew figures.  The static drop and
+the power rest on the configured SRAM power.
+
+The views are written on the layout's extraction, which reads lighter than
+sign-off's.  On T17 the partitions' views read the paths from the banks into
+the top's landing registers at most 2.9 ps (FF) and 6.9 ps (SS) better for
+hold than flat timing does, inside the 8 ps hold margin of the ECO's
+repair.  TT was not compared.
+
+What is not signed off
+----------------------
+
+The design is not signed off.  vas_bank (B7) and vas_park (P8) pass sign-off.
+The base top (T17) does not, and the reduced revision has not been built.
+
+* electrical is open on T17 at all corners and in both modes.  The slew of
+  two of vas_park's attribute nets into bank 3 is over its limit,
+  ``u_bank3/attr_data[152]`` at 0.334 ns at SS against 0.306 and
+  ``u_bank3/attr_data[153]`` at 0.329 ns against 0.311
+  (``signoff/pending``).  Spaced M7 for those nets did not close its
+  detailed route (T18).
+* T17's second whole run failed crossings, constrained and drc on a crossing
+  entry and two pending rows under which nothing failed any more.  They are
+  removed, and crossings and constrained pass on T17 when run alone.  drc
+  has not been run again, and no whole run has been made on the
+  configuration as it stands.
+* T17's ECO started from T16c's routed database, whose placement and global
+  route are the same files as the committed scripts give.  The committed
+  scripts' route of that placement closed, but its ECO was stopped
+  before the GDS.  T17 was repaired with a 50 ps hold allowance on the
+  registers that the partitions alone feed, which the committed ECO no
+  longer applies.
+* ``make signoff`` has not ended with every step passed.
+* Six mutants that survive the bench are argued equivalent without a proof,
+  and the return match's port pointer (vas_top mutant 27) has no fairness
+  test.  No whole sign-off run has been made with the directed tests added
+  after the runs.
+* The bank-use goal holds at the workload's mix and up to one miss in 14
+  references of a bank.
+* The reduced revision has no layout, no sign-off run, no pin or partition
+  comparison and no views.  ``scripts/bump_sources.py`` holds the base die's
+  size, and its pads east of the reduced edge do not exist there, so the
+  reduced revision needs feed points for its die before its drop is judged.
+* The drop and power figures of all levels, and the timing of paths through
+  an SRAM, are estimates on the fakeram models.
+* ``make handoff`` has no run record for vas_top, and the comparison of the
+  hand-off views with flat timing is not built as a make target.
