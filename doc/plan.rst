@@ -674,10 +674,11 @@ partition's branch is judged by its pin's arrival plus the mean insertion of
 its registers, which its views give at each corner.  On T17, measured flat
 over every level by ``make measure``, the latest sink is at 517.2 ps at SS
 and the skew over all sinks is 63.4 ps at SS, 46.2 ps at TT and 36.6 ps at
-FF.  The paths from the banks' return registers into the top's landing
-registers read up to some 54 ps worse for hold flat than on the views, so
-the ECO's hold repair gives the registers that the partitions alone feed
-50 ps more hold uncertainty; flat hold is then +3.8 ps at FF.
+FF.  Flat timing joins the levels' parasitics, so each net that crosses a
+partition's edge is timed from its driver to its loads.  On T17 it reads the
+paths from the banks' return registers into the top's landing registers at
+most 2.9 ps (FF) and 6.9 ps (SS) worse for hold than the views do, inside the
+8 ps hold margin of the ECO's repair, which needs no allowance of its own.
 
 ============================================== ===============================
 Segment                                        Budget at SS, 0.63 V, 100 C
@@ -919,8 +920,8 @@ the longest chain takes about 22 us at 100 MHz.
 RTL freeze
 ----------
 
-The first synthesis and placement of every level have run (Area, Floorplan),
-and SLOTS is 256 (runs/slots.rst).
-
-RTL freeze: not declared.  The outline joins the locked limits as a goal on
-the die area at RTL freeze.
+The RTL is frozen at commit 6175783, with SLOTS at 192 (runs/slots.rst).  A
+later change needs a reason from a report, a review or a failing test, named
+in its commit.  At the freeze the base outline joined the locked limits as a
+goal on the die area, at most 133,000 um2, against T17's 297.648 x 446.580 um
+(132,924 um2).
