@@ -82,7 +82,9 @@ include tools/tools.mk
 -include tools/route.mk
 -include tools/sim.mk
 -include tools/handoff.mk
+-include tools/mutant_proofs.mk
 -include scripts/checks.mk
+-include scripts/mutant_checks.mk
 
 .PHONY: help synth synth-bank synth-park synth-top eq-bank lint model sim clean-synth rebuild \
   pin-plan compare-pins compare-pins-bad compare-plans compare-partitions compare-partitions-bad
@@ -93,6 +95,7 @@ help:
 	@echo "make lint           Verilator lint of all RTL"
 	@echo "make model          the protocol models (model/Makefile)"
 	@echo "make sim            the testbench (tb/run.sh)"
+	@echo "make mutant-proofs  equivalence and formal checks on the mutants that survive the testbench"
 	@echo "make clean-synth    remove the synthesis results"
 	@echo "make ci             the checks of every landing, with a summary in build/ci"
 	@echo "make layout-<level> a level through clock tree, route, GDS and views (layout-vas_top-final for the top)"
