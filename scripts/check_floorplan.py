@@ -8,6 +8,7 @@ import re
 import sys
 
 from plan_floorplan import read_lef_sizes
+from plan_reduced import reduced_width
 
 UTILIZATION = {"vas_bank": 52.0, "vas_park": 54.0}
 # the placed design sits below the target by what the clock tree and repair will add
@@ -55,9 +56,12 @@ class Design:
                 continue
             placed = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", match.group(3))
             layers = re.findall(r"\+ LAYER (\S+)", match.group(3))
+            shapes = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", match.group(3))
+            orient = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( -?\d+ -?\d+ \) (\w+)", match.group(3))
             use = re.search(r"\+ USE (\S+)", match.group(3))
             self.pins[match.group(1)] = {
                 "net": match.group(2), "layers": layers, "use": use.group(1) if use else "SIGNAL",
+                "shapes": sorted(shapes), "orient": orient.group(1) if orient else None,
                 "x": int(placed.group(1)) / self.units if placed else None,
                 "y": int(placed.group(2)) / self.units if placed else None}
         self.nets = {}
@@ -197,7 +201,7 @@ def core_box(design, sites):
             max(box[2] for box in boxes), max(box[3] for box in boxes))
 
 
-def pin_rule(level, name, width, height):
+def pin_rule(level, name, width, height, north_south=None):
     """Edge and stretch (lower, upper along the edge, um) where a pin may sit."""
     base = re.sub(r"\[\d+\]$", "", name)
     if level == "vas_bank":
@@ -218,9 +222,11 @@ def pin_rule(level, name, width, height):
         return "west", 0.0, height
     if base.startswith("ts_"):
         return "east", 0.0, height
+    # the reduced top keeps the base's north and south pins, within the base edge's share
+    limit = north_south if north_south is not None else NORTH_SOUTH_SHARE * width
     if base.startswith("sc_"):
-        return "north", 0.0, NORTH_SOUTH_SHARE * width
-    return "south", 0.0, NORTH_SOUTH_SHARE * width
+        return "north", 0.0, limit
+    return "south", 0.0, limit
 
 
 def edge_of(pin, width, height):
@@ -229,8 +235,9 @@ def edge_of(pin, width, height):
     return min(distances, key=distances.get)
 
 
-def pins(check, level, design):
+def pins(check, level, design, base=None):
     wrong = []
+    north_south = NORTH_SOUTH_SHARE * base.width if base else None
     east_twelve = []
     sides = collections.Counter()
     for name, pin in design.pins.items():
@@ -238,7 +245,7 @@ def pins(check, level, design):
             continue
         edge = edge_of(pin, design.width, design.height)
         sides[edge] += 1
-        wanted, low, high = pin_rule(level, name, design.width, design.height)
+        wanted, low, high = pin_rule(level, name, design.width, design.height, north_south)
         along = pin["y"] if edge in ("west", "east") else pin["x"]
         if edge != wanted or not low - 0.5 <= along <= high + 0.5:
             wrong.append(f"{name} {edge} {along:.1f}")
@@ -247,9 +254,12 @@ def pins(check, level, design):
     check.item("pin sides", not wrong,
                f"{dict(sides)}" + (f"; {len(wrong)} misplaced, first {wrong[:3]}" if wrong else ""))
     if level == "vas_top":
+        eastmost = max((pin["x"] for pin in design.pins.values() if pin["x"] is not None and pin["use"] not in
+                        ("POWER", "GROUND") and edge_of(pin, design.width, design.height) in ("north", "south")),
+                       default=0.0)
         check.item("pin keep-out", not east_twelve,
                    f"{len(east_twelve)} north or south pins in the east-most 12%" if east_twelve
-                   else f"north and south pins within the west {NORTH_SOUTH_SHARE:.0%}")
+                   else f"north and south pins within the west {eastmost / design.width:.1%}")
         returns = sorted((pin["y"], name) for name, pin in design.pins.items() if name.startswith("fe_ret"))
         groups = [returns[index:index + 4] for index in range(0, len(returns), 4)]
         broken = [group[0][1] for group in groups
@@ -263,7 +273,7 @@ def pins(check, level, design):
         check.item("clock pin", middle, f"gpu_clk at x = {clock['x']:.2f} of {design.width:.2f}" if clock else "none")
 
 
-def macros(check, level, design, sizes):
+def macros(check, level, design, sizes, base=None):
     blocks = [name for name, (master, location) in design.components.items()
               if sizes.get(master + ":class") == "BLOCK"]
     bad_orient = [f"{name} {design.components[name][1][2]}" for name in blocks
@@ -293,10 +303,13 @@ def macros(check, level, design, sizes):
 
     if level == "vas_top":
         partitions = {name: boxes[name] for name in blocks if design.components[name][0] in ("vas_bank", "vas_park")}
-        reserve = design.width - (RESERVE_SHARE * design.width + RESERVE_EXTRA)
-        intruders = [name for name, box in boxes.items() if box[2] > reserve + 1e-6]
-        check.item("east reserve", not intruders,
-                   f"no fixed block east of x = {reserve:.2f}" if not intruders else f"blocks in it: {intruders}")
+        if base:
+            reduced(check, design, base)
+        else:
+            reserve = design.width - (RESERVE_SHARE * design.width + RESERVE_EXTRA)
+            intruders = [name for name, box in boxes.items() if box[2] > reserve + 1e-6]
+            check.item("east reserve", not intruders,
+                       f"no fixed block east of x = {reserve:.2f}" if not intruders else f"blocks in it: {intruders}")
         gaps = []
         for a in partitions:
             for b in partitions:
@@ -314,6 +327,46 @@ def macros(check, level, design, sizes):
         check.item("channels", not wide and bool(gaps),
                    f"{len(gaps)} channels, widest {widest:.2f} um ({widths})"
                    + (f"; over {CHANNEL_LIMIT}: {wide}" if wide else ""))
+
+
+def reduced(check, design, base):
+    """The reduced top against the base: outline, partition places, and the pins that the change keeps."""
+    width = reduced_width(base.width)
+    same_height = abs(design.height - base.height) < 1e-6
+    check.item("reduced outline", abs(design.width - width) < 1e-6 and same_height,
+               f"{design.width:.3f} x {design.height:.3f} um, wanted {width:.3f} x {base.height:.3f} "
+               f"(base {base.width:.3f} wide), aspect {design.height / design.width:.3f}")
+
+    moved = []
+    for name, (master, location) in base.components.items():
+        if master in ("vas_bank", "vas_park"):
+            now = design.components.get(name)
+            if now is None or now[0] != master or now[1] is None or now[1][:3] != location[:3]:
+                moved.append(name)
+    check.item("partition places", not moved and any(master == "vas_bank" for master, _ in base.components.values()),
+               "every partition at its base origin and orientation" if not moved else f"moved or missing: {moved}")
+
+    signals = {name for name, pin in base.pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    now_signals = {name for name, pin in design.pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    changed = sorted(signals ^ now_signals)
+    east = sorted(name for name in signals if edge_of(base.pins[name], base.width, base.height) == "east")
+    for name in sorted(signals & now_signals):
+        old, new = base.pins[name], design.pins[name]
+        if name in east:
+            same = (edge_of(new, design.width, design.height) == "east" and new["layers"] == old["layers"]
+                    and new["shapes"] == old["shapes"] and abs(new["x"] - (old["x"] - base.width + design.width)) < 1e-6)
+        else:
+            same = all(new[key] == old[key] for key in ("layers", "shapes", "orient", "x", "y"))
+        if not same:
+            changed.append(name)
+    order = [name for _, name in sorted((design.pins[name]["y"], name) for name in east if name in design.pins)]
+    base_order = [name for _, name in sorted((base.pins[name]["y"], name) for name in east)]
+    if order != base_order:
+        changed.append("east pin order")
+    check.item("kept pins", not changed and bool(east),
+               f"{len(signals) - len(east)} west, north and south pins as in the base, {len(east)} east pins "
+               f"on the new edge in the base's order" if not changed
+               else f"{len(changed)} differ from the base, first {changed[:3]}")
 
 
 def overlap(a, b):
@@ -481,19 +534,24 @@ def main():
                         help="final holds utilization to the target within --tolerance")
     parser.add_argument("--tolerance", type=float, default=2.0, help="points either side of the final target")
     parser.add_argument("--pending", help="list to which each failed item is added, for a final database")
+    parser.add_argument("--base", help="the base top's DEF, which makes this the reduced top")
     args = parser.parse_args()
 
-    for path in [args.def_file] + args.lef + args.abstract + ([args.settings] if args.settings else []):
+    extra = ([args.settings] if args.settings else []) + ([args.base] if args.base else [])
+    for path in [args.def_file] + args.lef + args.abstract + extra:
         if not pathlib.Path(path).exists():
             sys.exit(f"FAIL  {path} is missing")
     sizes = read_lef_sizes(args.lef + args.abstract)
     design = Design(args.def_file)
+    base = Design(args.base) if args.base else None
+    if base and args.level != "vas_top":
+        sys.exit("FAIL  --base serves the top alone")
     check = Check([name.strip() for name in args.only.split(",")] if args.only else None)
     band = UTILIZATION_BAND if args.stage == "place" else (-args.tolerance, args.tolerance)
     print(f"{args.level}: {args.def_file}")
     utilization(check, args.level, design, sizes, args.lef, band)
-    pins(check, args.level, design)
-    macros(check, args.level, design, sizes)
+    pins(check, args.level, design, base)
+    macros(check, args.level, design, sizes, base)
     if check.only is None or "scan chains" in check.only or "scan enable tree" in check.only:
         chains(check, args.level, design)
     port_buffers(check, args.level, design, sizes)

@@ -182,3 +182,25 @@ measure-bad-timing: $(foreach level,$(LEVELS),$(call measure_spef,$(level),SS))
 	  > $(MEASURE_BAD_DIR)/timing/flat.log 2>&1
 	@$(call measure_expect,python3 -B scripts/measure_timing.py --clocks $(if $(filter 1,$(MEASURE_TREE)),propagated,ideal) \
 	  --report SS func $(MEASURE_BAD_DIR)/timing/timing_SS_func.rpt,$(MEASURE_BAD_DIR)/timing.log,"parasitics func SS" "setup func SS")
+
+# The reduced top's floorplan and scan targets, with its outline, partition places and pins held
+# against the base's placement, and the same check on a faulty copy, which must fail.
+REDUCED_CHECK_ARGS = --lef $(LAYOUT_CELL_LEFS) --abstract $(VIEW_LEF_vas_bank) $(VIEW_LEF_vas_park) \
+  --settings flow/layout/groute.tcl --base $(LAYOUT_DIR_vas_top)/place.def
+REDUCED_BAD_FAULTS := "pin sides" "pin keep-out" "macro orientation" "scan chains" "kept pins"
+
+check-floorplan-reduced:
+	$(MAKE) --no-print-directory place-vas_top-final TOP_REVISION=base
+	$(MAKE) --no-print-directory place-vas_top-final TOP_REVISION=reduced
+	python3 scripts/check_floorplan.py --level vas_top --def $(REDUCED_DIR)/place.def $(REDUCED_CHECK_ARGS)
+
+check-floorplan-reduced-bad: check-floorplan-reduced
+	mkdir -p $(BAD_DIR)
+	python3 tests/cases/bad_floorplan.py --level vas_top --def $(REDUCED_DIR)/place.def --out $(BAD_DIR)/vas_top_reduced.def
+	{ ! python3 scripts/check_floorplan.py --level vas_top --def $(BAD_DIR)/vas_top_reduced.def $(REDUCED_CHECK_ARGS) \
+	    > $(BAD_DIR)/vas_top_reduced.log; }
+	for fault in $(REDUCED_BAD_FAULTS); do grep -q "^FAIL  $$fault" $(BAD_DIR)/vas_top_reduced.log \
+	  || { echo "reduced vas_top: the check missed '$$fault'"; exit 1; }; done
+	grep '^FAIL' $(BAD_DIR)/vas_top_reduced.log
+
+.PHONY: check-floorplan-reduced check-floorplan-reduced-bad
