@@ -80,6 +80,7 @@ HANDOFF_FLAT_TIMING ?= $(BUILD)/checks/final
 include tools/tools.mk
 -include tools/layout.mk
 -include tools/route.mk
+-include tools/revision.mk
 -include tools/sim.mk
 -include tools/handoff.mk
 -include tools/mutant_proofs.mk
@@ -99,6 +100,8 @@ help:
 	@echo "make clean-synth    remove the synthesis results"
 	@echo "make ci             the checks of every landing, with a summary in build/ci"
 	@echo "make layout-<level> a level through clock tree, route, GDS and views (layout-vas_top-final for the top)"
+	@echo "make layout-vas_top-final TOP_REVISION=reduced"
+	@echo "                    the reduced top, in build/vas_top/reduced, on the same netlist and partition views"
 	@echo "make measure        the project's own measurements of the routed levels"
 	@echo "make signoff        every level to GDS, the sign-off runs and the own checks, with a summary in build/signoff"
 	@echo "make handoff        the hand-off views of every level in build/handoff (handoff-<level>, handoff-vas_top-<revision>)"
@@ -203,13 +206,16 @@ ci-floorplan-bad: ci-place
 	    || { echo "the check missed '$$fault'"; exit 1; }; done && \
 	  grep '^FAIL' $(CI_BAD_DIR)/vas_bank.log)
 
-# the top's bump feed points against their generator, and the check on a copy with one point moved
+# Both top revisions' bump feed points against their generator, and the check on a copy with one
+# point moved and on the reduced table read as the base's.
 ci-bumps:
-	$(call ci_step,bumps,python3 scripts/bump_sources.py signoff/vas_top.toml --check && \
+	$(call ci_step,bumps,python3 scripts/bump_sources.py signoff/vas_top-base.toml --check && \
+	  python3 scripts/bump_sources.py signoff/vas_top-reduced.toml --revision reduced --check && \
 	  mkdir -p $(CI_DIR)/bad_bumps && \
-	  sed '0$(comma)/\["M9"$(comma) /s//["M9"$(comma) 1/' signoff/vas_top.toml > $(CI_DIR)/bad_bumps/vas_top.toml && \
-	  ! cmp -s signoff/vas_top.toml $(CI_DIR)/bad_bumps/vas_top.toml && \
-	  { ! python3 scripts/bump_sources.py $(CI_DIR)/bad_bumps/vas_top.toml --check; })
+	  sed '0$(comma)/\["M9"$(comma) /s//["M9"$(comma) 1/' signoff/vas_top-base.toml > $(CI_DIR)/bad_bumps/vas_top-base.toml && \
+	  ! cmp -s signoff/vas_top-base.toml $(CI_DIR)/bad_bumps/vas_top-base.toml && \
+	  { ! python3 scripts/bump_sources.py $(CI_DIR)/bad_bumps/vas_top-base.toml --check; } && \
+	  { ! python3 scripts/bump_sources.py signoff/vas_top-reduced.toml --check; })
 
 # early sign-off: the bank on its placed DEF, the others on their netlists
 ci-synthesis:
@@ -226,15 +232,19 @@ ci-early-vas_park ci-early-vas_top: ci-early-%: ci-synthesis
 # Sign-off of every level, outside CI.  The partitions are laid out side by side; then the top
 # is laid out on their routed views while their sign-off runs go on, each with 4 threads; the top's
 # own run (10 jobs) waits for theirs, since its levels check reads them, and the project's
-# checks follow the top's layout.  Every step that can run runs (make -k): a step whose
-# prerequisite failed is listed as not run.  The summary in build/signoff lists each result, and
-# each sign-off run adds its figures to runs/signoff.csv.
+# checks follow the top's layout.  The reduced top is laid out after the base, so that no more than
+# four runs share the cores, and signed off after it, since two top runs at once would take more
+# memory than the machine has and its frozen check reads the base's final layout.  Every step that
+# can run runs (make -k): a step whose prerequisite failed is listed as not run.  The summary in
+# build/signoff lists each result, and each sign-off run adds its figures to runs/signoff.csv.
 SIGNOFF_DIR := $(BUILD)/signoff
-SIGNOFF_STEPS := layout-vas_bank layout-vas_park layout-vas_top signoff-vas_bank signoff-vas_park signoff-vas_top \
-  measure scan-shift reset-check
+SIGNOFF_STEPS := layout-vas_bank layout-vas_park layout-vas_top layout-vas_top-reduced \
+  signoff-vas_bank signoff-vas_park signoff-vas_top signoff-vas_top-reduced measure scan-shift reset-check
 SIGNOFF_TARGET_layout-vas_top := layout-vas_top-final
+SIGNOFF_TARGET_layout-vas_top-reduced := layout-vas_top-final TOP_REVISION=reduced
 
-.PHONY: signoff signoff-steps signoff-vas_bank signoff-vas_park signoff-vas_top $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+.PHONY: signoff signoff-steps signoff-vas_bank signoff-vas_park signoff-vas_top signoff-vas_top-reduced \
+  $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
@@ -253,6 +263,8 @@ signoff-step-signoff-vas_bank: signoff-step-layout-vas_bank
 signoff-step-signoff-vas_park: signoff-step-layout-vas_park
 signoff-step-layout-vas_top: signoff-step-layout-vas_bank signoff-step-layout-vas_park
 signoff-step-signoff-vas_top: signoff-step-layout-vas_top signoff-step-signoff-vas_bank signoff-step-signoff-vas_park
+signoff-step-layout-vas_top-reduced: signoff-step-layout-vas_top
+signoff-step-signoff-vas_top-reduced: signoff-step-layout-vas_top-reduced signoff-step-signoff-vas_top
 signoff-step-measure signoff-step-scan-shift signoff-step-reset-check: signoff-step-layout-vas_top
 
 $(addprefix signoff-step-,$(SIGNOFF_STEPS)): signoff-step-%:
@@ -266,6 +278,9 @@ signoff-vas_bank signoff-vas_park: signoff-%:
 
 signoff-vas_top:
 	signoff run signoff/vas_top.toml --record --out $(SIGNOFF_DIR)/vas_top-base -j 10
+
+signoff-vas_top-reduced:
+	signoff run signoff/vas_top.toml -D variant=reduced --record --out $(SIGNOFF_DIR)/vas_top-reduced -j 10
 
 # Pin plan of the routed levels, written to doc/pins.rst, which is committed.  The top's revisions
 # in PIN_PLAN_REVISIONS get a table each, and PIN_PLAN_RUN names the run in the text.
