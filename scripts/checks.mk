@@ -54,8 +54,11 @@ measure-channels:
 
 MEASURE_PIN_ITEMS_vas_bank := pin sides,clock pin
 MEASURE_PIN_ITEMS_vas_park := pin sides
-MEASURE_PIN_ITEMS_vas_top := pin sides,pin keep-out
-MEASURE_PIN_ARGS_vas_top := --abstract $(MEASURE_ABSTRACTS)
+# The reduced top (MEASURE_LAYOUT_vas_top=build/vas_top/reduced/layout) is held to the base's
+# database of the same stage, and its kept pins are judged too.
+MEASURE_BASE_DEF_vas_top ?= $(if $(filter $(REDUCED_DIR),$(MEASURE_LAYOUT_vas_top)),$(BUILD)/vas_top/layout/$(MEASURE_STAGE).def)
+MEASURE_PIN_ITEMS_vas_top := pin sides,pin keep-out$(if $(MEASURE_BASE_DEF_vas_top),$(comma)kept pins)
+MEASURE_PIN_ARGS_vas_top := --abstract $(MEASURE_ABSTRACTS) $(if $(MEASURE_BASE_DEF_vas_top),--base $(MEASURE_BASE_DEF_vas_top))
 
 measure-pins:
 	status=0; $(foreach level,$(LEVELS),python3 -B scripts/check_floorplan.py --level $(level) \
