@@ -55,6 +55,7 @@ T17   vas_top  192   ECO           +54.5      0          +13.7    0        0    
 T18a  vas_top  192   ECO, stopped  n/a        n/a        n/a      0        11       297.648 x 446.580  n/a   route_vas_top.rst
 T18b  vas_top  192   ECO, stopped  n/a        n/a        n/a      0        17       297.648 x 446.580  n/a   route_vas_top.rst
 T18c  vas_top  192   ECO, stopped  n/a        n/a        n/a      0        5        297.648 x 446.580  n/a   route_vas_top.rst
+R1    vas_top  192   detailed      +17.4 (GR) 0          +4.7     8        14       267.840 x 446.580  76.6% route_vas_top_reduced.rst
 ===== ======== ===== ============= ========== ========== ======== ======== ======== ================== ===== ======================
 
 The WNS and TNS of runs T-A to T-D are the figures that ``place_vas_top.rst``
@@ -122,3 +123,8 @@ T18a to T18c are ECOs from T17's routed database that gave the slow
 attribute nets spaced M7; none closed its detailed route, so they have no
 timing of their own, and their DRC count is the router's last
 (``route_vas_top.rst``).
+
+R1 is the reduced revision of the change order, on the base's netlist and the
+partitions B7 and P8 (``route_vas_top_reduced.rst``).  Its WNS and hold are
+the route stage's global route after the tree, and its utilization is after
+the tree.  Its detailed route stopped with 14 markers in the west strip.

@@ -1,0 +1,198 @@
+vas_top reduced revision
+========================
+
+The change order takes a strip of a tenth of the base outline's width off
+the east edge, for the neighbouring tile buffer.  The reduced top (run R1) is
+built from the base's synthesized netlist (synthesis stamp ``c0e93597``) on
+the routed views of the final partitions B7 and P8 (views stamps
+``de4f7e6a`` and ``dab10dd7``), by ``make layout-vas_top-final
+TOP_REVISION=reduced`` at commit ``6c7e50e`` with ``scripts/plan_reduced.py``
+and ``tools/revision.mk`` as committed after it (floorplan stamp
+``a8d8c18b``, placement ``d7b94618``, clock tree ``a780a2c2``), in
+``build/vas_top/reduced/layout``, with 4 threads.  The base that it is
+compared with is the same commit's build of the base top (placement stamp
+``c0a8c0f8``, final stamp ``70c68e32``).
+
+Outline and plan
+----------------
+
+``scripts/plan_reduced.py`` takes the base plan, which the floorplan stage
+computes again with the base's own script and inputs, and changes only what
+the change order moves.  The width is the base's 297.648 um less a tenth,
+snapped down to the floorplan's grid of four sites (0.216 um).
+
+================================ ====================== ======================
+Figure                           Base                   Reduced
+================================ ====================== ======================
+die                              297.648 x 446.580 um   267.840 x 446.580 um
+aspect (height over width)       1.500                  1.667
+core                             296.568 x 445.500 um   266.760 x 445.500 um
+die area                         132,923 um2            119,612 um2
+east reserve                     x = 263.88 um to edge  none
+coordinator region               231.55 to 263.88 um    231.55 to 267.84 um
+tile table memory (MY)           x = 233.55 um          x = 233.55 um
+bank origins (x, y)              34.560 and 154.944,    the same
+                                 23.616 and 193.536
+vas_park origin                  (34.560, 363.456)      the same
+channels                         11.52 to 11.70 um      the same
+west, north and south pins       1,887                  the same places
+ts_* pins                        x = 297.648 um         x = 267.840 um
+supply pads (16 um)              70                     60
+================================ ====================== ======================
+
+The new edge lies 3.96 um inside the base's east reserve and 4.03 um east of
+banks 1 and 3, so no partition and no part of the coordinator region stood in
+the removed strip.  What stood there was the reserve's taps and 20 of the
+top's cells, the east column of supply pads, the east ends of the grid's
+straps and the nine ts_* pins.  The coordinator region now runs to the new
+edge and is 4 um wider than before.  The tile table memory keeps its place,
+2 um east of vas_park and 17.6 um inside the new edge, with its pins toward
+the ts_* pins, which keep their heights (368.7 to 436.3 um) and order.  The
+grid is drawn by the base's script over the new core, and the pads follow
+the base's rules (``scripts/bump_sources.py --revision reduced``), one column
+fewer.  The north and south pins reach x = 229.9 um, 85.8% of the new width,
+outside the east-most 12%.
+
+Placement
+---------
+
+================================ ============ ============
+Figure (SS, functional mode)     Base         Reduced
+================================ ============ ============
+placement setup WNS              +79.8 ps     +63.2 ps
+placement hold WNS               +24.8 ps     +12.8 ps
+standard cell area               9,716 um2    9,662 um2
+utilization (partitions counted) 68.6%        76.2%
+cells                            61,971       60,832
+SLVT share of the top's cells    5.9%         6.3%
+scan chains 20 to 27             2,167 to     the same
+                                 2,168, 83
+================================ ============ ============
+
+Of the top's 39,895 cells (taps left out), the placement puts 36,226 in the
+west strip (33,977 in the base), 2,039 in the coordinator region, 1,496 in
+the south strip and 98 in the channels.  The floorplan check on the placed
+reduced top, with the base's placement as its reference::
+
+  PASS  pin keep-out           north and south pins within the west 85.8%
+  PASS  reduced outline        267.840 x 446.580 um, wanted 267.840 x 446.580 (base 297.648 wide), aspect 1.667
+  PASS  partition places       every partition at its base origin and orientation
+  PASS  kept pins              1887 west, north and south pins as in the base, 9 east pins on the new edge in the base's order
+  PASS  channels               6 channels, widest 11.70 um (u_bank0|u_bank1 11.52, u_bank0|u_bank2 11.70, u_bank0|u_park 11.70, u_bank1|u_bank3 11.70, u_bank1|u_park 11.70, u_bank2|u_bank3 11.52)
+  PASS  scan chains            8 chains, longest 2168, 15256 flops, 6 plain flops kept out
+  17 passed, 0 failed
+
+The pin comparison of the two revisions (``make compare-pins``, on the two
+placements, and ``make compare-plans``) passes as well::
+
+  PASS  west pins        1412 of 1412 identical
+  PASS  north pins       330 of 330 identical
+  PASS  south pins       145 of 145 identical
+  PASS  east edge        9 pins, 0 faults
+  PASS  east order       south to north, by y
+
+.. image:: place_vas_top_reduced.png
+
+Global route
+------------
+
+The global route of the placement (``make groute-vas_top-final
+TOP_REVISION=reduced``, ideal clocks) ends with setup +38.9 ps and hold
++18.6 ps.  The same script on the base's placement, run by hand for this
+comparison, gave +84.1 ps and +30.0 ps.
+
+================================ ============ ============
+Figure (global route stage)      Base         Reduced
+================================ ============ ============
+setup WNS                        +84.1 ps     +38.9 ps
+hold WNS (ideal clocks)          +30.0 ps     +18.6 ps
+central channel                  45.2%        42.3%
+middle channel                   42.7%        47.3%
+upper channel                    42.2%        35.2%
+west strip                       76.7%        80.1%
+gcells over capacity in the map  1,703        2,676
+================================ ============ ============
+
+The reduced report::
+
+  region                    wires tracks    use       at  overflow  gcells
+  central channel             312    737  42.3% y= 180.6         -       -
+  middle channel              354    749  47.3% x= 142.6         -       -
+  upper channel               264    749  35.2% x= 143.6         -       -
+  west strip                 1775   2217  80.1% y= 172.0         -       -
+  M7 over banks 0 and 2       394   1701  23.2% y= 192.6         -       -
+  M7 over banks 1 and 3       399   1701  23.5% y= 349.6         -       -
+  router overflow 191, congested gcell edges not reported, gcells over capacity in the map 2676 (gcell 0.57 um)
+
+Clock tree and route
+--------------------
+
+The clock tree met setup (+5.8 ps at SS, against +27.0 ps in the base) and
+hold (+12.0 ps at FF, as in the base), with gpu_clk's latency at SS from
+487.2 to 525.3 ps (mean 497.4 ps, spread 38.2 ps; the base 511.0 to 547.3
+ps).  The route stage's global route, after the tree, closed with 8 gcell
+edges short of tracks (the base's 23), setup +17.4 ps and hold +4.7 ps.
+
+The detailed route did not close.  Its first call came down from 25,577
+markers to 24 in 72 minutes, the second (9 minutes) and third (6.5 minutes)
+to 16, and the router's own pass left 14, so the stage stopped after 89
+minutes::
+
+  detailed route, call 1: 24 violations left
+  detailed route, call 2: 16 violations left
+  detailed route, call 3: 16 violations left
+  detailed route, mended: 14 violations left
+  Error: route.tcl, 54 detailed route left 14 violations: build/vas_top/reduced/layout/route.drc.rpt
+
+All 14 are shorts (7 on M7, 5 on M5, 2 on M3) in the west strip at the
+middle channel's west mouth, between x = 23.9 and 34.4 um and y = 177.2 and
+181.8 um, where the base's global route has its tightest area too.  The
+reduced placement holds 2,249 more of the top's cells in the west strip
+than the base (36,226 against 33,977) and 2,230 fewer in the south strip
+(1,496 against 3,726), although the strip's outline is the same, and its
+global route finds 57% more gcells over capacity.  The base's route closed
+in its first call.  The cells that the removed strip held are not the cause
+(20 of them), so the next attempt should start the top's cells where the
+base placed them, or cap the density in the strip by the middle channel,
+and route again.
+
+Sign-off configuration
+----------------------
+
+The reduced top is signed off as ``vas_top-reduced``, the variant reduced of
+``signoff/vas_top.toml`` under the same locked limits, with the files, the
+bump feed points and a [frozen] table in ``signoff/vas_top-reduced.toml``.
+The frozen table starts from the base's final DEF and keeps the ports, the
+pins with their shapes and the pins' edges and order, with the ts_* pins
+excepted.  ``signoff run --only frozen`` on the reduced placement against
+the base's final DEF::
+
+  PASS  frozen       4 of 4 items passed, 271 s
+          pass ports: 0 changes
+          pass pins: 0 changes
+          pass pin_order: 0 changes
+          pass listed: 0 frozen.except names that match no change
+          note: pins: frozen.except allows 9 changes
+
+The early run of the reduced configuration on the placement (``signoff run
+signoff/vas_top.toml -D variant=reduced --early``) passes its taps, SDC,
+constrained endpoints and exceptions (SIGNOFF PARTIAL, 4 passed), so the
+short rows between banks 1 and 3 and the new edge raise no tap fault.
+
+The frozen table leaves out ``logic``: with it the same run failed on
+15,204 registers whose cells or inputs differ from the base's, because the
+top's repair and its scan chains, stitched by place, are made again.  The
+netlist is held to the base's by the equivalence check with the same
+synthesized netlist instead.  The run on the final DEF, and the whole
+sign-off run, wait for a routed reduced top.
+
+Not run
+-------
+
+The ECO, the GDS, the partitions' byte comparison on a final build, the
+sign-off run of ``vas_top-reduced`` and the project's flat checks (``make
+measure`` with ``MEASURE_LAYOUT_vas_top=build/vas_top/reduced/layout``) were
+not run, since the route stopped.  The supply drop of the reduced grid with
+its 60 pads is unmeasured.  The main branch now gives the top's layout 8
+threads and places the partitions' output buffers at their pins, so a
+rebuild there gets new keys and new partition views.
