@@ -564,8 +564,8 @@ Pins
 ~~~~
 
 North and south pins stay west of 0.78 of the base width less 1 um
-(x = 229.1 um), which keeps them out of the east-most 12% of both outlines
-(0.88 x 265.55 = 233.7 um in the reduced one).  gpu_clk enters below the
+(x = 231.2 um), which keeps them out of the east-most 12% of both outlines
+(0.88 x 267.84 = 235.7 um in the reduced one).  gpu_clk enters below the
 central channel (x = 148.6 um), with the register port's pins west of it and
 the scan pins east of it.  On the west edge the reference pins face the
 middle channel, and the return pins are spread below and above them.  Bit i of
@@ -575,16 +575,24 @@ edge beside the coordinator region.
 Reduced revision
 ~~~~~~~~~~~~~~~~
 
-The reduced revision removes 10% of the width (29.51 um) from the east edge
-and is 265.55 x 442.80 um (height 1.67 times the width).  The new edge lies
-4 um inside the east reserve and 4.05 um east of banks 1 and 3, and the
-coordinator region keeps its full width.  The partitions keep their databases
-and positions.  The east reserve held only top cells that may move, so the top
-is re-placed and re-routed from the same netlist.  West, north and south pins
-keep their shapes and layers, and the ts_* pins move onto the new edge in the
-same order.  It is signed off as variant reduced under the same limits, with a
-frozen table against the base database and a pin comparison.  The reduced
-revision has not been built.
+The reduced revision removes 10% of the width from the east edge: the base
+width less a tenth, snapped down to four sites, gives 267.84 x 446.58 um
+(height 1.67 times the width), 29.81 um narrower than the base.  The new edge
+lies 3.96 um inside the base's east reserve and 4.03 um east of banks 1 and
+3.  No east reserve is left, and the coordinator region runs to the new edge
+(36.29 um wide).  The tile table memory keeps its place 2 um east of
+vas_park, 17.6 um inside the new edge.  The partitions keep their databases
+and origins, so the channels are the base's.  The east reserve held only top
+cells that may move, so the top is re-placed and re-routed from the same
+netlist.  West, north and south pins keep their shapes, layers and places,
+and the ts_* pins move onto the new edge in the same order and at the same
+heights.  The supply bumps follow the base's rules, with one column of pads
+fewer.  The reduced plan is derived from the base plan
+(``scripts/plan_reduced.py``), and the revision is built with ``make
+layout-vas_top-final TOP_REVISION=reduced``.  It is signed off as variant
+reduced under the same limits, with a frozen table against the base's final
+database, and the floorplan check compares its pins, outline and partition
+places with the base's placement (``runs/route_vas_top_reduced.rst``).
 
 Routing
 -------
