@@ -461,6 +461,43 @@ misses stay open.  A fix needs either room at that corner in the placement,
 or the spacing given before the top's first detailed route rather than in
 the ECO, or vas_park's output buffers at their pins.
 
+T19: one make signoff from a clean clone
+----------------------------------------
+
+T19 is the top of ``make signoff`` on a clean clone of commit 799af00 with
+build/ empty: the partitions with every output buffer at its pin (B8, P9,
+``route_vas_park.rst``), the ECO without its hold allowance, and eight
+threads for the top.  Synthesis and both partition layouts took 4 minutes
+each, and both partitions passed sign-off (47 and 44 minutes, 4 jobs each,
+beside the top's layout).  The top's layout step failed after 5,433 s::
+
+  detailed route, call 1: 14 violations left
+  detailed route, call 2: 7 violations left
+  detailed route, call 3: 7 violations left
+  detailed route, mended: 7 violations left
+  Error: route.tcl, 54 detailed route left 7 violations
+
+The first call fell to 40 markers in its eleventh iteration (about 25
+minutes) and then swung between 7 and 265 for another 55 minutes.  Its last
+85 markers all lay in one square, x 25 to 35 um and y 175 to 185 um, and
+the seven that remained were M7 and M5 shorts at x 32 um, y 178 to 181 um.
+That is where the middle channel opens into the west strip at bank 2's
+north-west corner: the channel's buses turn into the strip there, bank 2's
+west pins leave below them, and the cells of the strip stand up to the
+bank's 2 um halo.  T17's route, every T18 ECO and the reduced top's route
+(R1, ``route_vas_top_reduced.rst``) stopped in the same square.  The route
+stage wrote no database, so no ECO could take the markers on.
+
+The hold repair put 2,399 buffers in after the tree and 6,873 in the route
+stage, 6,585 of them at the global route (T17: 4,980 there), at a setup WNS of +46.8 ps and a
+hold WNS of -9.5 ps at the global route, with 72,998 cells at 69.4%.
+
+The top's floorplan now keeps the strip free of cells beside that corner,
+from 8 um to 2.3 um west of the bank and from 10 um below the middle channel
+to its top edge (``flow/floorplan/vas_top.tcl``).  The screen ends short of
+the end caps that close the rows at the halo; the first try, up to the
+halo, put 53 end caps and taps under it and failed the placement check.
+
 The partitions' views against flat timing
 -----------------------------------------
 

@@ -1,32 +1,32 @@
 name,figure,value
 vas_bank,bench_bank_cycle_use_pct,99.93
 vas_bank,bench_hit_latency_cycles,7
-vas_bank,cell_area_um2,5672.99
+vas_bank,cell_area_um2,5679.78
 vas_bank,core_area_um2,17165.7
 vas_bank,die_area_um2,17224.5
 vas_bank,excepted_endpoints,0
 vas_bank,exceptions,1
-vas_bank,hold_slack_ns,0.007136
+vas_bank,hold_slack_ns,0.005829
 vas_bank,period_ns,1.176
-vas_bank,power_mw,34.9622
-vas_bank,setup_slack_ns,0.018696
+vas_bank,power_mw,34.9292
+vas_bank,setup_slack_ns,0.023272
 vas_bank,synth_cells,28768
-vas_bank,timed_endpoints,35242
-vas_bank,wire_length_um,305918
+vas_bank,timed_endpoints,35244
+vas_bank,wire_length_um,306758
 vas_park,bench_bank_cycle_use_pct,99.93
 vas_park,bench_hit_latency_cycles,7
-vas_park,cell_area_um2,4852.57
+vas_park,cell_area_um2,4861.28
 vas_park,core_area_um2,11541.8
 vas_park,die_area_um2,11648.1
 vas_park,excepted_endpoints,0
 vas_park,exceptions,1
-vas_park,hold_slack_ns,0.009202
+vas_park,hold_slack_ns,0.011335
 vas_park,period_ns,1.176
-vas_park,power_mw,17.2027
-vas_park,setup_slack_ns,0.04554
+vas_park,power_mw,17.2479
+vas_park,setup_slack_ns,0.022171
 vas_park,synth_cells,20631
 vas_park,timed_endpoints,33392
-vas_park,wire_length_um,245402
+vas_park,wire_length_um,246975
 vas_top-base,bench_bank_cycle_use_pct,99.93
 vas_top-base,bench_hit_latency_cycles,7
 vas_top-base,cell_area_um2,10778.2

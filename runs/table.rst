@@ -56,6 +56,9 @@ T18a  vas_top  192   ECO, stopped  n/a        n/a        n/a      0        11   
 T18b  vas_top  192   ECO, stopped  n/a        n/a        n/a      0        17       297.648 x 446.580  n/a   route_vas_top.rst
 T18c  vas_top  192   ECO, stopped  n/a        n/a        n/a      0        5        297.648 x 446.580  n/a   route_vas_top.rst
 R1    vas_top  192   detailed      +17.4 (GR) 0          +4.7     8        14       267.840 x 446.580  76.6% route_vas_top_reduced.rst
+B8    vas_bank 192   route         +23.3      0          +5.8     0        0        108.864 x 158.220  51.4% route_vas_bank.rst
+P9    vas_park 192   route         +22.2      0          +11.3    0        0        196.992 x 59.130   54.7% route_vas_park.rst
+T19   vas_top  192   detailed      +46.8 (GR) 0          -9.5     0        7        297.648 x 446.580  69.4% route_vas_top.rst
 ===== ======== ===== ============= ========== ========== ======== ======== ======== ================== ===== ======================
 
 The WNS and TNS of runs T-A to T-D are the figures that ``place_vas_top.rst``
@@ -128,3 +131,10 @@ R1 is the reduced revision of the change order, on the base's netlist and the
 partitions B7 and P8 (``route_vas_top_reduced.rst``).  Its WNS and hold are
 the route stage's global route after the tree, and its utilization is after
 the tree.  Its detailed route stopped with 14 markers in the west strip.
+
+B8 and P9 are the partitions with every output port's buffer at its pin,
+and T19 the top on them, all three from one ``make signoff`` on a clean
+clone of commit 799af00.  The timing of B8 and P9 is sign-off's (both pass).
+T19's is its global route's; its detailed route stopped after three calls
+and the router's own pass with seven markers at bank 2's north-west corner
+(``route_vas_top.rst``), so it has no ECO, GDS or sign-off run.
