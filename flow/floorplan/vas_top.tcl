@@ -78,36 +78,6 @@ foreach net [$block getNets] {
 set_dont_touch [get_nets $partition_nets]
 puts "partition nets without buffers: [llength $partition_nets]"
 
-# Every detailed route of the top from T16 on left its last markers in one 10 um square, where
-# the middle channel opens into the west strip at bank 2's north-west corner: the channel's
-# buses turn there into the strip, bank 2's west pins leave under them, and the placement
-# filled 76% of the rows.  The strip keeps no cells beside that corner, from 10 um below the
-# channel up to the channel's top edge.
-set dbu [$block getDbUnitsPerMicron]
-set lower_west {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "vas_bank"} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {$lower_west eq "" || [$box yMin] < [[$lower_west getBBox] yMin]
-      || ([$box yMin] == [[$lower_west getBBox] yMin] && [$box xMin] < [[$lower_west getBBox] xMin])} {
-    set lower_west $inst
-  }
-}
-set corner [$lower_west getBBox]
-set channel_top {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] getName] eq "vas_bank" && [$box xMin] == [$corner xMin] && [$box yMin] > [$corner yMax]} {
-    set channel_top [$box yMin]
-  }
-}
-# It ends short of the end caps that close the rows 2 um (the halo) west of the bank.
-odb::dbBlockage_create $block [expr {[$corner xMin] - int(8.0 * $dbu)}] [expr {[$corner yMax] - int(10.0 * $dbu)}] \
-  [expr {[$corner xMin] - int(2.3 * $dbu)}] $channel_top
-puts "corner screen: west of [$lower_west getName], [expr {([$corner yMax] - int(10.0 * $dbu)) / double($dbu)}] to [expr {$channel_top / double($dbu)}] um"
-
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2.0 -halo_width_y 2.0
 
