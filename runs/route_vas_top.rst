@@ -492,11 +492,18 @@ The hold repair put 2,399 buffers in after the tree and 6,873 in the route
 stage, 6,585 of them at the global route (T17: 4,980 there), at a setup WNS of +46.8 ps and a
 hold WNS of -9.5 ps at the global route, with 72,998 cells at 69.4%.
 
-The top's floorplan now keeps the strip free of cells beside that corner,
+T20 was the same top with the strip kept free of cells beside that corner,
 from 8 um to 2.3 um west of the bank and from 10 um below the middle channel
-to its top edge (``flow/floorplan/vas_top.tcl``).  The screen ends short of
-the end caps that close the rows at the halo; the first try, up to the
-halo, put 53 end caps and taps under it and failed the placement check.
+to its top edge (a placement blockage in the top's floorplan; the first try,
+up to the halo, put 53 end caps and taps under it and failed the placement
+check).  The corner emptied, but the global route missed setup by 38.1 ps,
+from a reference port register into bank 0's ``req_key`` through a BUFx2
+that took 281 ps, and the route stage stopped there.  The reference ports'
+pins face the middle channel, so their logic belongs at that corner, and
+the screen moved it away from its pins.  The screen is taken out again.
+Instead, the route stage of a level with an ECO now writes its database
+with the markers that remain, and the ECO, which routes again from those
+wires and must end clean, takes them on (T21).
 
 The partitions' views against flat timing
 -----------------------------------------

@@ -186,6 +186,19 @@ netlist is held to the base's by the equivalence check with the same
 synthesized netlist instead.  The run on the final DEF, and the whole
 sign-off run, wait for a routed reduced top.
 
+R2: on B8 and P9, with the corner screen
+----------------------------------------
+
+R2 is the reduced top on the partitions B8 and P9 (``make signoff`` at
+799af00) with the base's scripts at commit 645bffe, which kept the west
+strip free of cells beside bank 2's north-west corner (T20 in
+``route_vas_top.rst``).  Its placement and tree ran, and the global route
+ended with setup +2.1 ps, hold -1.0 ps, 73,252 cells at 77.2%, and two
+gcells over capacity over bank 1 (x 210.3 um, y 224.6 to 227.4 um), where
+two of the top's nets ran east-west with no track left.  The route stage
+stops on any overflow, so R2 has no detailed route.  The screen is taken
+out again (it cost the base its setup at the reference ports).
+
 Not run
 -------
 

@@ -59,6 +59,8 @@ R1    vas_top  192   detailed      +17.4 (GR) 0          +4.7     8        14   
 B8    vas_bank 192   route         +23.3      0          +5.8     0        0        108.864 x 158.220  51.4% route_vas_bank.rst
 P9    vas_park 192   route         +22.2      0          +11.3    0        0        196.992 x 59.130   54.7% route_vas_park.rst
 T19   vas_top  192   detailed      +46.8 (GR) 0          -9.5     0        7        297.648 x 446.580  69.4% route_vas_top.rst
+T20   vas_top  192   global route  -38.1      -72.5      -1.2     0        not run  297.648 x 446.580  69.5% route_vas_top.rst
+R2    vas_top  192   global route  +2.1       0          -1.0     2        not run  267.840 x 446.580  77.2% route_vas_top_reduced.rst
 ===== ======== ===== ============= ========== ========== ======== ======== ======== ================== ===== ======================
 
 The WNS and TNS of runs T-A to T-D are the figures that ``place_vas_top.rst``
@@ -138,3 +140,9 @@ clone of commit 799af00.  The timing of B8 and P9 is sign-off's (both pass).
 T19's is its global route's; its detailed route stopped after three calls
 and the router's own pass with seven markers at bank 2's north-west corner
 (``route_vas_top.rst``), so it has no ECO, GDS or sign-off run.
+
+T20 and R2 are the base and reduced tops on B8 and P9 with the west strip
+kept free of cells beside bank 2's north-west corner.  T20 stopped at its
+global route on setup and R2 on two gcells over capacity over bank 1
+(``route_vas_top.rst``, ``route_vas_top_reduced.rst``); the screen is taken
+out again.
