@@ -211,3 +211,18 @@ folder beside it, passed::
    PASS  ir           2 of 2 items passed
          drop/VDD: 0.41186 % (at most 0.8), 2.88 mV at g_tag[2].u_tag.u_macro (80.839, 93.696)
          drop/VSS: 0.48414 % (at most 0.8), 3.39 mV at g_tag[2].u_tag.u_macro (80.839, 93.696)
+
+B8: output buffers at their pins
+--------------------------------
+
+From B8 on, placement puts each output port buffer at its pin and holds it
+there once legal, as in vas_park (``route_vas_park.rst``).  B7 had 70 of its
+369 output buffers more than 10 um from their pins (30 um at most); in B8
+none is.  B8 was built and signed off by ``make signoff`` on a clean clone
+of commit 799af00, and passes::
+
+   SIGNOFF PASS vas_bank: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+   figures: setup_slack_ns=0.023272 hold_slack_ns=0.005829 power_mw=34.929
+
+Its utilization is 51.4% against 52%.

@@ -194,3 +194,26 @@ folder beside it, passed::
 
 The same layout, built and run once before in another clone, gave the same
 figures.
+
+P9: output buffers at their pins
+--------------------------------
+
+P8's timing-driven placement left the output port buffers of vas_park up to
+41 um inside the edge (median 6 um), and two of bank 3's attribute pins
+failed their slew limit at the top's sign-off with 20 um of vas_park's own
+wire between buffer and pin (``route_vas_top.rst``).  From P9 on, placement
+puts each output buffer at its pin and holds it there once legal, and the
+floorplan check fails any output buffer more than 10 um from its pin.  In
+P9 the farthest is 3.5 um at placement (median 1.4 um), and all 740 are
+within 10 um of their pins in the final layout.  The attribute registers
+now drive the wire to the edge themselves, through one inverter, which
+leaves the route stage's own setup at +0.5 ps.
+
+P9 was built and signed off by ``make signoff`` on a clean clone of commit
+799af00, and passes::
+
+   SIGNOFF PASS vas_park: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+   figures: setup_slack_ns=0.022171 hold_slack_ns=0.011335 power_mw=17.248
+
+Its utilization is 54.7% against 54%.
