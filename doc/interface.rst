@@ -150,6 +150,11 @@ for the same launch return in the order in which they reached their bank.
 A hit without contention reaches the port's output register seven cycles after
 the reference was captured in the port's input register.
 
+Returns wait at the top in one queue per bank, and each cycle every port is
+paired with at most one bank that holds a return for it.  A return held at
+the top is passed over for at most 33 cycles in which its port has room.
+A port has room once fe_ret<p>_ready has been high for the last two cycles.
+
 Shading launch (north)
 ----------------------
 

@@ -224,6 +224,18 @@ bank's oldest return for it only while its second output entry is empty.  The
 return data is read for the paired port before that check, which keeps the
 second entry off the wide read select.
 
+The pairing bound of Laitila-VAS interface (Attribute returns) follows from
+the pointers.  Take a return of bank b held for port p, at distance d from
+p's pointer.  While the pointer stays, the bank that p offers itself to in
+the first round can only move toward the pointer, because a request of p
+leaves only when it is paired, and a bank that p keeps offering itself to
+takes it after at most three others, as the bank's own pointer moves past
+each of them.  The pointer therefore moves, or bank b takes p, within
+3(d + 1) + 1 cycles, and each move brings b nearer.  Summed over d = 3, 2, 1
+and a last 3 cycles at bank b itself, the return is passed over for at most
+33 cycles.  A model check of the pairing alone (model/pairing_bound.sby)
+reaches 27 cycles.
+
 A landed return passes straight to the port output if its bank's queue holds
 no return for its port and its port was left free by the held returns, the
 lowest bank first when several have landed for one port.  Otherwise it moves

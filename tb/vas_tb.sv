@@ -13,6 +13,7 @@ module vas_tb;
   localparam int PROFILE_WIDE = 3;
   localparam int PROFILE_PARKS_AT_BOUND = 4;
   localparam int PROFILE_PARKS_ABOVE = 5;
+  localparam int PROFILE_SCATTER = 6;
 
   // clocks and resets
 
@@ -212,6 +213,8 @@ module vas_tb;
   // errors and verdict
 
   int errors;
+  longint pairing_checked;
+  longint pairing_worst;
   bit verbose;
   bit access_result;
   bit write_done;
@@ -233,6 +236,8 @@ module vas_tb;
     total = total_errors();
     $display("%s: %0d cycles, %0d references accepted, %0d returned, %0d launches", test, cycle,
              u_score.accepted, u_score.returned, u_shader.launches);
+    $display("%s: %0d hits held at the top, passed over by their port for at most %0d cycles", test,
+             pairing_checked, pairing_worst);
     if (total == 0)
       $display("BENCH PASS");
     else
@@ -400,6 +405,130 @@ module vas_tb;
       window_attrs += longint'(sc_attr_valid);
     end
 
+  // return pairing
+  // A hit is seen as held at the top once a later hit of its bank has been returned, since a bank
+  // sends its hits in the order in which they entered it.  A reference counts as a hit when its
+  // vertex was returned before it was accepted, for a reference accepted after the vertex's last
+  // launch, and was not launched again before its own return.
+  // It is known to have entered its bank in the cycle after its acceptance only when its port took
+  // another reference in that cycle and stayed ready, since a reference that waits in the port
+  // sends the next one to the skid entry.  Only such references are checked.  From then on its
+  // port, while it has room, may pass it over for PAIRING_LIMIT cycles.
+
+  localparam int PAIRING_LIMIT = 33;
+
+  typedef struct {
+    logic [KEY_BITS-1:0] key;
+    longint order;
+    longint shaded;
+    bit prompt;
+  } entered_t;
+
+  entered_t entered[PORTS][logic [RTAG_BITS-1:0]];
+  longint key_returned[logic [KEY_BITS-1:0]];
+  longint key_launched[logic [KEY_BITS-1:0]];
+  longint hit_order[BANKS][$];
+  longint hit_cycle[BANKS][$];
+  longint pair_last[BANKS][PORTS];
+  longint ready_low[PORTS];
+  logic [RTAG_BITS-1:0] fired_tag[PORTS][2];
+  logic [1:0] fired[PORTS];
+
+  function automatic void clear_pairing();
+    for (int p = 0; p < PORTS; p++) begin
+      entered[p].delete();
+      ready_low[p] = -1;
+      fired[p] = '0;
+      for (int b = 0; b < BANKS; b++)
+        pair_last[b][p] = -1;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      hit_order[b].delete();
+      hit_cycle[b].delete();
+    end
+    key_returned.delete();
+    key_launched.delete();
+  endfunction
+
+  initial begin
+    clear_pairing();
+    pairing_checked = 0;
+    pairing_worst = 0;
+  end
+
+  always @(posedge gpu_clk) begin
+    if (!gpu_rst_n) begin
+      clear_pairing();
+    end else begin
+      if (sc_launch_valid && sc_launch_ready)
+        key_launched[sc_launch_data[KEY_BITS-1:0]] = cycle;
+
+      // references in order of acceptance, and in port order within a cycle
+      for (int p = 0; p < PORTS; p++) begin
+        if (fired[p][1] && fired[p][0] && fe_ready[p] && entered[p].exists(fired_tag[p][1]))
+          entered[p][fired_tag[p][1]].prompt = 1'b1;
+        fired[p] = {fired[p][0], fire[p]};
+        fired_tag[p][1] = fired_tag[p][0];
+        fired_tag[p][0] = fe_data[p][RTAG_LSB +: RTAG_BITS];
+        if (fire[p]) begin
+          entered_t item;
+          item.key = fe_data[p][KEY_LSB +: KEY_BITS];
+          item.order = PORTS * cycle + p;
+          item.shaded = key_returned.exists(item.key) ? key_returned[item.key] : -1;
+          item.prompt = 1'b0;
+          entered[p][fe_data[p][RTAG_LSB +: RTAG_BITS]] = item;
+        end
+      end
+
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ret_ready[p])
+          ready_low[p] = cycle;
+        if (ret_valid[p] && ret_ready[p] && entered[p].exists(ret_tag[p])) begin
+          entered_t item;
+          int bank;
+          bit hit;
+          item = entered[p][ret_tag[p]];
+          entered[p].delete(ret_tag[p]);
+          bank = bank_of(item.key);
+          hit = item.shaded >= 0 && !(key_launched.exists(item.key) && key_launched[item.key] >= item.shaded);
+          if (hit && item.prompt) begin
+            for (int i = 0; i < hit_order[bank].size(); i++)
+              if (hit_order[bank][i] > item.order) begin
+                longint start;
+                longint passed;
+                start = hit_cycle[bank][i];
+                if (pair_last[bank][p] + 1 > start)
+                  start = pair_last[bank][p] + 1;
+                if (ready_low[p] + 3 > start)
+                  start = ready_low[p] + 3;
+                passed = cycle - start;
+                pairing_checked++;
+                if (passed > pairing_worst)
+                  pairing_worst = passed;
+                if (passed > PAIRING_LIMIT)
+                  fail($sformatf("port %0d rtag %h from bank %0d waited %0d cycles at the top with room on its port, more than %0d",
+                                 p, ret_tag[p], bank, passed, PAIRING_LIMIT));
+                break;
+              end
+          end
+          if (hit) begin
+            if (hit_order[bank].size() == 0 || item.order > hit_order[bank][$]) begin
+              hit_order[bank].push_back(item.order);
+              hit_cycle[bank].push_back(cycle);
+              if (hit_order[bank].size() > 64) begin
+                void'(hit_order[bank].pop_front());
+                void'(hit_cycle[bank].pop_front());
+              end
+            end
+          end
+          pair_last[bank][p] = cycle;
+          if (!key_launched.exists(item.key) || key_launched[item.key] < item.order / PORTS)
+            key_returned[item.key] = cycle;
+        end
+      end
+    end
+  end
+
   // front-end access by port number
 
   function automatic void push_ref(input int port, input logic [REF_BITS-1:0] data, input longint release_cycle,
@@ -559,6 +688,7 @@ module vas_tb;
           return recent[bank];
         return hot_key(bank, $urandom_range(HOT - 1, 0));
       end
+      PROFILE_SCATTER: return hot_key(random_bank(), $urandom_range(HOT - 1, 0));
       PROFILE_NARROW: begin
         bank = random_bank();
         if (roll < 100)
@@ -1065,6 +1195,32 @@ module vas_tb;
     stop_traffic();
     set_shader(SHADER_AUTO, 2, 10, 100);
     drain();
+
+    // hot keys of random banks, so that a port's returns meet from several banks at the top
+    // (review row 20)
+    profile = PROFILE_SCATTER;
+    start_traffic();
+    gpu_cycles(500);
+    stop_traffic();
+    drain();
+
+    // Port 1 sends to banks 2 and 3, and once to bank 0, while its fe_ret ready stays low, so
+    // that it holds returns in three banks.  Once ready rises, the pairing must reach bank 0
+    // within its bound although banks 2 and 3 still hold returns for port 1.  Port 0's stream
+    // of bank 0 hits shows the bank 0 return held at the top.
+    if (u_tiles.current < 0) begin
+      wait_tile_credit();
+      void'(u_tiles.open_tile());
+    end
+    set_ret_ready(4'b0010, 0);
+    for (int i = 0; i < 64; i++) begin
+      offer(1, i == 3 ? hot_key(0, 5) : hot_key(2 + i % 2, i % HOT), 0);
+      offer(0, hot_key(0, i % HOT), 0);
+    end
+    gpu_cycles(60);
+    set_ret_ready(4'b0010, 100);
+    drain();
+
     close_open_tiles();
     drain();
     check_counters(0);
