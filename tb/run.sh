@@ -20,6 +20,7 @@ runs=(
   "+test=strays +seed=1"
   "+test=records +seed=1"
   "+test=credits +seed=1"
+  "+test=reissue +seed=1"
 )
 
 mkdir -p "$out"

@@ -1563,6 +1563,84 @@ module vas_tb;
     check_counters(0);
   endtask
 
+  // review row 28: a retired tile slot issued again at once, while its retire may still be on its
+  // way to the banks.  Vertex A of each bank is referenced by the new tile in the first cycle that
+  // the credit allows, then B of the same set misses with the set's other ways held by an open
+  // tile.  A is stamped with the new tile, so B must not evict it.
+
+  task automatic test_reissue();
+    logic [KEY_BITS-1:0] vertex_a[BANKS];
+    logic [KEY_BITS-1:0] vertex_b[BANKS];
+    logic [KEY_BITS-1:0] kept[BANKS][WAYS-1];
+    int set_index;
+
+    cycle_limit = 20000;
+    power_up();
+    wait_initial_credits();
+    set_shader(SHADER_AUTO, 1, 2, 100);
+    set_offer(100);
+    set_ret_ready('1, 100);
+    u_tiles.auto_mode = 1'b0;
+    set_index = 7;
+    for (int b = 0; b < BANKS; b++) begin
+      vertex_a[b] = join_key(b, set_index, 601 + b);
+      vertex_b[b] = join_key(b, set_index, 611 + b);
+      for (int w = 0; w < WAYS - 1; w++)
+        kept[b][w] = join_key(b, set_index, 621 + 10 * w + b);
+    end
+
+    // every tile credit in use: slot 0 to retire, slot 1 for B, slot 2 holds the other ways
+    for (int i = 0; i < TILES; i++) begin
+      wait_tile_credit();
+      if (u_tiles.open_tile() != i)
+        fail($sformatf("tile %0d opened out of order", i));
+    end
+    u_shader.mark();
+    for (int b = 0; b < BANKS; b++)
+      for (int w = 0; w < WAYS - 1; w++) begin
+        u_tiles.note_offer(2);
+        push_ref(b, ref_word(kept[b][w], 7'd2, next_rtag(b)), 0);
+      end
+    drain();
+
+    // slot 0 retires, and each port offers A of its own bank on the credit
+    u_tiles.request_close(0, 0);
+    while (u_tiles.requests.size() > 0)
+      @(negedge gpu_clk);
+    u_tiles.issue_at_next_credit = 1'b1;
+    u_tiles.unaccepted[0] = BANKS;
+    for (int b = 0; b < BANKS; b++)
+      push_ref(b, ref_word(vertex_a[b], 7'd0, next_rtag(b)), 0, 1'b1);
+    drain();
+    if (u_tiles.is_open[0] != 1'b1 || u_tiles.credits_received != TILES + 1)
+      fail($sformatf("slot 0 was not issued again on its retire's credit (%0d credits)", u_tiles.credits_received));
+
+    // B misses in slot 1, then A hits in the new slot 0
+    for (int b = 0; b < BANKS; b++) begin
+      u_tiles.note_offer(1);
+      push_ref(b, ref_word(vertex_b[b], 7'd1, next_rtag(b)), 0);
+    end
+    drain();
+    for (int b = 0; b < BANKS; b++) begin
+      u_tiles.note_offer(0);
+      push_ref((b + 1) % PORTS, ref_word(vertex_a[b], 7'd0, next_rtag((b + 1) % PORTS)), 0);
+    end
+    drain();
+
+    for (int b = 0; b < BANKS; b++) begin
+      if (u_shader.key_count(vertex_a[b]) != 1)
+        fail($sformatf("bank %0d: A (%h) launched %0d times, expected once, so B evicted it while its tile was open",
+                       b, vertex_a[b], u_shader.key_count(vertex_a[b])));
+      if (u_shader.key_count(vertex_b[b]) != 1)
+        fail($sformatf("bank %0d: B (%h) launched %0d times, expected once", b, vertex_b[b],
+                       u_shader.key_count(vertex_b[b])));
+    end
+
+    close_open_tiles();
+    drain();
+    check_counters(0);
+  endtask
+
   // gpu_clk reset alone, in mid-traffic
 
   task automatic gpu_reset_in_traffic(input int hold_cycles);
@@ -2065,6 +2143,7 @@ module vas_tb;
       "strays": test_strays();
       "records": test_records();
       "credits": test_credits();
+      "reissue": test_reissue();
       "script": begin
         string path;
         path = "";

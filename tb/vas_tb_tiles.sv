@@ -38,9 +38,10 @@ module vas_tb_tiles
   int tile_length;
   longint current_since;
 
-  // first cycle after reset
+  // first cycle after reset, or after the next credit
   bit issue_at_first_credit;
   bit close_at_first_credit;
+  bit issue_at_next_credit;
 
   initial begin
     close_valid = 1'b0;
@@ -49,6 +50,7 @@ module vas_tb_tiles
     tile_length = 48;
     issue_at_first_credit = 1'b0;
     close_at_first_credit = 1'b0;
+    issue_at_next_credit = 1'b0;
     errors = 0;
     clear();
   end
@@ -186,6 +188,9 @@ module vas_tb_tiles
             mark_closed(slot);
             closing = 1'b1;
           end
+        end else if (issue_at_next_credit) begin
+          void'(open_tile());
+          issue_at_next_credit = 1'b0;
         end
       end
 
