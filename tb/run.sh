@@ -21,7 +21,18 @@ runs=(
   "+test=records +seed=1"
   "+test=credits +seed=1"
   "+test=reissue +seed=1"
+  "+test=workload +seed=1 +miss_period=12"
 )
+
+# A run listed in the open items (a row "sim:bench:NAME  reason") still runs and prints, and
+# its failure is a listed miss.  A listed run that passes fails, so that its row is removed.
+pending=
+for place in tb/pending signoff/pending; do
+  [ -f "$place" ] && pending=$place
+done
+listed() {
+  [ -n "$pending" ] && awk -v key="sim:bench:$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' "$pending"
+}
 
 mkdir -p "$out"
 files=(rtl/vas_pkg.sv)
@@ -42,9 +53,12 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 fi
 
 failed=0
+missed=0
 total=0
+names=()
 for args in "${runs[@]}"; do
   name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+  names+=("$name")
   log="$out/run.$name.log"
   # shellcheck disable=SC2086
   timeout 300 "$out/obj/vas_tb" +verilator+seed+1 $args +period_ns=$period > "$log" 2>&1
@@ -53,8 +67,18 @@ for args in "${runs[@]}"; do
   cpu=${cpu:-0}
   total=$(echo "$total + $cpu" | bc)
   verdict=$(grep -v '^- \|^FIGURE \|^\s*$' "$log" | tail -1)
+  reason=$(listed "$name")
   if [ "$code" -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
-    printf "PASS  %-24s %6.2f s\n" "$name" "$cpu"
+    if [ -n "$reason" ]; then
+      printf "FAIL  %-24s %6.2f s  passes, so its row in %s must be removed\n" "$name" "$cpu" "$pending"
+      failed=$((failed + 1))
+    else
+      printf "PASS  %-24s %6.2f s\n" "$name" "$cpu"
+    fi
+  elif [ -n "$reason" ]; then
+    printf "MISS  %-24s %6.2f s  %s\n" "$name" "$cpu" "$(grep -m 1 'BENCH FAIL' "$log" || echo "$verdict")"
+    printf "      listed: %s\n" "$reason"
+    missed=$((missed + 1))
   else
     printf "FAIL  %-24s %6.2f s  %s\n" "$name" "$cpu" "$(grep -m 1 'BENCH FAIL' "$log" || echo "$verdict")"
     failed=$((failed + 1))
@@ -62,7 +86,18 @@ for args in "${runs[@]}"; do
   grep '^FIGURE ' "$log" | sed 's/^/      /'
 done
 
-printf "total %.2f s of CPU time over %d runs, %d failed\n" "$total" "${#runs[@]}" "$failed"
+# a row for a run that this script does not make
+if [ -n "$pending" ]; then
+  while read -r key _; do
+    run=${key#sim:bench:}
+    if ! printf '%s\n' "${names[@]}" | grep -qxF "$run"; then
+      printf "FAIL  %s in %s names no run of the testbench\n" "$key" "$pending"
+      failed=$((failed + 1))
+    fi
+  done < <(grep '^sim:bench:' "$pending")
+fi
+
+printf "total %.2f s of CPU time over %d runs, %d failed, %d listed misses\n" "$total" "${#runs[@]}" "$failed" "$missed"
 if [ "$(echo "$total >= 40" | bc)" -eq 1 ]; then
   echo "FAIL  the runs take 40 s or more together"
   failed=$((failed + 1))

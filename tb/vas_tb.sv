@@ -390,12 +390,19 @@ module vas_tb;
   longint window_cycles;
   longint window_refs;
   longint window_attrs;
+  longint window_held[BANKS];
 
-  initial begin
-    count_on = 1'b0;
+  function automatic void clear_window();
     window_cycles = 0;
     window_refs = 0;
     window_attrs = 0;
+    for (int b = 0; b < BANKS; b++)
+      window_held[b] = 0;
+  endfunction
+
+  initial begin
+    count_on = 1'b0;
+    clear_window();
   end
 
   always @(posedge gpu_clk)
@@ -403,6 +410,9 @@ module vas_tb;
       window_cycles++;
       window_refs += $countones(fire);
       window_attrs += longint'(sc_attr_valid);
+      for (int p = 0; p < PORTS; p++)
+        if (fe_valid[p] && !fe_ready[p])
+          window_held[bank_of(fe_data[p][KEY_LSB +: KEY_BITS])]++;
     end
 
   // return pairing
@@ -943,9 +953,7 @@ module vas_tb;
       u_regs.read(REG_PARKS, parks_start);
       u_regs.read(REG_LAUNCHES, launches_start);
       window = 1500;
-      window_cycles = 0;
-      window_refs = 0;
-      window_attrs = 0;
+      clear_window();
       round_stalls = u_shader.stall_cycles;
       count_on = 1'b1;
       gpu_cycles(window);
@@ -957,6 +965,8 @@ module vas_tb;
       $display("workload window %0d: %0d cycles, %0d references, %0d attribute writes, about %0.2f parks and %0.2f launches per cycle, %0d cycles of credit stall, bank cycle use %0.2f%%",
                round, window_cycles, window_refs, window_attrs, real'(parks_end - parks_start) / real'(window + 60),
                real'(launches_end - launches_start) / real'(window + 60), round_stalls, round_pct);
+      $display("workload window %0d: port cycles held off by a full request queue, banks 0 to 3: %0d %0d %0d %0d",
+               round, window_held[0], window_held[1], window_held[2], window_held[3]);
       if (round_pct < use_pct)
         use_pct = round_pct;
       stalls += round_stalls;
@@ -1163,9 +1173,7 @@ module vas_tb;
     gpu_cycles(300);
     u_regs.read(REG_PARKS, parks_start);
     start = cycle;
-    window_cycles = 0;
-    window_refs = 0;
-    window_attrs = 0;
+    clear_window();
     count_on = 1'b1;
     gpu_cycles(1500);
     count_on = 1'b0;
