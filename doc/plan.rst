@@ -379,6 +379,11 @@ fakeram7_128x64   16.72 x 21.6     1       361
 
 A bank holds 3,056 um2 of SRAM, vas_park 1,404 um2 and the top 361 um2.
 
+No SRAM is read and written in the same cycle, and read data is used only in
+the cycle after a read, so the design relies on no read-during-write
+behaviour of the macros.  The simulation models give the old contents in a
+write cycle, and nothing uses that data.
+
 The first synthesis ran with SLOTS at 256 (runs/synthesis.rst).  Cells are
 standard cells without the SRAM macros and the partitions, before clock tree
 and repair buffers.  vas_top was synthesized with the partitions as black

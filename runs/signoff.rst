@@ -209,7 +209,10 @@ without a proof:
 * vas_top 29: vas_park's walk arbiter not reset.  Which bank is walked first
   after reset is free.
 * vas_top 30: the odd park store SRAM's write enable stuck at 1.  The stray
-  write hits only the record that is being read and freed.
+  write hits only the record that is being read and freed, and the SRAM
+  model gives the old contents in a write cycle, so the read still returns
+  the record.  The design itself never reads and writes an SRAM in one cycle
+  (Laitila-VAS plan, Area).
 * vas_bank 0: a returned credit spent one cycle later, and vas_park 90 and
   109: the wake port and last flag loaded in every cycle.  The partition
   interface allows the first, and the bank stores the second only with
@@ -233,8 +236,14 @@ credits vas_bank 100, a wake sent with no return credit   the run hangs (watchdo
 
 The mutants of vas_park 14, 18 and 30 were made from the file, line and
 logic that the check names, so their exact form is a reading of it.
-vas_top 27 (the return match's port pointer never advances) still needs a
-fairness test, whose bound the specification does not give.  Sign-off takes
+vas_top 27, as read from the mutated netlist that CI's mutants step wrote,
+is bit 1 of the pointer value that port 1 takes after a first-round pair
+with bank 3 (line 78 of ``rtl/vas_top_ret_match.sv``), so
+that port 1 turns from bank 3 back to bank 2 and not on to bank 0.  The
+specification now bounds the pairing (Laitila-VAS interface, Attribute
+returns), every bench run checks that bound, and test=parks, a sign-off
+run, fails on a copy of the RTL with this mutant: a return of bank 0 to port
+1 was passed over for 61 cycles, against 33.  Sign-off takes
 at most 12 bench runs, so its bench lists only counts and records of the
 five, and ways, strays and credits run in ``make sim`` alone.  No whole
 sign-off run has been made with the new tests.  CI's mutants steps at commit
