@@ -18,20 +18,32 @@ The statuses come from these runs, with SLOTS at 192:
 ============================ ===================================================
 Run                          Result
 ============================ ===================================================
-bash tb/run.sh               all ten runs pass; test=workload, seed 1, gives
-                             bank_cycle_use_pct 99.93 (goal at least 99.9) and
-                             hit_latency_cycles 7 (limit 8), with no credit
-                             stall
+bash tb/run.sh               at commit 1965af5, 16 of the 17 runs pass, and
+                             test=workload with +miss_period=12 fails as the
+                             listed miss of row 34 (97.00%); test=workload,
+                             seed 1, gives bank_cycle_use_pct 99.93 (goal at
+                             least 99.9) and hit_latency_cycles 7 (limit 8),
+                             with no credit stall, and in every run the
+                             returns held at the top stay within the pairing
+                             bound (6 cycles at most, against 33)
+model/pairing_bound.sby      on the return pairing alone, a return passed over
+                             for 27 cycles (the bounded task); the bound of 33
+                             is derived in Laitila-VAS plan (Return crossbar)
 make model                   all eight Murphi checks pass, and each of the 22
                              counterexamples is found again with its rule taken
                              out (model/README.rst), run on the models of the
-                             return-path change
-model/vas_ref_test.py        the reference model's ten self-tests pass
+                             return-path change; not run again at 1965af5
+model/vas_ref_test.py        the reference model's ten self-tests pass (run at
+                             1965af5)
 runs/synthesis.rst,          synthesis of all three levels
 runs/slots.rst
-runs/route_vas_bank.rst,     clock trees, routes and sign-off runs of every level
-runs/route_vas_park.rst,
-runs/route_vas_top.rst
+runs/route_vas_bank.rst,     clock trees and routes of every level, and the
+runs/route_vas_park.rst,     layout runs of runs/table.rst (T17, on B7 and P8,
+runs/route_vas_top.rst       is the last top to reach GDS; B8 and P9 are the
+                             newest partitions, both signed off)
+runs/signoff.rst             sign-off of B7 and P8 (both pass) and the second
+                             whole run on T17 (electrical open), and the
+                             mutation survivors
 runs/wake_registers.rst      the wake register trials and the return-path change
 ============================ ===================================================
 
@@ -66,9 +78,8 @@ runs/wake_registers.rst      the wake register trials and the return-path change
        SRAM, which gives a hit in 6 cycles.
      - Murphi pipeline model with a reference between the two writes,
        test=hazards, test=workload hit_latency_cycles
-     - Passed: Murphi and test=hazards. test=workload measures
-       hit_latency_cycles 6 against the limit of 8, in a run that fails on
-       its credit check (R7).
+     - Passed: Murphi, test=hazards, and test=workload, which measures
+       hit_latency_cycles 7 against the limit of 8.
    * - R3
      - A park that also rewrites the old tail's next pointer takes two store
        accesses and every park needs a wake read, so two single-port SRAMs
@@ -153,11 +164,12 @@ runs/wake_registers.rst      the wake register trials and the return-path change
      - Two attribute copies, one per bank column, with the attribute pins in
        the western 60% of the bank's north edge. Return bits are interleaved
        along the west edge, and the west strip is 35.7 um wide.
-     - first global route of the top (runs/groute_vas_top.rst)
-     - Run: the channels use 50% to 68% of their tracks and the west strip
-       98%, and the router ends with an overflow of 4 tracks on 4 gcell
-       edges. The tightest area (139%) is in the strip below the middle
-       channel. Detailed routing not run.
+     - first global route of the top, T1 (runs/groute_vas_top.rst), and the
+       detailed route of the final top, T17 (runs/route_vas_top.rst)
+     - Passed: T17's detailed route ends with no router marker and its GDS
+       is merged, and sign-off's routing check passes on it
+       (runs/signoff.rst). T1 had ended its global route with an overflow
+       of 4 tracks on 4 gcell edges, in the strip below the middle channel.
    * - R11
      - The return queues that registered ready needs were missing from the
        top's cell and area budgets.
@@ -176,8 +188,8 @@ runs/wake_registers.rst      the wake register trials and the return-path change
        and tag = rest div SETS, which is exact for 48 to 64 sets.
      - reference model self-test for 48 to 64 sets, test=hazards with keys
        that differ only above the set bits
-     - Passed: the self-test, and every bench run but the known workload miss
-       at SLOTS 256 and at SLOTS 192 (runs/slots.rst).
+     - Passed: the self-test, and every run of tb/run.sh at SLOTS 192 but
+       the listed miss of row 34.
    * - 13
      - The next attribute return for a bank overwrites its wake register
        while woken quads of the previous return still read it, and those
@@ -258,7 +270,11 @@ runs/wake_registers.rst      the wake register trials and the return-path change
        return for each port, so a return passes a queue that holds none for
        its port (Laitila-VAS plan, Return crossbar).
      - test=workload, test=random with fe_ret ready backpressure
-     - Passed: test=random (seeds 1 and 2) and test=workload.
+     - Passed: test=random (seeds 1 and 2) and test=workload. Every run
+       checks that a return held at the top is passed over for at most 33
+       cycles in which its port has room (Laitila-VAS interface, Attribute
+       returns), and test=parks aims at it with hot keys of random banks and
+       with port 1 holding returns in three banks.
    * - 21
      - A bank takes its next attribute write only after the last woken quad
        of the previous one has left, at best 10 + k cycles for a list of k
@@ -302,7 +318,8 @@ runs/wake_registers.rst      the wake register trials and the return-path change
        cycles and one channel register on each path.
      - test=workload with misses in the window, test=full with the launch
        queues full
-     - Passed: test=full. test=workload failed on R1 and R7.
+     - Passed: test=full, and test=workload with no credit stall in its
+       windows.
    * - 25
      - When a bank's queue has room for fewer references than are offered,
        strict port order lets port 0 take every free entry and starves the
@@ -345,10 +362,11 @@ runs/wake_registers.rst      the wake register trials and the return-path change
      - ts_tile_credit leaves no earlier than the cycle in which every bank's
        retire pointer has taken the retire. vas_top counts the credit from
        its broadcast register (Partition interfaces, Retire).
-     - Murphi protocol model, tests/cases/model_tile_credit.txt
-     - Passed: Murphi, with the counterexample found again without the rule.
-       Bench: not run, because no case of the bench aims at it, so the RTL's
-       credit timing is not checked by a run.
+     - Murphi protocol model, tests/cases/model_tile_credit.txt, test=reissue
+     - Passed: Murphi, with the counterexample found again without the rule,
+       and test=reissue. Each bank's A is referenced by the tile issued
+       again, in the first cycle that the credit allows, and B does not
+       evict it.
    * - 29
      - A stray return waits in the attribute buffer while a new miss takes
        its entry. It is then delivered as that miss's attributes, and the
@@ -425,9 +443,20 @@ runs/wake_registers.rst      the wake register trials and the return-path change
      - The specification states the measured limit, one miss in 14 references
        (Laitila-VAS interface, Throughput; Laitila-VAS plan, Queues and
        credits). The design is not changed for it.
-     - test=workload with +miss_period (14, 13, 12), seed 1
-     - Stated: 99.95% at 14, 99.60% at 13 and 97.00% at 12. Not run in
-       CI.
+     - test=workload with +miss_period (14, 13, 12), seed 1; the run at 12 is
+       in tb/run.sh
+     - Open: test=workload with +miss_period=12 gives 97.00% at commit
+       1965af5 and is a listed miss (signoff/pending). 99.95% at 14 and
+       99.60% at 13 were measured before. At 12, parks (each miss's own quad
+       included) come to 0.90 per cycle against 0.71 at the workload's mix,
+       close to the park store's one write per cycle (Laitila-VAS interface,
+       Throughput). The banks' park queues fill, and each bank waits for a
+       park credit in 53 to 92 of the 4,498 window cycles. Ports held by a
+       full request queue then leave the other banks idle for 31 to 52
+       cycles. No bank waits for return places, pending
+       entries, launch credits or records, and no wake is held for hits
+       (counted on the banks' admission in a copy of the bench with monitors
+       added, not committed).
    * - 35
      - The pairing logic at the top took the bank's return pins in the same
        cycle, so the route from banks 1 and 3 across the central channel and
@@ -439,8 +468,8 @@ runs/wake_registers.rst      the wake register trials and the return-path change
        7 cycles, against the limit of 8.
      - top synthesis estimate, top layout timing (runs/route_vas_top.rst)
      - Passed: the return pins reach a register through one gate at most,
-       and the top meets setup by 76.2 ps at sign-off (T10,
-       runs/route_vas_top.rst).
+       and the final top meets setup by 43.8 ps at SS in its sign-off run
+       (T17, runs/signoff.rst).
    * - 36
      - The change put the top at 41,773 synthesized cells, 227 below its
        ceiling of 42,000, with no room for a timing fix.
@@ -457,9 +486,9 @@ runs/wake_registers.rst      the wake register trials and the return-path change
        with each partition's measured growth through the clock tree and
        repair.
      - the project's utilization check (make measure-utilization), sign-off
-       of B7 and P8
-     - Passed: vas_bank 51.4% and vas_park 54.6% on the final layouts (B7,
-       P8; 51.0% and 53.6% on B6 and P7).
+       of B7 and P8, and of B8 and P9
+     - Passed: vas_bank 51.4% and vas_park 54.6% on B7 and P8, the layouts
+       under T17, and 51.4% and 54.7% on B8 and P9 (runs/table.rst).
    * - 38
      - The Murphi models still described one wake register and no hit
        buffer.
