@@ -201,22 +201,31 @@ Mutation survivors
 The mutants check passes at every level, but in the runs of this pass each
 of the mutants below left the bench passing.  The lists are the same in the
 partitions' runs at commit 1680049 and in the top's second whole run.  Six
-are argued to be equivalent, by reading the RTL against the specification,
-without a proof:
+were argued to be equivalent by reading the RTL against the specification.
+The equivalence checker and bounded or inductive model checks (``make
+mutant-proofs``, ``runs/mutants.rst``) then settled them as follows:
 
-* vas_top 6: bit 3 of a return queue's owed count stuck at 0.  The count
-  never exceeds 8, so the bit is always 0.
-* vas_top 29: vas_park's walk arbiter not reset.  Which bank is walked first
-  after reset is free.
-* vas_top 30: the odd park store SRAM's write enable stuck at 1.  The stray
-  write hits only the record that is being read and freed, and the SRAM
-  model gives the old contents in a write cycle, so the read still returns
-  the record.  The design itself never reads and writes an SRAM in one cycle
-  (Laitila-VAS plan, Area).
-* vas_bank 0: a returned credit spent one cycle later, and vas_park 90 and
-  109: the wake port and last flag loaded in every cycle.  The partition
-  interface allows the first, and the bank stores the second only with
-  ``wake_valid``.
+========== ================================================== ==========================================
+Mutant     Change                                             Result
+========== ================================================== ==========================================
+vas_top 6  bit 3 of a return queue's owed count stuck at 0    equivalent, k-induction at depth 8
+vas_park   the wake port loaded in every cycle                equivalent from reset
+90
+vas_park   the last flag loaded in every cycle                equivalent from reset
+109
+vas_top 29 vas_park's walk arbiter not reset                  not equivalent: the first walk after reset
+                                                              can start at another bank
+vas_bank 0 a returned credit spent one cycle later            not equivalent: a return leaves one cycle
+                                                              after its credit
+vas_top 30 the odd park store SRAM's write enable stuck at 1  undecided within 8 cycles
+========== ================================================== ==========================================
+
+vas_top 29 and vas_bank 0 change behaviour that the specification leaves
+free (which bank is walked first after reset, and how soon a returned credit
+is spent), so no test can fail them without a bound that the specification
+does not give; they stay listed as survivors.  vas_top 30 survives because
+the SRAM models return the old contents in a write cycle, and the design
+never reads and writes an SRAM in one cycle (Laitila-VAS plan, Area).
 
 After the runs, five directed tests were added to the testbench.  Each was
 seen to fail on a copy of the RTL with the mutant made by hand, and the
