@@ -254,7 +254,10 @@ returns), every bench run checks that bound, and test=parks, a sign-off
 run, fails on a copy of the RTL with this mutant: a return of bank 0 to port
 1 was passed over for 61 cycles, against 33.  Sign-off takes
 at most 12 bench runs, so its bench lists only counts and records of the
-five, and ways, strays and credits run in ``make sim`` alone.  No whole
-sign-off run has been made with the new tests.  CI's mutants steps at commit
-bc41c6e ran counts and records at every level and left vas_bank 0, 5, 19
-and 100, vas_park 90 and 109, and vas_top 6, 27, 29 and 30.
+five, and ways, strays and credits run in ``make sim`` alone.  CI's mutants
+steps at commit bc41c6e ran counts and records at every level and left
+vas_bank 0, 5, 19 and 100, vas_park 90 and 109, and vas_top 6, 27, 29 and
+30.  At commit 013e8f3, with the pairing check in every run, CI passed (13
+steps, 1,070 s, empty HOME), and its mutants steps left vas_bank 0, 5, 19
+and 100 (27 of 30 caught), vas_park 90 and 109 (30 of 30, 18 of 20 control)
+and vas_top 6, 29 and 30 (27 of 30): vas_top 27 is caught.
