@@ -413,11 +413,14 @@ The base top (T17) does not, and the reduced revision has not been built.
   before the GDS.  T17 was repaired with a 50 ps hold allowance on the
   registers that the partitions alone feed, which the committed ECO no
   longer applies.
-* ``make signoff`` has not ended with every step passed.
-* Six mutants that survive the bench are argued equivalent without a proof,
-  and the return match's port pointer (vas_top mutant 27) has no fairness
-  test.  No whole sign-off run has been made with the directed tests added
-  after the runs.
+* ``make signoff`` has not ended with every step passed.  The top on the
+  final partitions B8 and P9 has not closed its detailed route (T19 to T21,
+  ``runs/route_vas_top.rst``), and the reduced revision is placed but not
+  routed (``runs/route_vas_top_reduced.rst``).
+* Of the mutants that survive the bench, vas_top 29 and vas_bank 0 change
+  behaviour that the specification leaves free, and vas_top 30 is undecided
+  (``runs/mutants.rst``).  The return pairing bound is checked in every
+  bench run, and CI's mutants step catches vas_top 27.
 * The bank-use goal holds at the workload's mix and up to one miss in 14
   references of a bank.
 * The reduced revision has no layout, no sign-off run, no pin or partition
