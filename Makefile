@@ -229,16 +229,18 @@ ci-early-vas_park ci-early-vas_top: ci-early-%: ci-synthesis
 	$(call ci_step,early-$*,signoff run signoff/$*.toml --early $(BUILD)/$*/synth/$*.v \
 	  --out $(CI_DIR)/early_$* -j $(CI_CORES))
 
-# Sign-off of every level, outside CI.  The partitions are laid out side by side; then the top
-# is laid out on their routed views while their sign-off runs go on, each with 4 threads; the top's
-# own run (10 jobs) waits for theirs, since its levels check reads them, and the project's
-# checks follow the top's layout.  The reduced top is laid out after the base, so that no more than
-# four runs share the cores, and signed off after it, since two top runs at once would take more
-# memory than the machine has and its frozen check reads the base's final layout.  Every step that
-# can run runs (make -k): a step whose prerequisite failed is listed as not run.  The summary in
-# build/signoff lists each result, and each sign-off run adds its figures to runs/signoff.csv.
+# Sign-off of every level, outside CI.  Synthesis of the three levels comes first, as one step, so
+# that no two later steps build it at once.  The partitions are laid out side by side; then both
+# revisions of the top are laid out on their routed views, side by side, while the partitions'
+# sign-off runs go on, each with 4 threads.  The base top's own run (10 jobs) waits for the
+# partitions' runs, since its levels check reads them, and the project's checks follow the base
+# top's layout.  The reduced top is signed off after the base, since two top runs at once would
+# take more memory than the machine has and its frozen check reads the base's final layout.  Every
+# step that can run runs (make -k): a step whose prerequisite failed is listed as not run.  The
+# summary in build/signoff lists each result, and each sign-off run adds its figures to
+# runs/signoff.csv.
 SIGNOFF_DIR := $(BUILD)/signoff
-SIGNOFF_STEPS := layout-vas_bank layout-vas_park layout-vas_top layout-vas_top-reduced \
+SIGNOFF_STEPS := synth layout-vas_bank layout-vas_park layout-vas_top layout-vas_top-reduced \
   signoff-vas_bank signoff-vas_park signoff-vas_top signoff-vas_top-reduced measure scan-shift reset-check
 SIGNOFF_TARGET_layout-vas_top := layout-vas_top-final
 SIGNOFF_TARGET_layout-vas_top-reduced := layout-vas_top-final TOP_REVISION=reduced
@@ -259,11 +261,12 @@ signoff:
 
 signoff-steps: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
+signoff-step-layout-vas_bank signoff-step-layout-vas_park: signoff-step-synth
 signoff-step-signoff-vas_bank: signoff-step-layout-vas_bank
 signoff-step-signoff-vas_park: signoff-step-layout-vas_park
 signoff-step-layout-vas_top: signoff-step-layout-vas_bank signoff-step-layout-vas_park
 signoff-step-signoff-vas_top: signoff-step-layout-vas_top signoff-step-signoff-vas_bank signoff-step-signoff-vas_park
-signoff-step-layout-vas_top-reduced: signoff-step-layout-vas_top
+signoff-step-layout-vas_top-reduced: signoff-step-layout-vas_bank signoff-step-layout-vas_park
 signoff-step-signoff-vas_top-reduced: signoff-step-layout-vas_top-reduced signoff-step-signoff-vas_top
 signoff-step-measure signoff-step-scan-shift signoff-step-reset-check: signoff-step-layout-vas_top
 
