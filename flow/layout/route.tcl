@@ -51,22 +51,15 @@ if {[worst_slack -max] < $least_slack} {
   error "setup misses by [format %.1f [worst_slack -max]] ps at the global route"
 }
 
-# A level with an ECO stage writes routed.* here and final.* there.  The ECO routes again from
-# these wires, so markers that the calls leave are handed on to it (T19's route ended on seven
-# at one corner and was lost); a level without an ECO must route clean here.
-set stem [expr {[info exists ::env(LAYOUT_ROUTE_STEM)] ? $::env(LAYOUT_ROUTE_STEM) : "final"}]
-if {[catch {route_in_detail $layout_dir/route.drc.rpt $top_layer} message]} {
-  if {$stem ne "routed"} {
-    error $message
-  }
-  puts "route: $message, left to the ECO stage"
-}
+route_in_detail $layout_dir/route.drc.rpt $top_layer
 # each flavour has fillers of its own implant
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
 
-# Database, DEF and netlist come before extraction, which drops the router's patches.
+# Database, DEF and netlist come before extraction, which drops the router's patches.  A level
+# with an ECO stage after the route names them routed.*, and the ECO writes final.*.
+set stem [expr {[info exists ::env(LAYOUT_ROUTE_STEM)] ? $::env(LAYOUT_ROUTE_STEM) : "final"}]
 write_db $layout_dir/$stem.odb
 write_def $layout_dir/$stem.def
 write_verilog $layout_dir/$stem.v
