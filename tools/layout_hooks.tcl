@@ -22,3 +22,8 @@ proc tool_path_report {file} {
 proc tool_mend_route {} {
   finish_route
 }
+
+# estimates that foretell extraction by the platform's rules, until set_wire_rc or set_layer_rc
+proc tool_estimates_from_rules {} {
+  set_extraction_rules_file $::platform/rcx_patterns.rules
+}
