@@ -112,7 +112,7 @@ puts "clock trunk: x $trunk_x, nodes at y $south_y, $middle_y and $upper_y"
 # from taps on the trunk left the gated flip-flops about 270 ps behind the others.
 # The skew bound keeps the builder from spending skew on timing.  Unbounded, the top's registers
 # spread over 70 ps, which cost 12,000 hold buffers on the scan chains.
-set_wire_rc -clock -layer M5
+wire_estimates
 clock_tree_synthesis -root_buf $trunk_cell -max_skew 30 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set_propagated_clock [all_clocks]

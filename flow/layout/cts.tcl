@@ -2,7 +2,7 @@ set corners {ss ff}
 source [file join [file dirname [info script]] corners.tcl]
 read_db $layout_dir/place.odb
 load_constraints
-set_wire_rc -clock -layer M5
+wire_estimates
 hook checks
 
 source [file join [file dirname [info script]] gate_clones.tcl]
@@ -26,7 +26,7 @@ hold_sinks LOCKED
 # Port budgets count from the tree's mean arrival from here on, so the constraints are read again.
 set clock_tree_built 1
 load_constraints
-set_wire_rc -clock -layer M5
+wire_estimates
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -9,11 +9,12 @@
 # and then the remaining hold and slew misses are repaired on the extracted wires in both modes
 # and routed in a second round.
 set corners {ss ff}
+set estimates_from_rules 1
 source [file join [file dirname [info script]] corners.tcl]
 read_db $layout_dir/routed.odb
 set clock_tree_built 1
 load_constraints
-set_wire_rc -clock -layer M5
+wire_estimates
 set_propagated_clock [all_clocks]
 hook checks
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -247,16 +248,48 @@ proc buffer_bare_inputs {} {
   return $added
 }
 
+# A setup miss whose path carries hold buffers with hold to spare gives those buffers up, the
+# last first, while its end keeps at least the margin for hold.  T24's ECO left one input port's
+# path into vas_park 7 ps short of setup behind five hold buffers, with 75 ps of hold at FF.
+proc shed_hold_buffers {margin} {
+  set removed {}
+  foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    set buffers {}
+    foreach point [get_property $end points] {
+      set inst [[get_property $point pin] instance]
+      if {$inst ne "NULL" && [string match hold* [get_name $inst]] && [get_name $inst] ni $buffers} {
+        lappend buffers [get_name $inst]
+      }
+    }
+    foreach name [lreverse $buffers] {
+      if {[get_property $pin slack_max] >= 0} {
+        break
+      }
+      set arc [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
+      if {[get_property $pin slack_min] - $arc < $margin} {
+        break
+      }
+      puts [format "eco: hold buffer %s taken off %s (setup %.1f ps, hold %.1f ps)" $name [get_full_name $pin] \
+        [get_property $pin slack_max] [get_property $pin slack_min]]
+      remove_buffers [list $name]
+      lappend removed $name
+    }
+  }
+  return $removed
+}
+
 extract
 report_branches balanced
 begin_round
+shed_hold_buffers 20
 buffer_bare_inputs
 # The enable's tree under case analysis is left alone by the repair, while sign-off checks its
 # slew in both modes; T15 had a clock gate's enable pin over the limit after the hold repair.
 unset_case_analysis [get_ports scan_en]
 repair_design
 load_constraints
-set_wire_rc -clock -layer M5
+wire_estimates
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
@@ -264,12 +297,12 @@ set ::SIGNOFF_MODE shift
 unset_path_exceptions -from [get_ports scan_in*]
 unset_path_exceptions -to [get_ports scan_out*]
 load_constraints
-set_wire_rc -clock -layer M5
+wire_estimates
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 unset ::SIGNOFF_MODE
 load_constraints
-set_wire_rc -clock -layer M5
+wire_estimates
 set_propagated_clock [all_clocks]
 end_round repair
 

@@ -50,6 +50,30 @@ proc load_constraints {} {
 
   # Weak cells crowd the pins, RVT is no flavour of this design, and DFFHQx4 has no scan twin.
   set_dont_use [get_lib_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* *_ASAP7_75t_R DFFHQx4_* SDF* ICG* DFFL* DHL* DLL*}]
+  top_estimates
+}
+
+# Clock wires are estimated on M5, whose resistance is about a third of the platform's clock value.
+proc wire_estimates {} {
+  set_wire_rc -clock -layer M5
+  top_estimates
+}
+
+# In the route stage and the ECO of the top, estimates foretell the extraction rules rather than
+# the platform's layer values.  On the reduced top's routed database (R3), the global route's plain
+# estimate put the top's register tree at 291 to 356 ps at FF, where extraction reads 242 to 279 ps
+# and the rules' estimate 244 to 280 ps.  Against the partitions' fixed views, the late estimate
+# read hold on the paths from the banks into the west strip far worse than it is, and the route
+# stage put 6,585 hold buffers in at its global route (T21), most of them in the west strip, whose
+# last markers stood at the middle channel's mouth.  Placement and the tree keep the plain values:
+# on the routed database the rules' placement estimate read setup 29 ps worse than extraction, and the
+# extra repair buffers overflowed the global route at the mouth (T23a).  A call of set_wire_rc or set_layer_rc
+# goes back to the plain values, so this follows each of them.  The partitions keep the values
+# that they were closed and signed off on.
+proc top_estimates {} {
+  if {$::level eq "vas_top" && [info exists ::estimates_from_rules]} {
+    hook estimates_from_rules
+  }
 }
 
 # Hold once more under the shift mode's constraints.  The top's scan inputs run straight into the
@@ -59,13 +83,13 @@ proc repair_shift_hold {parasitics} {
   unset_path_exceptions -from [get_ports scan_in*]
   unset_path_exceptions -to [get_ports scan_out*]
   load_constraints
-  set_wire_rc -clock -layer M5
+  wire_estimates
   set_propagated_clock [all_clocks]
   estimate_parasitics -$parasitics
   repair_timing -hold -hold_margin 12 -max_buffer_percent 40
   unset ::SIGNOFF_MODE
   load_constraints
-  set_wire_rc -clock -layer M5
+  wire_estimates
   set_propagated_clock [all_clocks]
   estimate_parasitics -$parasitics
 }
@@ -151,3 +175,4 @@ proc route_in_detail {report top_layer} {
   }
   error "detailed route left $left violations: $report"
 }
+
