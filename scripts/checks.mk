@@ -23,9 +23,9 @@ MEASURE_PARASITICS ?= extracted
 MEASURE_SIGNOFF_vas_bank ?= $(BUILD)/signoff/vas_bank
 MEASURE_SIGNOFF_vas_park ?= $(BUILD)/signoff/vas_park
 MEASURE_SIGNOFF_vas_top ?= $(BUILD)/signoff/vas_top-base
-MEASURE_SIGNOFF_CORNER_SS ?= slow
-MEASURE_SIGNOFF_CORNER_TT ?= typical
-MEASURE_SIGNOFF_CORNER_FF ?= fast
+MEASURE_SIGNOFF_CORNER_SS ?= SS
+MEASURE_SIGNOFF_CORNER_TT ?= TT
+MEASURE_SIGNOFF_CORNER_FF ?= FF
 measure_spef = $(if $(filter signoff,$(MEASURE_PARASITICS)),$(MEASURE_SIGNOFF_$(1))/parasitics/$(MEASURE_SIGNOFF_CORNER_$(2)).spef,$(MEASURE_DIR)/$(1).spef)
 
 # flat sessions: clock tables at every corner in the functional mode, timing at SS and FF in both modes
@@ -207,3 +207,23 @@ check-floorplan-reduced-bad: check-floorplan-reduced
 	grep '^FAIL' $(BAD_DIR)/vas_top_reduced.log
 
 .PHONY: check-floorplan-reduced check-floorplan-reduced-bad
+
+# Slew on the nets between the partitions at the sign-off run's own extraction of the top, one
+# table a corner (scripts/boundary_slew.tcl).  A table, not a check: sign-off's electrical check
+# judges these slews.  BOUNDARY_SIGNOFF names the run, build/signoff/vas_top-reduced for the
+# reduced top (with MEASURE_LAYOUT_vas_top at its layout).
+BOUNDARY_SIGNOFF ?= $(BUILD)/signoff/vas_top-base
+BOUNDARY_CORNERS := SS TT FF
+BOUNDARY_DIR := $(MEASURE_DIR)/boundary_slew/$(notdir $(BOUNDARY_SIGNOFF))
+lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+
+.PHONY: boundary-slew
+boundary-slew:
+	@mkdir -p $(BOUNDARY_DIR)
+	@$(foreach corner,$(BOUNDARY_CORNERS),echo "sta scripts/boundary_slew.tcl $(corner)" && \
+	  BOUNDARY_PLATFORM=$(KIT) BOUNDARY_CORNER=$(corner) BOUNDARY_NETLIST=$(MEASURE_NETLIST_vas_top) \
+	  BOUNDARY_SPEF=$(BOUNDARY_SIGNOFF)/parasitics/$(corner).spef BOUNDARY_SDC=$(SDC_vas_top) \
+	  BOUNDARY_VIEWS="$(foreach level,vas_bank vas_park,$(MEASURE_LAYOUT_$(level))/views/$(level)_$(call lower,$(corner)).lib)" \
+	  BOUNDARY_OUT=$(BOUNDARY_DIR)/$(corner).txt sta -no_init -threads $(MEASURE_THREADS) -exit scripts/boundary_slew.tcl \
+	  > $(BOUNDARY_DIR)/$(corner).log 2>&1 || { grep -v 'Warning 1212' $(BOUNDARY_DIR)/$(corner).log | tail -n 5; exit 1; }; \
+	  tail -n 1 $(BOUNDARY_DIR)/$(corner).log && head -n 9 $(BOUNDARY_DIR)/$(corner).txt | tail -n 5 &&) true
