@@ -505,6 +505,85 @@ Instead, the route stage of a level with an ECO now writes its database
 with the markers that remain, and the ECO, which routes again from those
 wires and must end clean, takes them on (T21).
 
+T21 to T25: the middle channel's mouth
+--------------------------------------
+
+T21 is the top of ``make signoff`` on a clean clone of commit c6297df: B8 and
+P9 rebuilt byte for byte (both passed sign-off again with the same figures),
+the same placement and tree as T19, and the route that handed its markers on
+to the ECO.  Its detailed route went as T19's did (14, 7 and 7 markers after
+three calls, 7 after the router's own pass, all M7 shorts at x 32.9 to 34.0
+um, y 180.3 to 182.4 um).  It wrote its routed database, and then its own
+extraction stopped on the shorts (RCX-0572, a net that touches another
+net's metal), which the ECO's first extraction would meet too.  Markers
+cannot be handed on, and the route fails on any marker again.  The whole
+layout step took 2,211 s, of it about 33 minutes in the route stage.
+
+The nets of the last markers were bank 2's return tags and data on their
+way north past the channel to return queue storage beside bank 0, and the
+repair's buffer chains from the strip into the middle channel.  At the
+global route the hold repair had put in 6,585 buffers, 9,269 hold cells in
+all, about 7,000 of them in the west strip.  On the reduced top's routed
+database (R3) the estimates read the top's register tree at FF as follows::
+
+  estimate                       latency min / mean / max     setup SS   hold FF
+  extraction                     241.8 / 258.9 / 278.7 ps     +38.3 ps   -5.6 ps
+  global route, plain values     290.8 / 326.6 / 355.7 ps     +65.7 ps   +0.4 ps
+  global route, rules' estimate  243.6 / 260.3 / 279.5 ps     +23.6 ps   +0.5 ps
+  placement, plain values        276.4 / 288.5 / 308.3 ps     +27.0 ps   -2.0 ps
+  placement, rules' estimate     242.7 / 257.0 / 276.2 ps      +9.2 ps   -2.7 ps
+
+The plain global-route estimate put the top's tree 68 ps late against the
+partitions' fixed views, so the route stage read hold on the paths from the
+banks into the strip far worse than it is.  Each of the tries below stopped
+at the global route of the route stage, on gcells over capacity at the
+mouth (x 20 to 35 um, y 170 to 182 um):
+
+====== ======================================================= ========= ============= ===========
+Run    Change                                                  Overflow  Setup at GR   Cells
+====== ======================================================= ========= ============= ===========
+T22a   half of M3 to M7 held back at the mouth, 6 um over the  437       -19.7 ps      73,535
+       bank
+T22b   the same at 0.8                                         1,152     +33.7 ps      72,483
+T23a   the rules' estimate at every stage of the top           25        +41.5 ps      65,798
+T23b   T23a, and 0.4 of M5 to M7 held back in the strip only   152       +49.3 ps      66,500
+T23c   T23a, and bank pins 6 um off the bank's north-west      35        +58.4 ps      67,990
+       corner
+T23d   T23c and T23b                                           187       +56.4 ps      68,210
+T23e   bank pins off the corner, plain values                  33        +13.4 ps      76,110
+T23f   T23e with the rules' estimate in route and ECO          37        +30.2 ps      68,663
+T23g   reference pins spread over 76 um in place of 31 um,     41        +30.7 ps      72,546
+       plain values
+T23h   T23g with the rules' estimate in route and ECO          43        -36.7 ps      67,332
+====== ======================================================= ========= ============= ===========
+
+Holding capacity back moved the overflow onto the gcells at bank 2's
+corner, where its pins must be reached.  With the rules' estimate from the
+placement on, setup read some 29 ps worse than extraction at the tree stage
+and its repair added 670 buffers there.  Neither the bank's pins nor the
+reference pins moved the square: its vertical demand is the strip's
+north-south traffic.  A further try on T21's routed database took the
+nets of the seven markers up and routed them again from a global route of
+their own; the first round left 18 markers, and it was dropped.
+
+T24 took T21's tree database (the same placement and tree) through a route
+stage that uses the rules' estimate, and through the ECO likewise.  The hold
+repair at the global route put 754 buffers in (67,025 cells, setup -2.7 ps,
+hold +12.4 ps at the rules' estimate), and the global route left 24 gcells
+over capacity at the mouth.  Routed anyway, the detailed route ended clean
+in its first call (14 minutes); on the route's extraction setup was +26.7
+ps and hold +12.4 ps at FF.  Its ECO moved five clock nets, put in 1,019 hold
+buffers, routed 1,445 nets again and ended clean, but with setup at -7.1 ps
+on one path: the input port ``sc_launch_ready`` into vas_park, behind five
+hold buffers with 74.8 ps of hold at FF.  T25 is the same ECO with one
+more step: a setup miss whose path carries hold buffers gives them up, the
+last first, while its end keeps 20 ps of hold.  It took ``hold18170`` off
+that path, and the ECO ended clean at setup +23.3 ps (SS) and hold +13.3 ps
+(FF) on its own extraction.  The route stage now uses the rules' estimate,
+as the ECO does, placement and the tree keep the plain values, the ECO
+sheds such buffers, and the top's route may start on up to 50 gcells over
+capacity (commit a405b5a).
+
 The partitions' views against flat timing
 -----------------------------------------
 

@@ -199,6 +199,21 @@ two of the top's nets ran east-west with no track left.  The route stage
 stops on any overflow, so R2 has no detailed route.  The screen is taken
 out again (it cost the base its setup at the reference ports).
 
+R3: from a clean clone, routed, the ECO stopped
+-----------------------------------------------
+
+R3 is the reduced top of ``make signoff`` on a clean clone of commit
+c6297df, laid out beside the base (T21) on the rebuilt B8 and P9.  Its
+global route had no gcell over capacity (setup +66.9 ps, hold +2.2 ps at
+the global route, 69,608 cells at 77.0%), and its detailed route ended
+clean in its first call.  On the route's extraction setup was +19.0 ps and
+hold -19.5 ps (SS) and -18.4 ps (FF).  The ECO put 137 hold buffers in and
+routed 314 nets again, and its detailed route then left 27, 14 and 14
+markers after three calls and 12 after the router's own pass, all at the
+middle channel's mouth (x 24 to 33 um, y 175 to 182.4 um), where the base's
+route stopped too (``route_vas_top.rst``, T21 to T25).  The layout step took
+2,119 s.
+
 Not run
 -------
 

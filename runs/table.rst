@@ -61,6 +61,20 @@ P9    vas_park 192   route         +22.2      0          +11.3    0        0    
 T19   vas_top  192   detailed      +46.8 (GR) 0          -9.5     0        7        297.648 x 446.580  69.4% route_vas_top.rst
 T20   vas_top  192   global route  -38.1      -72.5      -1.2     0        not run  297.648 x 446.580  69.5% route_vas_top.rst
 R2    vas_top  192   global route  +2.1       0          -1.0     2        not run  267.840 x 446.580  77.2% route_vas_top_reduced.rst
+T21   vas_top  192   detailed      +46.8 (GR) 0          -9.5     0        7        297.648 x 446.580  69.4% route_vas_top.rst
+R3    vas_top  192   ECO, stopped  +19.0      0          -19.5    0        12       267.840 x 446.580  n/a   route_vas_top_reduced.rst
+T22a  vas_top  192   global route  -19.7      -47.9      -13.0    437      not run  297.648 x 446.580  69.4% route_vas_top.rst
+T22b  vas_top  192   global route  +33.7      0          -8.5     1,152    not run  297.648 x 446.580  69.4% route_vas_top.rst
+T23a  vas_top  192   global route  +41.5      0          -19.9    25       not run  297.648 x 446.580  68.9% route_vas_top.rst
+T23b  vas_top  192   global route  +49.3      0          +11.0    152      not run  297.648 x 446.580  69.0% route_vas_top.rst
+T23c  vas_top  192   global route  +58.4      0          +11.4    35       not run  297.648 x 446.580  n/a   route_vas_top.rst
+T23d  vas_top  192   global route  +56.4      0          +10.3    187      not run  297.648 x 446.580  n/a   route_vas_top.rst
+T23e  vas_top  192   global route  +13.4      0          -14.0    33       not run  297.648 x 446.580  n/a   route_vas_top.rst
+T23f  vas_top  192   global route  +30.2      0          +12.3    37       not run  297.648 x 446.580  n/a   route_vas_top.rst
+T23g  vas_top  192   global route  +30.7      0          -2.4     41       not run  297.648 x 446.580  n/a   route_vas_top.rst
+T23h  vas_top  192   global route  -36.7      n/a        +11.9    43       not run  297.648 x 446.580  n/a   route_vas_top.rst
+T24   vas_top  192   ECO           -7.1       -7.1       +13.3    24       0        297.648 x 446.580  n/a   route_vas_top.rst
+T25   vas_top  192   ECO           +23.3      0          +13.3    24       0        297.648 x 446.580  n/a   route_vas_top.rst
 ===== ======== ===== ============= ========== ========== ======== ======== ======== ================== ===== ======================
 
 The WNS and TNS of runs T-A to T-D are the figures that ``place_vas_top.rst``
@@ -146,3 +160,14 @@ kept free of cells beside bank 2's north-west corner.  T20 stopped at its
 global route on setup and R2 on two gcells over capacity over bank 1
 (``route_vas_top.rst``, ``route_vas_top_reduced.rst``); the screen is taken
 out again.
+
+T21 and R3 are the base and reduced tops of ``make signoff`` on a clean
+clone of commit c6297df, on B8 and P9 rebuilt there with the same figures.
+T21's timing is its global route's; its route stopped on seven markers and
+its extraction on their shorts.  R3 routed clean; its timing is the route
+stage's extraction, and its ECO stopped on 12 markers.  T22a to T23h stopped
+at the route stage's global route on gcells over capacity at the middle
+channel's mouth, and their timing is that global route's.  T24 and T25
+start from T21's tree database; their timing is the ECO's own extraction,
+and their overflow the global route that they were routed on
+(``route_vas_top.rst``).
