@@ -149,7 +149,7 @@ CI_CORES_vas_bank := 3
 CI_CORES_vas_park := 2
 CI_CORES_vas_top := 4
 CI_STEPS := model $(foreach level,$(LEVELS),bench-$(level)) place equivalence floorplan floorplan-bad \
-  synthesis $(foreach level,$(LEVELS),early-$(level)) bumps
+  synthesis $(foreach level,$(LEVELS),early-$(level)) bumps plans
 CI_BAD_DIR := $(CI_DIR)/bad_floorplan
 
 ci_step = @mkdir -p $(CI_DIR); start=$$(date +%s); status=0; ( $(2) ) || status=$$?; \
@@ -218,6 +218,18 @@ ci-bumps:
 	  { ! python3 scripts/bump_sources.py signoff/vas_top-reduced.toml --check; })
 
 # early sign-off: the bank on its placed DEF, the others on their netlists
+# The base top's pin plan and the reduced revision's, from their own scripts: the west, north and
+# south pins must be equal and the east pins on the new edge in order.  The plan reads the
+# partitions' placed abstracts for their outlines.
+CI_PLANS_DIR := $(CI_DIR)/plans
+
+ci-plans: ci-place ci-synthesis
+	$(call ci_step,plans,$(MAKE) --no-print-directory place-vas_park && mkdir -p $(CI_PLANS_DIR)/base && \
+	  python3 -B scripts/plan_floorplan.py --level vas_top --netlist $(SYNTH_NETLIST_vas_top) --lef $(LAYOUT_CELL_LEFS) \
+	    $(PLAN_ARGS_vas_top) --out $(CI_PLANS_DIR)/base && \
+	  python3 -B scripts/plan_reduced.py --base-plan $(CI_PLANS_DIR)/base/plan.json --out $(CI_PLANS_DIR)/reduced && \
+	  python3 -B scripts/compare_pins.py $(CI_PLANS_DIR)/base/plan.json $(CI_PLANS_DIR)/reduced/plan.json)
+
 ci-synthesis:
 	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth-park synth-top)
 
