@@ -61,7 +61,11 @@ hook checks
 # fanout trees for scan_en and the resets
 set_max_fanout 24 [current_design]
 
-global_placement -timing_driven -density $density
+# The top's placement also follows its routes, swelling cells where they crowd.  Without it every
+# detailed route of the top swung for up to an hour at the middle channel's mouth in the west
+# strip (T19, T21, T24: the global route there at 131% of what detailed routing can fill), and
+# closed or stopped by chance.
+global_placement -timing_driven -density $density {*}[expr {$level eq "vas_top" ? "-routability_driven" : ""}]
 
 # A partition's pins get a buffer each, so that the top's long wires see one small load and one
 # strong driver.  The partition constraints leave time for it.  The top's ports get one as well,

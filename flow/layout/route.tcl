@@ -42,22 +42,10 @@ set stage groute
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] corner_report.tcl]
 
-# Detailed routing starts only on a global route with setup nearly met and without overflow,
-# because the router's time goes up steeply with overflow and a miss gets no cheaper after it.
-# The top alone may go on with a few gcells over capacity at the middle channel's mouth, where
-# the west strip's north-south traffic turns past the reference ports' logic.  There the global
-# route swings between none and some 40 such gcells with small changes, and it does not foretell
-# the detailed route: T21 had none and stopped on seven markers, and T24, with 24, routed clean.
-set overflows 0
-if {[file exists $layout_dir/groute.congestion.rpt]} {
-  set congestion [open $layout_dir/groute.congestion.rpt]
-  set overflows [regexp -all -line {^violation type} [read $congestion]]
-  close $congestion
-}
-set most_overflows [expr {$level eq "vas_top" ? 50 : 0}]
-puts "global route: $overflows gcells over capacity, at most $most_overflows"
-if {$overflows > $most_overflows} {
-  error "global route overflows in $overflows gcells: $layout_dir/groute.congestion.rpt"
+# Detailed routing starts only on a clean global route with setup nearly met, because the
+# router's time goes up steeply with overflow and a miss gets no cheaper after it.
+if {[file exists $layout_dir/groute.congestion.rpt] && [file size $layout_dir/groute.congestion.rpt] > 0} {
+  error "global route overflows: $layout_dir/groute.congestion.rpt"
 }
 set least_slack -30
 if {[worst_slack -max] < $least_slack} {
