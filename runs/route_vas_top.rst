@@ -584,6 +584,36 @@ as the ECO does, placement and the tree keep the plain values, the ECO
 sheds such buffers, and the top's route may start on up to 50 gcells over
 capacity (commit a405b5a).
 
+The scripts of T25 on a clean clone of commit ed716b5 gave a different
+global route from the same tree database (no gcell over capacity, 807 hold
+buffers), whose detailed route swung for 24 minutes before it ended clean;
+its ECO took a hold buffer off the same port path and ended at setup -5.8 ps,
+from a reference port register into bank 3.  The reduced top of that run
+(R4) left 453 markers after its first detailed call, all at the mouth, and
+was stopped.  At the mouth the detailed route closed or stopped by chance.
+
+T26: a placement that follows its routes
+----------------------------------------
+
+T26 places the top with the routability-driven global placement, which
+swells cells where the routes crowd, and keeps the rest of T25.  The
+placement read -126.0 ps of setup, which the tree stage's repair took back
+(+41.1 ps after the tree).  The route stage's global route had no gcell over
+capacity and its tightest square at 125% (T21: 131%, T24: 132%), and its
+detailed route ended clean in its first call after about four minutes.  The
+ECO moved no buffer off a path, put 1,753 hold buffers in and ended clean:
+
+============================== ============ ============ ============
+T26                            tree         route        ECO
+============================== ============ ============ ============
+setup WNS at SS                +41.1 ps     +43.8 ps     +21.1 ps
+hold WNS at FF                 +12.0 ps     +11.9 ps     +13.3 ps
+cells without fillers          66,689       67,477 (GR)  --
+============================== ============ ============ ============
+
+The route's and the ECO's figures are on their own extraction.  The whole
+layout, partitions included, took seven minutes.
+
 The partitions' views against flat timing
 -----------------------------------------
 
