@@ -214,6 +214,20 @@ middle channel's mouth (x 24 to 33 um, y 175 to 182.4 um), where the base's
 route stopped too (``route_vas_top.rst``, T21 to T25).  The layout step took
 2,119 s.
 
+R4 and R5: the scripts of T25 and T26
+-------------------------------------
+
+R4, the reduced top of a clean clone of commit ed716b5 (the rules'
+estimate in the route stage), left 453 markers after its first detailed
+call, all at the middle channel's mouth, and was stopped.  R5, of a clean
+clone of commit 74c5e56 (the placement that follows its routes, T26), reached
+its global route at setup +20.3 ps and hold +11.8 ps with 66,491 cells, and
+stopped there on two gcells over capacity at bank 2's west edge (x 34.2 to
+34.8 um, y 104.3 and 134.5 um), each with one net that runs into a bank pin
+and a capacity of 0, since the bank covers the gcell's horizontal tracks.
+The route stage now lets such gcells pass, ten at most; any other
+overflow still stops it.
+
 Not run
 -------
 

@@ -77,6 +77,7 @@ T24   vas_top  192   ECO           -7.1       -7.1       +13.3    24       0    
 T25   vas_top  192   ECO           +23.3      0          +13.3    24       0        297.648 x 446.580  n/a   route_vas_top.rst
 R4    vas_top  192   detailed      +39.2 (GR) 0          +12.1    0        453      267.840 x 446.580  n/a   route_vas_top.rst
 T26   vas_top  192   ECO           +21.1      0          +13.3    0        0        297.648 x 446.580  69.0% route_vas_top.rst
+R5    vas_top  192   global route  +20.3      0          +11.8    2        not run  267.840 x 446.580  76.7% route_vas_top_reduced.rst
 ===== ======== ===== ============= ========== ========== ======== ======== ======== ================== ===== ======================
 
 The WNS and TNS of runs T-A to T-D are the figures that ``place_vas_top.rst``
@@ -173,6 +174,8 @@ channel's mouth, and their timing is that global route's.  T24 and T25
 start from T21's tree database; their timing is the ECO's own extraction,
 and their overflow the global route that they were routed on
 (``route_vas_top.rst``).  R4 is the reduced top of the same scripts on a
-clean clone of ed716b5, stopped after its first detailed call.  T26 places
+clean clone of ed716b5, stopped after its first detailed call, and R5 the
+reduced top of T26's scripts, stopped at its global route
+(``route_vas_top_reduced.rst``).  T26 places
 the top so that the placement follows its routes; its utilization is after
 the tree.
