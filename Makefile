@@ -305,7 +305,7 @@ PIN_PLAN_RUN ?=
 pin-plan:
 	python3 -B scripts/pin_plan.py $(foreach revision,$(PIN_PLAN_REVISIONS),--top $(revision) $(HANDOFF_LAYOUT_vas_top-$(revision))/final.def) \
 	  $(foreach level,vas_bank vas_park,--partition $(level) $(HANDOFF_LAYOUT_$(level))/final.def) \
-	  $(if $(PIN_PLAN_RUN),--run $(PIN_PLAN_RUN)) --command "make pin-plan" --out doc/pins.rst
+	  $(if $(PIN_PLAN_RUN),--run "$(PIN_PLAN_RUN)") --command "make pin-plan" --out doc/pins.rst
 
 # The reduced top keeps the base's west, north and south pins and moves the east ones onto its
 # own east edge.  The comparison takes two routed DEFs, or two plans (plan.json), and must fail on
