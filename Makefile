@@ -103,6 +103,7 @@ help:
 	@echo "make layout-vas_top-final TOP_REVISION=reduced"
 	@echo "                    the reduced top, in build/vas_top/reduced, on the same netlist and partition views"
 	@echo "make measure        the project's own measurements of the routed levels"
+	@echo "make -j2 compare-views  the partition pins' slack on the views against flat timing"
 	@echo "make signoff        every level to GDS, the sign-off runs and the own checks, with a summary in build/signoff"
 	@echo "make handoff        the hand-off views of every level in build/handoff (handoff-<level>, handoff-vas_top-<revision>)"
 	@echo "make pin-plan       doc/pins.rst from the routed DEFs"

@@ -227,3 +227,68 @@ boundary-slew:
 	  BOUNDARY_OUT=$(BOUNDARY_DIR)/$(corner).txt sta -no_init -threads $(MEASURE_THREADS) -exit scripts/boundary_slew.tcl \
 	  > $(BOUNDARY_DIR)/$(corner).log 2>&1 || { grep -v 'Warning 1212' $(BOUNDARY_DIR)/$(corner).log | tail -n 5; exit 1; }; \
 	  tail -n 1 $(BOUNDARY_DIR)/$(corner).log && head -n 9 $(BOUNDARY_DIR)/$(corner).txt | tail -n 5 &&) true
+
+# Slack of every partition pin at the top on the partitions' views against flat timing
+# (scripts/compare_views.tcl), a view and a flat session for each timing corner and mode,
+# with the parasitics that MEASURE_PARASITICS names.  Run it with make -j2 at most.
+COMPARE_VIEWS_DIR := $(MEASURE_DIR)/compare_views/$(MEASURE_PARASITICS)
+COMPARE_VIEWS_MARGIN ?= 8
+COMPARE_VIEWS_FILES := scripts/compare_views.tcl $(SDC_vas_top) /opt/signoff/sdc.tcl
+COMPARE_VIEWS_PAIRS := $(foreach corner,$(MEASURE_TIMING_CORNERS),$(foreach mode,$(MEASURE_MODES),$(corner)_$(mode)))
+compare_views_libs = $(foreach level,vas_bank vas_park,$(MEASURE_LAYOUT_$(level))/views/$(level)_$(call lower,$(1)).lib)
+
+# session (view or flat), corner, mode, table, and the views when not the partitions' own
+compare_views_session = COMPARE_PLATFORM=$(KIT) COMPARE_SESSION=$(1) COMPARE_CORNER=$(2) COMPARE_MODE=$(3) \
+  COMPARE_SDC=$(SDC_vas_top) COMPARE_OUT=$(4) \
+  COMPARE_NETLISTS="$(if $(filter view,$(1)),$(MEASURE_NETLIST_vas_top),$(foreach level,$(LEVELS),$(MEASURE_NETLIST_$(level))))" \
+  COMPARE_VIEWS="$(if $(filter view,$(1)),$(or $(5),$(call compare_views_libs,$(2))))" \
+  COMPARE_SPEF=$(if $(filter view,$(1)),$(call measure_spef,vas_top,$(2)),$(MEASURE_DIR)/flat_$(2).spef) \
+  sta -no_init -threads $(MEASURE_THREADS) -exit scripts/compare_views.tcl
+
+define compare_views_tables
+$(COMPARE_VIEWS_DIR)/view_$(1)_$(2).txt: $(COMPARE_VIEWS_FILES) $(MEASURE_NETLIST_vas_top) $(call measure_spef,vas_top,$(1)) \
+  $(call compare_views_libs,$(1))
+$(COMPARE_VIEWS_DIR)/flat_$(1)_$(2).txt: $(COMPARE_VIEWS_FILES) $(foreach level,$(LEVELS),$(MEASURE_NETLIST_$(level))) \
+  $(MEASURE_DIR)/flat_$(1).spef
+$(COMPARE_VIEWS_DIR)/view_$(1)_$(2).txt $(COMPARE_VIEWS_DIR)/flat_$(1)_$(2).txt: $(COMPARE_VIEWS_DIR)/%_$(1)_$(2).txt:
+	@mkdir -p $(COMPARE_VIEWS_DIR)
+	@echo "sta scripts/compare_views.tcl $$* $(1) $(2)"
+	@$$(call compare_views_session,$$*,$(1),$(2),$$@) > $(COMPARE_VIEWS_DIR)/$$*_$(1)_$(2).log 2>&1 \
+	  || { grep -v 'Warning 1212\|Warning 198' $(COMPARE_VIEWS_DIR)/$$*_$(1)_$(2).log | tail -n 5; exit 1; }
+endef
+$(foreach pair,$(COMPARE_VIEWS_PAIRS),$(eval $(call compare_views_tables,$(word 1,$(subst _, ,$(pair))),$(word 2,$(subst _, ,$(pair))))))
+
+compare_views_args = $(foreach pair,$(1),--pair $(subst _, ,$(pair)) $(COMPARE_VIEWS_DIR)/view_$(pair).txt $(COMPARE_VIEWS_DIR)/flat_$(pair).txt)
+
+.PHONY: compare-views compare-views-bad
+compare-views: $(foreach pair,$(COMPARE_VIEWS_PAIRS),$(COMPARE_VIEWS_DIR)/view_$(pair).txt $(COMPARE_VIEWS_DIR)/flat_$(pair).txt)
+	python3 -B scripts/compare_views.py $(call compare_views_args,$(COMPARE_VIEWS_PAIRS)) --margin $(COMPARE_VIEWS_MARGIN) \
+	  --summary $(COMPARE_VIEWS_DIR)/summary.txt
+
+# The park's view at SS with one output's clock-to-output 20 ps faster, so that the view reads
+# setup through that pin better than flat timing.  The check passes only when the comparison
+# fails and the pin is the one finding that the true views do not have.
+COMPARE_VIEWS_BAD_PIN ?= sc_launch_valid
+COMPARE_VIEWS_BAD_DIR := $(MEASURE_BAD_DIR)/compare_views/$(MEASURE_PARASITICS)
+
+compare-views-bad: $(COMPARE_VIEWS_DIR)/view_SS_func.txt $(COMPARE_VIEWS_DIR)/flat_SS_func.txt
+	@rm -rf $(COMPARE_VIEWS_BAD_DIR)
+	@mkdir -p $(COMPARE_VIEWS_BAD_DIR)
+	python3 -B tests/cases/bad_view.py --lib $(MEASURE_LAYOUT_vas_park)/views/vas_park_ss.lib --pin $(COMPARE_VIEWS_BAD_PIN) \
+	  --faster 20 --out $(COMPARE_VIEWS_BAD_DIR)/vas_park_ss.lib
+	@echo "sta scripts/compare_views.tcl view SS func, the faulty view"
+	@$(call compare_views_session,view,SS,func,$(COMPARE_VIEWS_BAD_DIR)/view_SS_func.txt,\
+	  $(MEASURE_LAYOUT_vas_bank)/views/vas_bank_ss.lib $(COMPARE_VIEWS_BAD_DIR)/vas_park_ss.lib) \
+	  > $(COMPARE_VIEWS_BAD_DIR)/view_SS_func.log 2>&1 \
+	  || { grep -v 'Warning 1212\|Warning 198' $(COMPARE_VIEWS_BAD_DIR)/view_SS_func.log | tail -n 5; exit 1; }
+	python3 -B scripts/compare_views.py $(call compare_views_args,SS_func) --summary $(COMPARE_VIEWS_BAD_DIR)/true.txt \
+	  > $(COMPARE_VIEWS_BAD_DIR)/true.log || grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' $(COMPARE_VIEWS_BAD_DIR)/true.log
+	{ ! python3 -B scripts/compare_views.py --pair SS func $(COMPARE_VIEWS_BAD_DIR)/view_SS_func.txt \
+	    $(COMPARE_VIEWS_DIR)/flat_SS_func.txt --summary $(COMPARE_VIEWS_BAD_DIR)/bad.txt > $(COMPARE_VIEWS_BAD_DIR)/bad.log; }
+	@awk '$$1 == "better" {print $$4, $$5}' $(COMPARE_VIEWS_BAD_DIR)/true.txt | sort > $(COMPARE_VIEWS_BAD_DIR)/true.pins
+	@awk '$$1 == "better" {print $$4, $$5}' $(COMPARE_VIEWS_BAD_DIR)/bad.txt | sort > $(COMPARE_VIEWS_BAD_DIR)/bad.pins
+	@new="$$(comm -13 $(COMPARE_VIEWS_BAD_DIR)/true.pins $(COMPARE_VIEWS_BAD_DIR)/bad.pins)"; \
+	  test "$$new" = "setup u_park/$(COMPARE_VIEWS_BAD_PIN)" \
+	  || { echo "the comparison's new findings are '$$new', 'setup u_park/$(COMPARE_VIEWS_BAD_PIN)' wanted"; exit 1; }
+	grep -F 'u_park/$(COMPARE_VIEWS_BAD_PIN) ' $(COMPARE_VIEWS_BAD_DIR)/bad.txt
+	grep '^FAIL' $(COMPARE_VIEWS_BAD_DIR)/bad.log
