@@ -74,8 +74,6 @@ HANDOFF_LAYOUT_vas_bank ?= $(HANDOFF_SOURCE)/vas_bank/layout
 HANDOFF_LAYOUT_vas_park ?= $(HANDOFF_SOURCE)/vas_park/layout
 HANDOFF_LAYOUT_vas_top-base ?= $(firstword $(wildcard $(HANDOFF_SOURCE)/vas_top/base/layout) $(HANDOFF_SOURCE)/vas_top/layout)
 HANDOFF_LAYOUT_vas_top-reduced ?= $(HANDOFF_SOURCE)/vas_top/reduced/layout
-# the flat timing's reports, one a corner and mode, which a comparison with the views will read
-HANDOFF_FLAT_TIMING ?= $(BUILD)/checks/final
 
 include tools/tools.mk
 -include tools/layout.mk

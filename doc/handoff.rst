@@ -82,30 +82,79 @@ line and the session could not read the helper.
 Views against flat timing
 -------------------------
 
-The comparison is not built yet.  ``HANDOFF_FLAT_TIMING`` names the folder of
-the flat timing's reports that it will read, one report a corner and mode.
+Chip integration times vas_top on the partitions' views, so a view must never
+read a boundary path better than flat timing does.  ``make compare-views``
+reads the slack of every partition pin (every pin of ``u_bank0`` to
+``u_bank3`` and ``u_park`` except supplies) twice, at SS and FF in the func
+and shift modes:
 
-A boundary path crosses a partition pin.  Its slack is read twice, in the
-same corner and mode: once at the top on the partitions' views (the top's
-netlist, its SPEF and the partitions' Liberty), and once flat (every netlist,
-with the levels' parasitics joined into one file as ``make measure`` reads
-them, so that a net across a partition's edge is one net).  The
-pin's name is the same in both sessions (``u_bank2/attr_data[17]``), so each
-session reports the worst setup and hold path through every partition pin,
-and the two are paired by pin.
+* in a view session, on the top's routed netlist and SPEF with the
+  partitions' Liberty views of the corner;
+* in a flat session, on the three netlists linked flat with the levels'
+  parasitics joined into one file as ``make measure`` reads them, so that a
+  net across a partition's edge is one net.
 
-* For a partition input, the view gives the setup and hold checks at the pin
-  against the partition's clock pin.  The flat path runs on to the first
-  register inside.
-* For a partition output, the view gives the clock-to-output arc.  The flat
-  path starts at the register inside.
-* The top's own model is read the same way at vas_top's ports, against flat
-  paths from each port to its first register, at whatever level that lies.
+Both sessions read the top's constraints of the mode with propagated clocks,
+and the pin has the same name in both (``u_bank2/attr_data[17]``).  Each
+writes the worst setup and hold slack of the paths through every pin.  On
+the view this is the vertex slack of the view's pin: the setup and hold
+checks against the partition's clock pin for an input, the paths from the
+clock-to-output arc for an output.  Flat it is the least vertex slack of the
+loads beyond the pin, which are the partition's cells on the pin's inner net
+for an input and every other cell input and top output port on the net for
+an output.  Every path through the pin ends at one of these loads, so the
+least of them is exactly the worst path through the pin, which runs on to
+the first register inside or starts at the register inside.
 
-For every pin the difference between view slack and flat slack is listed,
-per corner and mode.  A view that reads a path better than flat timing by
-more than the margin of the ECO's hold repair is a finding, and so is a pin
-that only one of the two sessions times.
+``scripts/compare_views.py`` pairs the two tables by pin and lists the
+difference view slack minus flat slack for setup and hold, per corner and
+mode.  It passes only when
+
+* every table is present and complete, with no line that it cannot read;
+* no pin is timed in one session only, or is a clock pin in one and a data
+  pin in the other;
+* no difference exceeds the margin of the ECO's hold repair, 8 ps
+  (``COMPARE_VIEWS_MARGIN``).
+
+A clock pin is listed but not compared, because the slack on a clock network
+is that of the paths launched below it, which flat include the partition's
+own.  Pins that neither session times (``scan_en``, the scan pins in the func
+mode and the outputs that carry a constant) are counted apart.  The views
+are written in the func mode, so in the shift mode they still time the
+functional paths that flat timing holds off through ``scan_en``, and these
+pins count as timed on one side.
+
+The comparison takes the databases and parasitics of ``make measure``, so
+``MEASURE_LAYOUT_<level>``, ``MEASURE_DEF_<level>``,
+``MEASURE_NETLIST_<level>`` and ``MEASURE_ABSTRACTS`` choose the levels and
+``MEASURE_PARASITICS=signoff`` takes the sign-off runs' extraction.  A view
+session takes about a minute and a half and a flat session four minutes
+with ``MEASURE_THREADS`` (4) threads, so ``make -j2 compare-views`` runs two
+at a time.  The results lie in
+``build/checks/final/compare_views/<parasitics>/``:
+
+============================== ================================================
+File                           Contents
+============================== ================================================
+``view_<corner>_<mode>.txt``   one row a pin: name, kind (``in``, ``out`` or
+                               ``clock``), setup and hold slack in ps, ``-``
+                               where the session times no path
+``flat_<corner>_<mode>.txt``   the same from the flat session
+``summary.txt``                the largest and smallest difference of every
+                               corner, mode and check, and each pin that reads
+                               better on the view by more than the margin or
+                               that one session alone times
+============================== ================================================
+
+``make compare-views-bad`` takes 20 ps off both clock-to-output arcs of one
+output of the park's SS view (``COMPARE_VIEWS_BAD_PIN``, by default
+``sc_launch_valid``) and runs the view session of SS func on the copy.  It
+passes only when the comparison fails and its one finding beyond those of
+the true views is setup at ``u_park/sc_launch_valid``.
+
+vas_top's own timing model in the hand-off is not compared.  The view
+session at vas_top's ports and the flat paths from each port to its first
+register are not built.
 
 Revisions of the top
 --------------------
