@@ -8,7 +8,7 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 3
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-HANDOFF_TOP_REVISIONS ?= base
+HANDOFF_TOP_REVISIONS ?= base reduced
 HANDOFF_UNITS := vas_bank vas_park $(addprefix vas_top-,$(HANDOFF_TOP_REVISIONS))
 
 # The layout folders (HANDOFF_LAYOUT_<unit>) are set in the Makefile.
