@@ -50,9 +50,9 @@ modes, as sign-off reads them.
 The layout folders are make variables: ``HANDOFF_SOURCE`` names the build
 folder, and ``HANDOFF_LAYOUT_<unit>`` a single unit's folder.  The base top
 lies in ``vas_top/base/layout`` where that exists and in ``vas_top/layout``
-otherwise, and the reduced one in ``vas_top/reduced/layout``.  ``make handoff
-HANDOFF_TOP_REVISIONS="base reduced"`` adds the reduced revision, whose views
-come from the same rules.  The sessions run one after another with
+otherwise, and the reduced one in ``vas_top/reduced/layout``.  Both
+revisions are built by default, and ``HANDOFF_TOP_REVISIONS=base`` builds
+the base alone.  The sessions run one after another with
 ``HANDOFF_THREADS`` threads (3 by default).
 
 Constraints
