@@ -38,12 +38,12 @@ model/vas_ref_test.py        the reference model's ten self-tests pass (run at
 runs/synthesis.rst,          synthesis of all three levels
 runs/slots.rst
 runs/route_vas_bank.rst,     clock trees and routes of every level, and the
-runs/route_vas_park.rst,     layout runs of runs/table.rst (T17, on B7 and P8,
-runs/route_vas_top.rst       is the last top to reach GDS; B8 and P9 are the
-                             newest partitions, both signed off)
-runs/signoff.rst             sign-off of B7 and P8 (both pass) and the second
-                             whole run on T17 (electrical open), and the
-                             mutation survivors
+runs/route_vas_park.rst,     layout runs of runs/table.rst (B8, P9, T27 and R6
+runs/route_vas_top.rst       are the final layouts, from make signoff at
+                             bcef956)
+runs/signoff.rst             sign-off of B8 and P9 (both pass), of T27
+                             (electrical open) and of R6 (drop on VSS over),
+                             and the mutation survivors
 runs/wake_registers.rst      the wake register trials and the return-path change
 ============================ ===================================================
 
@@ -165,10 +165,12 @@ runs/wake_registers.rst      the wake register trials and the return-path change
        the western 60% of the bank's north edge. Return bits are interleaved
        along the west edge, and the west strip is 35.7 um wide.
      - first global route of the top, T1 (runs/groute_vas_top.rst), and the
-       detailed route of the final top, T17 (runs/route_vas_top.rst)
-     - Passed: T17's detailed route ends with no router marker and its GDS
-       is merged, and sign-off's routing check passes on it
-       (runs/signoff.rst). T1 had ended its global route with an overflow
+       detailed route of the final tops, T27 and R6 (runs/route_vas_top.rst)
+     - Passed: the detailed routes of T27 and R6 end with no router marker
+       in their first call and their GDS is merged, and sign-off's routing
+       check passes on T27 (runs/signoff.rst).  T19 to T25 had stopped or
+       closed by chance at the middle channel's mouth until the top's
+       placement followed its routes (T26). T1 had ended its global route with an overflow
        of 4 tracks on 4 gcell edges, in the strip below the middle channel.
    * - R11
      - The return queues that registered ready needs were missing from the
@@ -468,8 +470,8 @@ runs/wake_registers.rst      the wake register trials and the return-path change
        7 cycles, against the limit of 8.
      - top synthesis estimate, top layout timing (runs/route_vas_top.rst)
      - Passed: the return pins reach a register through one gate at most,
-       and the final top meets setup by 43.8 ps at SS in its sign-off run
-       (T17, runs/signoff.rst).
+       and the final top meets setup by 9.0 ps at SS in its sign-off run
+       (T27, runs/signoff.rst).
    * - 36
      - The change put the top at 41,773 synthesized cells, 227 below its
        ceiling of 42,000, with no room for a timing fix.
@@ -487,8 +489,8 @@ runs/wake_registers.rst      the wake register trials and the return-path change
        repair.
      - the project's utilization check (make measure-utilization), sign-off
        of B7 and P8, and of B8 and P9
-     - Passed: vas_bank 51.4% and vas_park 54.6% on B7 and P8, the layouts
-       under T17, and 51.4% and 54.7% on B8 and P9 (runs/table.rst).
+     - Passed: vas_bank 51.4% and vas_park 54.7% on B8 and P9, the layouts
+       under T27 and R6 (runs/table.rst).
    * - 38
      - The Murphi models still described one wake register and no hit
        buffer.

@@ -36,9 +36,10 @@ then reads the constraints, so the port budgets refer to the extracted clock
 tree, as in sign-off.  The timing model is written from constraints without
 the port drivers, which would otherwise be counted into every arc.  The
 partitions' own views are copied rather than written again, since they come
-from the same kind of session (views.tcl).  On T17, the slow model and the
-abstract of each partition, written again in a hand-off session, equal its
-views byte for byte.
+from the same kind of session (views.tcl).  ``make handoff`` on the build
+of ``make signoff`` at commit bcef956 wrote all four units (B8, P9, T27 and
+R6), 13 files each with their manifests, in about 5 minutes, and every
+delivered SDC read without a message in a plain timer session.
 
 vas_top's model keeps no exception that names a ``-through`` or ``-to``
 point.  The scan outputs that the functional mode leaves false and the

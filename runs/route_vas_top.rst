@@ -614,6 +614,34 @@ cells without fillers          66,689       67,477 (GR)  --
 The route's and the ECO's figures are on their own extraction.  The whole
 layout, partitions included, took seven minutes.
 
+T27 and R6: the final tops from make signoff
+--------------------------------------------
+
+``make signoff`` on a clean clone of commit bcef956 (T26's scripts, with the
+route stage letting pass a gcell that a partition's edge cuts) laid out both
+revisions side by side on B8 and P9, rebuilt there byte for byte.  T27, the
+base, is T26 again, file for file.  Both detailed routes ended clean in their
+first call:
+
+============================== =============== ===============
+Figure                         T27 (base)      R6 (reduced)
+============================== =============== ===============
+layout step, synthesis to GDS  376 s           429 s
+gcells over capacity at GR     0               2, on bank 2's edge
+tightest square at GR          125%            122%
+cells after the tree           66,689          65,708
+utilization after the tree     69.0%           76.7%
+hold buffers, tree to ECO      4,683           3,808
+ECO setup WNS at SS            +21.1 ps        +15.7 ps
+ECO hold WNS at FF             +13.3 ps        +12.3 ps
+register latency at SS         429 to 480 ps   431 to 487 ps
+============================== =============== ===============
+
+The ECO of R6 took two hold buffers off the port path from
+``sc_launch_ready`` into vas_park (hold 77.3 ps and 64.9 ps at FF before
+each).  T21 had put 9,272 hold buffers in by the end of its route stage.
+Sign-off reads T27 at setup +9.0 ps and hold +2.9 ps (``signoff.rst``).
+
 The partitions' views against flat timing
 -----------------------------------------
 

@@ -1,20 +1,94 @@
 Sign-off runs
 =============
 
-The partitions' final layouts are B7 (``route_vas_bank.rst``) and P8
-(``route_vas_park.rst``).  Their whole runs were made by ``make signoff`` in a
-fresh clone of the project with the lock folder beside it, each with
-``--record``, and both pass.  Both were run again with ``--record`` on the
-same layouts at commit 1680049, whose testbench checks the launch's reserved
-bits on every edge, and both pass with the same figures.
-``runs/signoff.csv`` holds them.  The top's final layout is T17
-(``route_vas_top.rst``).  Its second whole run has ended, and only electrical
-is open (below).  What fails is listed in ``signoff/pending``.
+The final layouts are B8 and P9 (the partitions), T27 (the base top) and
+R6 (the reduced top), all four from one ``make signoff`` on a clean clone of
+commit bcef956 with build/ empty and the lock folder beside the clone.  The
+partitions pass sign-off, and the base top is open on electrical alone (two
+of vas_park's attribute nets over their slew limit at SS, one at TT).  What
+fails is listed in ``signoff/pending``.  The sections after this one record
+the earlier runs.
 
-``make signoff``
-----------------
+``make signoff`` at bcef956
+---------------------------
 
-The run that made these records is the fifth start of ``make signoff`` in a
+The summary of the run (``build/signoff/summary.txt``) reads::
+
+   synth                  31 s  pass
+   layout-vas_bank        80 s  pass
+   layout-vas_park        85 s  pass
+   layout-vas_top        376 s  pass
+   layout-vas_top-reduced    429 s  pass
+   scan-shift             80 s  pass
+   reset-check            22 s  pass
+   signoff-vas_park      966 s  pass
+   measure               818 s  FAIL
+   signoff-vas_bank     1378 s  pass
+   signoff-vas_top      3997 s  pass
+   SIGNOFF PASS vas_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS vas_park: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN vas_top-base (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+A step passes when its make target ends with 0, so ``signoff-vas_top``
+reads pass on SIGNOFF OPEN.  The partitions' layouts and figures are those of
+B8 and P9 byte for byte (``route_vas_bank.rst``, ``route_vas_park.rst``).
+The base top is T27 and the reduced top R6 (``route_vas_top.rst``,
+``route_vas_top_reduced.rst``); each detailed route ended clean in its first
+call.  ``measure`` failed on flat hold at FF, on the platform's extraction
+(below).
+
+vas_top, base (T27)
+~~~~~~~~~~~~~~~~~~~
+
+::
+
+   OPEN  electrical   9 of 13 items passed, 2146 s
+         fail slew/func/SS: 2 pins over; worst u_bank3/attr_data[152] 0.3218 ns (at most 0.3076), u_bank2/attr_data[41] 0.3188 ns (at most 0.3091)
+         fail slew/func/TT: 1 pins over; worst u_bank3/attr_data[152] 0.309 ns (at most 0.3074)
+         (the same in the shift mode; FF passes at 0.303 ns against 0.3072)
+   PASS  slack        42 of 42 items passed
+   PASS  ir           drop/VDD 1.6391 % (at most 2.2), drop/VSS 2.061 % (at most 2.2)
+   PASS  drc          3 of 3 items passed, 3986 s
+   PASS  goals        die_area_um2 1.3292e+05 (at most 1.33e+05)
+   figures: setup_slack_ns=0.009036 hold_slack_ns=0.002854 power_mw=189.9
+   ir_drop_pct=2.061 utilisation_pct=69.18 clock_skew_ns=0.0416
+
+=========== ======= ============ =========== ======= ============
+Check       Result  Items passed Check       Result  Items passed
+=========== ======= ============ =========== ======= ============
+lock        PASS    2 of 2       grid        PASS    7 of 7
+design      PASS    14 of 14     routing     PASS    6 of 6
+bench       PASS    16 of 16     power       PASS    4 of 4
+coverage    PASS    3 of 3       ir          PASS    2 of 2
+mutants     PASS    2 of 2       drc         PASS    3 of 3
+gatesim     PASS    24 of 24     lvs         PASS    7 of 7
+size        PASS    2 of 2       corners     PASS    11 of 11
+equiv       PASS    6 of 6       parasitics  PASS    3 of 3
+rtl         PASS    6 of 6       slack       PASS    42 of 42
+structure   PASS    7 of 7       clocks      PASS    16 of 16
+crossings   PASS    11 of 11     electrical  OPEN    9 of 13
+placement   PASS    4 of 4       sdc         PASS    21 of 21
+macros      PASS    15 of 15     constrained PASS    19 of 19
+exceptions  PASS    3 of 3       levels      PASS    2 of 2
+goals       PASS    3 of 3       frozen,     N/A     --
+                                 antenna,
+                                 rebuilt,
+                                 faults,
+                                 record
+=========== ======= ============ =========== ======= ============
+
+Setup is +9.0 ps at SS (+151.4 ps at TT, +227.4 ps at FF) and hold +31.5 ps
+at SS, +13.9 ps at TT and +2.9 ps at FF, the same in both modes; the ECO's
+own extraction had read +21.1 ps and +13.3 ps.  The drop rests on the SRAMs'
+configured power, so it is an estimate.  Against T17, the two slew misses
+are smaller (0.3218 ns against 0.3342 ns at SS) and FF passes, since
+vas_park's output buffers stand at their pins, but the nets still run 170
+um of unbuffered M7 beside their neighbours.
+
+Earlier ``make signoff`` runs
+-----------------------------
+
+The run that made the records of B7 and P8 was the fifth start of ``make signoff`` in a
 fresh clone this way.  The first four were stopped by hand when a change to
 the flow or to the top's grid was committed.  The fifth rebuilt every level
 from its checkout (commit a19f0e1), and its summary reads::

@@ -78,6 +78,8 @@ T25   vas_top  192   ECO           +23.3      0          +13.3    24       0    
 R4    vas_top  192   detailed      +39.2 (GR) 0          +12.1    0        453      267.840 x 446.580  n/a   route_vas_top.rst
 T26   vas_top  192   ECO           +21.1      0          +13.3    0        0        297.648 x 446.580  69.0% route_vas_top.rst
 R5    vas_top  192   global route  +20.3      0          +11.8    2        not run  267.840 x 446.580  76.7% route_vas_top_reduced.rst
+T27   vas_top  192   sign-off      +9.0       0          +2.9     0        0        297.648 x 446.580  69.2% route_vas_top.rst
+R6    vas_top  192   ECO           +15.7      0          +12.3    2        0        267.840 x 446.580  76.7% route_vas_top.rst
 ===== ======== ===== ============= ========== ========== ======== ======== ======== ================== ===== ======================
 
 The WNS and TNS of runs T-A to T-D are the figures that ``place_vas_top.rst``
@@ -178,4 +180,6 @@ clean clone of ed716b5, stopped after its first detailed call, and R5 the
 reduced top of T26's scripts, stopped at its global route
 (``route_vas_top_reduced.rst``).  T26 places
 the top so that the placement follows its routes; its utilization is after
-the tree.
+the tree.  T27 and R6 are the base and reduced tops of ``make signoff`` at
+commit bcef956, the final layouts; T27's timing and utilization are
+sign-off's, R6's timing its ECO's and its utilization after the tree.
