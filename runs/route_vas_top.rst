@@ -685,6 +685,37 @@ compared.  The residual is not yet removed from the views themselves: they
 are written on the layout's own extraction, which reads lighter than
 sign-off's.
 
+``make compare-views`` on T27
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compare-views MEASURE_PARASITICS=signoff`` compares every partition
+pin's worst setup and hold slack on T27 in a session on the views and in a
+flat session with the levels' sign-off parasitics joined (4,267 pins in the
+functional mode, SS and FF).  The views read better than flat timing by up
+to these margins, by pin group:
+
+=============================================== ========= ========= ========= =========
+Pins                                            hold SS   hold FF   setup SS  setup FF
+=============================================== ========= ========= ========= =========
+banks' attr_data, park's attr_*_data            +8.4 ps   +3.8 ps   +8.3 ps   +8.4 ps
+banks' ret_data into the landing registers      +7.6 ps   +3.1 ps   < 5.7 ps  < 6.6 ps
+park's sc_* pins, on paths from the top's ports +19.2 ps  +17.2 ps  +19.0 ps  +20.3 ps
+=============================================== ========= ========= ========= =========
+
+On the paths between levels the views are thus up to 8.4 ps more optimistic
+than flat timing, at the ECO's 8 ps hold margin; flat hold at FF keeps +1.9
+ps on those paths.  On paths from the top's ports the two sessions count the
+port budgets from different reference registers, which the SDC helper
+picks in each, so that difference is not the views' alone and was not
+separated.  In the shift mode 1,561 pins are timed by the flat session only,
+since the views are written in the functional mode.  The comparison fails
+(10 of 20 items), and the views are not yet fixed: writing them from
+sign-off's extraction, or with a margin on their arcs, is the fix still to
+make.  On T25's layout with the platform's extraction in place of
+sign-off's, the same comparison read up to 24 ps on the landing paths, so
+the views' agreement with flat timing depends on the extraction that both
+use.
+
 Sign-off
 --------
 
