@@ -11,11 +11,12 @@ port enter from the south.  The ports, their protocols and the registers are
 specified in `Laitila-VAS interface <interface.rst>`_, and the views that the
 block is delivered with in `Hand-off views <handoff.rst>`_.
 
-Each figure below names the run that made it.  B7 and P8 are the final
-layouts of vas_bank and vas_park, and T17 is the final layout of the base
-top (``runs/table.rst``).  Their sign-off runs are recorded in
-``runs/signoff.rst``, and T17's clock, flat timing and ECO figures in
-``runs/route_vas_top.rst``.  The SRAM macros come with a typical view only,
+Each figure below names the run that made it.  B8 and P9 are the final
+layouts of vas_bank and vas_park, T27 the final layout of the base top and
+R6 that of the reduced top, all four from one ``make signoff`` on a clean
+clone of commit bcef956 (``runs/table.rst``).  Their sign-off runs are
+recorded in ``runs/signoff.rst``, and the tops' clock, flat timing and ECO
+figures in ``runs/route_vas_top.rst``.  The SRAM macros come with a typical view only,
 and their power for the drop analysis is a configured figure, so figures
 that rest on either are marked as estimates.
 
@@ -26,7 +27,7 @@ Base revision
 ~~~~~~~~~~~~~
 
 The base revision of vas_top is 297.648 x 446.580 um (132,924 um2), with
-the height 1.50 times the width (T17).  Coordinates are measured from the
+the height 1.50 times the width (T27).  Coordinates are measured from the
 die's lower left corner, and a pin's location is the centre of its shape.
 The block has 1,896 signal pins, all on the die's edges.
 
@@ -47,8 +48,8 @@ the bank rows.  The return buses lie below and above them, with bit i of
 ports 0 to 3 side by side.  North and south pins stay west of 0.78 of the
 base width less 1 um (x = 231.17 um), which keeps them out of the east-most
 12% of those edges in both revisions.  The layer and location of each pin
-are listed in `Pin plan <pins.rst>`_, which ``make pin-plan`` writes from T17's
-routed DEF.
+are listed in `Pin plan <pins.rst>`_, which ``make pin-plan`` writes from the
+routed DEFs of T27 and R6.
 
 The supply pins VDD and VSS are the top's M9 straps, 1.6 um wide at a
 7.2 um pitch and alternating between the nets, 41 shapes of each net over
@@ -73,9 +74,7 @@ east edge, on M4 with the base's shape, in the base's order from south to
 north.  ``make compare-pins`` holds the two routed DEFs to these rules, and
 ``make compare-partitions`` requires the reduced revision's partition views
 to equal the base's byte for byte (`Hand-off views <handoff.rst>`_, Revisions
-of the top).  The reduced revision has not been built.  Its pin table joins
-`Pin plan <pins.rst>`_ with ``make pin-plan PIN_PLAN_REVISIONS="base
-reduced"``, and its outline and figures will be given by its run record.
+of the top).  Both pass on T27 and R6, whose die is 267.840 x 446.580 um.
 
 Clocks
 ------
@@ -103,23 +102,21 @@ The plan budgets that latency at 550 ps at SS.  The delivered constraints
 name the register whose arrival lies nearest the mean as the reference pin
 of the port delays.
 
-On T17, the ECO's final balance at SS, on the ECO's extraction, put the mean
-arrival of the top's registers at 492.6 ps, of bank 2's at 490.7 ps and of
-vas_park's at 485.6 ps.  The flat measurement over all levels (``make
-measure``, arrival midway between early and late) gives the window of all
-sinks:
+On T27, the ECO's extraction put the top's registers between 429.4 and
+479.5 ps at SS, with their mean at 446.8 ps.  The flat measurement over all
+levels (``make measure``, arrival midway between early and late) gives the
+window of all sinks:
 
 ====== ============= =========== ======= ===========
 Corner Earliest sink Latest sink Skew    Run
 ====== ============= =========== ======= ===========
-SS     453.8 ps      517.2 ps    63.4 ps T17, flat
-TT     337.7 ps      383.9 ps    46.2 ps T17, flat
-FF     270.7 ps      307.3 ps    36.6 ps T17, flat
+SS     408.1 ps      477.7 ps    69.6 ps T27, flat
+TT     306.1 ps      360.9 ps    54.9 ps T27, flat
+FF     243.0 ps      298.5 ps    55.5 ps T27, flat
 ====== ============= =========== ======= ===========
 
-The earliest sink at each corner is an attribute SRAM's clock pin, whose load
-comes from the macro's typical view, so the earliest arrivals and the skews
-are estimates.  The insertion delay of cfg_clk is not in the run records.
+The earliest sink at FF is a tag SRAM's clock pin, whose load comes from the
+macro's typical view, so that arrival and the skews are estimates.  The insertion delay of cfg_clk is not in the run records.
 The register port's budgets leave 2.965 ns of its 5.0 ns period inside the
 block.
 
@@ -199,17 +196,14 @@ contains both.
 ========================================= ======================== ========================
 Timing of vas_top                         Value                    Run
 ========================================= ======================== ========================
-setup WNS at SS, func and shift           +43.8 ps                 T17 sign-off
-hold WNS at SS, TT and FF, func and shift +34.5, +22.0, +12.8 ps   T17 sign-off
-setup WNS at SS, flat over all levels     +71.0 ps                 T17, ``make measure``,
-                                                                   a level at a time
-hold WNS at SS and FF, flat, func         +29.9, +10.9 ps          T17, levels' parasitics
-                                                                   joined
+setup WNS at SS, func and shift           +9.0 ps                  T27 sign-off
+hold WNS at SS, TT and FF, func and shift +31.5, +13.9, +2.9 ps    T27 sign-off
+setup WNS at SS, flat over all levels     +37.3 ps                 T27, sign-off's
+                                                                   parasitics joined
+hold WNS at SS and FF, flat, func         +27.5, +1.9 ps           T27, the same
+hold WNS at FF, flat, shift               -3.6 ps, a top port path T27, the same
 ========================================= ======================== ========================
 
-The flat setup figure was measured with the levels' parasitics read one at
-a time, which left out the top's wire on the nets that cross a
-partition's edge, and it has not been measured again with them joined.
 Paths through an SRAM are timed on its typical view with the wider derate,
 so their slack is an estimate.
 
@@ -261,7 +255,7 @@ may or may not have taken effect.  The cache keeps running, and a new access
 may start in the first cfg_clk cycle after cfg_rst_n is released.
 
 The four-state reset check (``make reset-check``, 973 checks of 12 control
-outputs) passes on T17's netlists.
+outputs) passes on T27's netlists.
 
 Scan
 ----
@@ -296,7 +290,7 @@ For shifting, scan_en and scan_mode are both 1, and both clocks run at
 100 MHz.  scan_en is the shift enable and the test enable of the clock
 gates, and scan_mode takes the reset pins past their synchronizers.  Both are
 0 in the functional mode.  The scan shift test (``make scan-shift``) passes
-through all 28 chains on T17's netlists and compares 1,792 bits, a window of
+through all 28 chains on T27's netlists and compares 1,792 bits, a window of
 64 bits at each chain's output.
 
 Power
@@ -322,10 +316,10 @@ drop must be analysed again on the chip's bumps.
 =========== ===== ================================ ==================
 Level       Share Static drop (estimate)           Run
 =========== ===== ================================ ==================
-vas_top     2.2%  1.82% of VDD, 2.05% of VSS       T17 sign-off
-vas_bank    0.8%  0.41% of VDD, 0.48% of VSS       B7 sign-off
-vas_park    0.8%  0.27%                            P8 sign-off
-total       3.0%  2.23% of VDD, 2.53% of VSS       sum of the above,
+vas_top     2.2%  1.64% of VDD, 2.06% of VSS       T27 sign-off
+vas_bank    0.8%  0.48%                            B8 sign-off
+vas_park    0.8%  0.36%                            P9 sign-off
+total       3.0%  2.12% of VDD, 2.54% of VSS       sum of the above,
                                                    top and bank
 =========== ===== ================================ ==================
 
@@ -336,9 +330,9 @@ they are estimates.
 ========== ======================================== ==============
 Level      Power (estimate)                         Run
 ========== ======================================== ==============
-vas_bank   34.96 mW                                 B7 sign-off
-vas_park   17.20 mW                                 P8 sign-off
-vas_top    191.74 mW, the whole block, with each    T17 sign-off
+vas_bank   34.93 mW                                 B8 sign-off
+vas_park   17.25 mW                                 P9 sign-off
+vas_top    189.90 mW, the whole block, with each    T27 sign-off
            partition at its sign-off figure
 ========== ======================================== ==============
 
@@ -384,50 +378,42 @@ timing models and the slack of paths through an SRAM, and the SRAM
 clock pins' loads in the insertion and skew figures.  The static drop and
 the power rest on the configured SRAM power.
 
-The views are written on the layout's extraction, which reads lighter than
-sign-off's.  On T17 the partitions' views read the paths from the banks into
-the top's landing registers at most 2.9 ps (FF) and 6.9 ps (SS) better for
-hold than flat timing does, inside the 8 ps hold margin of the ECO's
-repair.  TT was not compared.
+The views are written on the layout's extraction.  On T27, with the levels'
+sign-off parasitics joined for flat timing, they read the paths between the
+levels up to 8.4 ps better than flat timing at SS and 3.8 ps at FF, for hold
+and setup, at the 8 ps hold margin of the top's repair (``make
+compare-views``, ``runs/route_vas_top.rst``).  Chip timing on these views
+should keep at least that margin on the partitions' pins.  The views are
+written in the functional mode only.
 
 What is not signed off
 ----------------------
 
-The design is not signed off.  vas_bank (B7) and vas_park (P8) pass sign-off.
-The base top (T17) does not, and the reduced revision has not been built.
+The design is not signed off.  vas_bank (B8) and vas_park (P9) pass
+sign-off.  The base top (T27) passes every check but electrical, and the
+reduced top (R6) fails its static drop on VSS.
 
-* electrical is open on T17 at all corners and in both modes.  The slew of
-  two of vas_park's attribute nets into bank 3 is over its limit,
-  ``u_bank3/attr_data[152]`` at 0.334 ns at SS against 0.306 and
-  ``u_bank3/attr_data[153]`` at 0.329 ns against 0.311
-  (``signoff/pending``).  Spaced M7 for those nets did not close its
-  detailed route (T18).
-* T17's second whole run failed crossings, constrained and drc on a crossing
-  entry and two pending rows under which nothing failed any more.  They are
-  removed, and crossings and constrained pass on T17 when run alone.  drc
-  has not been run again, and no whole run has been made on the
-  configuration as it stands.
-* T17's ECO started from T16c's routed database, whose placement and global
-  route are the same files as the committed scripts give.  The committed
-  scripts' route of that placement closed, but its ECO was stopped
-  before the GDS.  T17 was repaired with a 50 ps hold allowance on the
-  registers that the partitions alone feed, which the committed ECO no
-  longer applies.
-* ``make signoff`` has not ended with every step passed.  The top on the
-  final partitions B8 and P9 has not closed its detailed route (T19 to T21,
-  ``runs/route_vas_top.rst``), and the reduced revision is placed but not
-  routed (``runs/route_vas_top_reduced.rst``).
+* electrical on T27: the slew of two of vas_park's attribute nets into the
+  banks is over its limit at SS, ``u_bank3/attr_data[152]`` at 0.3218 ns
+  against 0.3076 and ``u_bank2/attr_data[41]`` at 0.3188 ns against 0.3091,
+  and the first at TT (``signoff/pending``).  FF passes, and the reduced top
+  passes at every corner.
+* The static drop of R6 is 2.51% of VSS against the top's 2.2% share, at the
+  tile table memory by the reduced die's east edge, where the base's bumps
+  of the removed strip are gone.  The reduced die has 360 feed points a
+  rail against the base's 420.  Its sign-off run also failed on the
+  electrical pending row, which then named both revisions.
+* Setup (+9.0 ps at SS) and hold (+2.9 ps at FF) of T27 at sign-off are
+  thin.  Flat timing over all levels reads hold at FF +1.9 ps on the
+  landing paths with the sign-off parasitics (-0.5 ps with the platform's
+  extraction), and -3.6 ps in the shift mode on a port path of the top alone.
+* The partitions' views read the paths between levels up to 8.4 ps better
+  than flat timing (above), and ``make compare-views`` fails.
 * Of the mutants that survive the bench, vas_top 29 and vas_bank 0 change
   behaviour that the specification leaves free, and vas_top 30 is undecided
-  (``runs/mutants.rst``).  The return pairing bound is checked in every
-  bench run, and CI's mutants step catches vas_top 27.
+  (``runs/mutants.rst``).
 * The bank-use goal holds at the workload's mix and up to one miss in 14
   references of a bank.
-* The reduced revision has no layout, no sign-off run, no pin or partition
-  comparison and no views.  ``scripts/bump_sources.py`` holds the base die's
-  size, and its pads east of the reduced edge do not exist there, so the
-  reduced revision needs feed points for its die before its drop is judged.
 * The drop and power figures of all levels, and the timing of paths through
-  an SRAM, are estimates on the fakeram models.
-* ``make handoff`` has no run record for vas_top, and the comparison of the
-  hand-off views with flat timing is not built as a make target.
+  an SRAM, rest on the SRAMs' typical view and configured power, so they are
+  estimates.

@@ -228,13 +228,41 @@ and a capacity of 0, since the bank covers the gcell's horizontal tracks.
 The route stage now lets such gcells pass, ten at most; any other
 overflow still stops it.
 
+R6: the final reduced top
+-------------------------
+
+R6 is the reduced top of ``make signoff`` at commit bcef956, laid out beside
+T27 on the same B8 and P9 (``route_vas_top.rst``, T27 and R6).  Its global
+route left two gcells over capacity at bank 2's west edge, which the route
+stage lets pass, its detailed route ended clean in its first call, and its
+ECO ended at setup +15.7 ps and hold +12.3 ps on its own extraction.  The
+comparisons against the base, on the routed DEFs of T27 and R6::
+
+  PASS  west pins        1412 of 1412 identical
+  PASS  north pins       330 of 330 identical
+  PASS  south pins       145 of 145 identical
+  PASS  east edge        9 pins, 0 faults
+  PASS  east order       south to north, by y
+  compare pins: pass
+
+``make compare-pins-bad`` moved ``fe_ref0_valid`` by 0.096 um in a copy of
+T27's DEF, and the comparison failed on it (``FAIL  west pins  1411 of 1412
+identical``).  ``make compare-partitions`` found the twelve partition files
+(LEF, Liberty at SS, TT and FF, GDS and DEF of each partition) equal, byte
+for byte; both revisions read the same synthesized netlist,
+``build/vas_top/synth/vas_top.v`` (sha256
+ecfa54e5f115b3a217387e5c39a2553e6385850014d769f0baae987cc5c9e58f in that
+build), and their routed netlists differ, as the repair and the scan
+order are their own.  ``make compare-partitions-bad`` failed on a tree with
+one Liberty file changed, as it must.  CI's plans step compares the two pin
+plans from their scripts on every run.
+
+Its sign-off run is recorded in ``signoff.rst``.
+
 Not run
 -------
 
-The ECO, the GDS, the partitions' byte comparison on a final build, the
-sign-off run of ``vas_top-reduced`` and the project's flat checks (``make
-measure`` with ``MEASURE_LAYOUT_vas_top=build/vas_top/reduced/layout``) were
-not run, since the route stopped.  The supply drop of the reduced grid with
-its 60 pads is unmeasured.  The main branch now gives the top's layout 8
-threads and places the partitions' output buffers at their pins, so a
-rebuild there gets new keys and new partition views.
+The project's flat checks on R6 (``make measure`` with
+``MEASURE_LAYOUT_vas_top=build/vas_top/reduced/layout``), ``make
+compare-views`` and ``make boundary-slew`` on the reduced top, and ``signoff
+run --release`` on it were not run.
