@@ -29,16 +29,31 @@ vas_park,timed_endpoints,33392
 vas_park,wire_length_um,246975
 vas_top-base,bench_bank_cycle_use_pct,99.93
 vas_top-base,bench_hit_latency_cycles,7
-vas_top-base,cell_area_um2,10778.2
+vas_top-base,cell_area_um2,10165.2
 vas_top-base,core_area_um2,132121
 vas_top-base,die_area_um2,132924
 vas_top-base,excepted_endpoints,804
 vas_top-base,exceptions,12
-vas_top-base,hold_slack_ns,0.012782
+vas_top-base,hold_slack_ns,0.002854
 vas_top-base,max_delays_ns,11.176
 vas_top-base,period_ns,1.176
-vas_top-base,power_mw,191.744
-vas_top-base,setup_slack_ns,0.04379
+vas_top-base,power_mw,189.897
+vas_top-base,setup_slack_ns,0.009036
 vas_top-base,synth_cells,39895
-vas_top-base,timed_endpoints,68684
-vas_top-base,wire_length_um,1.17334e+06
+vas_top-base,timed_endpoints,68736
+vas_top-base,wire_length_um,1.16252e+06
+vas_top-reduced,bench_bank_cycle_use_pct,99.93
+vas_top-reduced,bench_hit_latency_cycles,7
+vas_top-reduced,cell_area_um2,9998.12
+vas_top-reduced,core_area_um2,118842
+vas_top-reduced,die_area_um2,119612
+vas_top-reduced,excepted_endpoints,804
+vas_top-reduced,exceptions,12
+vas_top-reduced,hold_slack_ns,0.005566
+vas_top-reduced,max_delays_ns,11.176
+vas_top-reduced,period_ns,1.176
+vas_top-reduced,power_mw,189.058
+vas_top-reduced,setup_slack_ns,0.007023
+vas_top-reduced,synth_cells,39895
+vas_top-reduced,timed_endpoints,68696
+vas_top-reduced,wire_length_um,1.13893e+06

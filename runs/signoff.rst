@@ -6,8 +6,9 @@ R6 (the reduced top), all four from one ``make signoff`` on a clean clone of
 commit bcef956 with build/ empty and the lock folder beside the clone.  The
 partitions pass sign-off, and the base top is open on electrical alone (two
 of vas_park's attribute nets over their slew limit at SS, one at TT).  What
-fails is listed in ``signoff/pending``.  The sections after this one record
-the earlier runs.
+fails is listed in ``signoff/pending``.  The reduced top fails on its static
+drop on VSS and on a pending row that then named both revisions.  The
+sections after the run's own record the earlier runs.
 
 ``make signoff`` at bcef956
 ---------------------------
@@ -25,6 +26,8 @@ The summary of the run (``build/signoff/summary.txt``) reads::
    measure               818 s  FAIL
    signoff-vas_bank     1378 s  pass
    signoff-vas_top      3997 s  pass
+   signoff-vas_top-reduced   3421 s  FAIL
+   SIGNOFF FAIL vas_top-reduced (not signed off): 28 passed; failed: ir, electrical; not applicable: antenna, rebuilt, faults, record
    SIGNOFF PASS vas_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
    SIGNOFF PASS vas_park: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
    SIGNOFF OPEN vas_top-base (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
@@ -35,7 +38,8 @@ B8 and P9 byte for byte (``route_vas_bank.rst``, ``route_vas_park.rst``).
 The base top is T27 and the reduced top R6 (``route_vas_top.rst``,
 ``route_vas_top_reduced.rst``); each detailed route ended clean in its first
 call.  ``measure`` failed on flat hold at FF, on the platform's extraction
-(below).
+(``route_vas_top.rst``), and ``make signoff`` ended with exit 1.  The whole
+run took 2 hours 34 minutes.
 
 vas_top, base (T27)
 ~~~~~~~~~~~~~~~~~~~
@@ -84,6 +88,41 @@ configured power, so it is an estimate.  Against T17, the two slew misses
 are smaller (0.3218 ns against 0.3342 ns at SS) and FF passes, since
 vas_park's output buffers stand at their pins, but the nets still run 170
 um of unbuffered M7 beside their neighbours.
+
+vas_top, reduced (R6)
+~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/slew/*: nothing fails under the pending row vas_top:electrical:slew/*: remove the row
+   FAIL  ir           1 of 2 items passed
+         pass drop/VDD: 1.6666 % (at most 2.2), 11.7 mV
+         fail drop/VSS: 2.5136 % (at most 2.2), 17.6 mV at u_evict.u_tile_table.u_macro (241.91, 427.392)
+   PASS  frozen       ports, pins, pin order: 0 changes
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed
+   figures: setup_slack_ns=0.007023 hold_slack_ns=0.005566 power_mw=189.06
+   utilisation_pct=76.75 clock_skew_ns=0.0487 die_area_um2=1.1961e+05
+
+Every other check passes, as on T27.  No slew is over its limit on the
+reduced top at any corner (the worst, ``u_bank3/attr_data[173]``, at 0.972
+of its limit at SS, ``make boundary-slew``), so the row written for both
+revisions matched nothing there; it names the base alone now.  The drop on
+VSS is over at the tile table memory in the coordinator region, by the new
+east edge: the reduced die keeps 360 feed points a rail, against the base's
+420, and none east of it.  Setup is +7.0 ps at SS and hold +5.9 ps at SS,
++7.7 ps at TT and +5.6 ps at FF.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run signoff/<level>.toml --release`` on the layouts of this run
+gave SIGNOFF PASS for vas_bank and vas_park (28 passed each; not applicable:
+frozen, antenna, rebuilt, levels, goals, faults).  It was not run on either
+revision of the top: each top run takes about an hour and most of the
+memory (a second top run beside the first was stopped by the system for
+memory), and each revision has an item open or failing.
 
 Earlier ``make signoff`` runs
 -----------------------------
