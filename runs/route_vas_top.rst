@@ -685,6 +685,31 @@ compared.  The residual is not yet removed from the views themselves: they
 are written on the layout's own extraction, which reads lighter than
 sign-off's.
 
+Slew on the nets between the partitions, T27
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make boundary-slew`` reads the 2,106 partition input pins of T27 on the
+views with the top sign-off run's own parasitics.  At SS two pins are over
+their limit, 4 above 0.9 of it, 18 above 0.8, 41 above 0.7 and 163 above
+0.55; at TT one is over, and at FF none (worst 0.986).  The worst at SS::
+
+  pin                              slew        limit       ratio  driver
+  u_bank3/attr_data[152]            0.3218 ns   0.3076 ns  1.046  u_park/attr_east_data[152]
+  u_bank2/attr_data[41]             0.3188 ns   0.3091 ns  1.031  u_park/attr_west_data[41]
+  u_bank3/attr_data[153]            0.3084 ns   0.3111 ns  0.991  u_park/attr_east_data[153]
+  u_bank3/attr_data[240]            0.2880 ns   0.3198 ns  0.901  u_park/attr_east_data[240]
+  u_park/bank_park_close[3]         0.2825 ns   0.3196 ns  0.884  u_bank3/park_close
+  u_park/bank_launch_entry[14]      0.2820 ns   0.3198 ns  0.882  u_bank3/launch_entry[2]
+  u_park/bank_launch_key[97]        0.2812 ns   0.3199 ns  0.879  u_bank3/launch_key[13]
+  u_park/bank_park_rtag[89]         0.2789 ns   0.3199 ns  0.872  u_bank3/park_rtag[2]
+  u_bank2/attr_data[114]            0.2751 ns   0.3185 ns  0.864  u_park/attr_west_data[114]
+  u_bank3/attr_data[253]            0.2721 ns   0.3196 ns  0.851  u_park/attr_east_data[253]
+  u_bank3/attr_data[109]            0.2717 ns   0.3196 ns  0.850  u_park/attr_east_data[109]
+  u_bank3/attr_data[108]            0.2712 ns   0.3196 ns  0.849  u_park/attr_east_data[108]
+
+On R6 no pin is over its limit at any corner (worst 0.972 at SS,
+``u_bank3/attr_data[173]``).
+
 ``make compare-views`` on T27
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
