@@ -114,6 +114,12 @@ east edge: the reduced die keeps 360 feed points a rail, against the base's
 420, and none east of it.  Setup is +7.0 ps at SS and hold +5.9 ps at SS,
 +7.7 ps at TT and +5.6 ps at FF.
 
+CI
+~~
+
+``.ci/run`` on a clean clone of commit 3521c0e with an empty HOME passed
+every step (``ci: 14 passed, 0 failed``, 650 s), the plans step included.
+
 Release runs
 ~~~~~~~~~~~~
 
