@@ -77,23 +77,40 @@ buffer_ports
 # input pins of the other partition over their slew limit at the top's sign-off (T10, worst
 # 0.360 ns against 0.317 ns).  Every output port but the scan outputs gets a strong cell that
 # later repairs keep.
+#
+# vas_park's attribute copies (attr_west_data, attr_east_data) are the longest of them: each runs
+# from vas_park's south edge over the nearer bank to the farther one, about 180 um of M7 beside
+# its neighbouring bits, 48 fF with 41 fF of it coupled, and one resistor of 2.1 kOhm at the
+# top's sign-off extraction.  With BUFx12f one of them stayed over its slew limit at SS (T31,
+# u_bank3/attr_data[19], 1.018 of the limit).  They get BUFx24, the strongest buffer of the
+# library: in a flat session on T27's sign-off parasitics it took the worst such net's slew at
+# the bank's pin from 343.9 to 328.2 ps (BUFx12f to BUFx24, -4.6%).
 if {$level ne "vas_top"} {
   set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set strongest [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
   set strong_count 0
+  set strongest_count 0
   foreach port [get_ports -filter "direction == output"] {
-    if {[string match scan_out* [get_full_name $port]]} {
+    set port_name [get_full_name $port]
+    if {[string match scan_out* $port_name]} {
       continue
     }
-    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    set long [expr {[string match attr_west_data* $port_name] || [string match attr_east_data* $port_name]}]
+    set net [[[ord::get_db_block] findBTerm $port_name] getNet]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        [$iterm getInst] swapMaster $strong
+        if {$long} {
+          [$iterm getInst] swapMaster $strongest
+          incr strongest_count
+        } else {
+          [$iterm getInst] swapMaster $strong
+        }
         [$iterm getInst] setDoNotTouch 1
         incr strong_count
       }
     }
   }
-  puts "strong output port buffers: $strong_count"
+  puts "strong output port buffers: $strong_count, of them BUFx24 on the attribute copies: $strongest_count"
 
   # Timing-driven placement left vas_park's attribute buffers up to 42 um inside the edge
   # (median 6 um), and that wire inside the partition put two of bank 3's attribute pins over

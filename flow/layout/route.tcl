@@ -37,6 +37,23 @@ check_placement
 file delete -force $layout_dir/groute.congestion.rpt
 global_route -congestion_report_file $layout_dir/groute.congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
+
+# Legalization and the new route can undo part of the repair.  On vas_park's stronger attribute
+# buffers the top's repair ended at +33.3 ps and the route after legalization read -45.2 ps, on
+# two paths from the south strip's request queues up the west strip to banks 0 and 1 (wire 344
+# ps where 95 ps was within reach).  Setup short on that route is repaired on it once more.
+if {[worst_slack -max] < 0} {
+  puts [format "setup %.1f ps on the route after legalization: repaired again" [worst_slack -max]]
+  hold_sinks LOCKED
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin 12 -max_buffer_percent 40
+  hold_sinks PLACED
+  detailed_placement
+  check_placement
+  file delete -force $layout_dir/groute.congestion.rpt
+  global_route -congestion_report_file $layout_dir/groute.congestion.rpt -allow_congestion -verbose
+  estimate_parasitics -global_routing
+}
 write_db $layout_dir/groute.odb
 set stage groute
 source [file join [file dirname [info script]] report.tcl]
