@@ -31,6 +31,9 @@ TRANSPARENT = ("BUF", "INV", "HB")
 # A partition's output buffer stands by its pin, so that the top's long wire sees the whole drive
 # (the pin plus the wire inside the partition, centre to pin, Manhattan).
 PORT_BUFFER_REACH = 10.0
+# vas_park's attribute copies cross a bank to the farther one, and their buffers are the strongest
+# of the library (the partitions' placement script).
+STRONGEST_BUFFER = {"vas_park": ("BUFx24_ASAP7_75t_L", ("attr_west_data", "attr_east_data"))}
 
 
 class Design:
@@ -468,7 +471,9 @@ def port_buffers(check, level, design, sizes):
     for net, entries in design.nets.items():
         by_net[net] = entries
     far = []
+    weak = []
     count = 0
+    strongest, strongest_ports = STRONGEST_BUFFER.get(level, ("", ()))
     for name, pin in design.pins.items():
         if pin["use"] != "SIGNAL" or pin["x"] is None or name.startswith("scan_out"):
             continue
@@ -480,6 +485,8 @@ def port_buffers(check, level, design, sizes):
         if not master.startswith("BUF") or location is None:
             continue
         count += 1
+        if name.split("[")[0] in strongest_ports and master != strongest:
+            weak.append(f"{name} {master}")
         width, height = sizes.get(master, (0.0, 0.0))
         centre_x, centre_y = location[0] + width / 2.0, location[1] + height / 2.0
         distance = abs(centre_x - pin["x"]) + abs(centre_y - pin["y"])
@@ -493,7 +500,11 @@ def port_buffers(check, level, design, sizes):
     detail = f"{count} output buffers, {len(far)} farther than {PORT_BUFFER_REACH} um from their pins"
     if far:
         detail += ", farthest " + ", ".join(f"{name} {distance:.1f} um" for distance, name in far[:3])
-    check.item("port buffers", not far, detail)
+    if strongest_ports:
+        detail += f", {len(weak)} of the attribute copies without {strongest}"
+        if weak:
+            detail += ", such as " + ", ".join(weak[:3])
+    check.item("port buffers", not far and not weak, detail)
 
 
 def layers(check, level, design, settings, abstracts):

@@ -52,8 +52,8 @@ measure-channels:
 	python3 -B scripts/check_floorplan.py --level vas_top --def $(MEASURE_DEF_vas_top) --lef $(MEASURE_LEFS) \
 	  --abstract $(MEASURE_ABSTRACTS) --only channels $(MEASURE_PENDING)
 
-MEASURE_PIN_ITEMS_vas_bank := pin sides,clock pin
-MEASURE_PIN_ITEMS_vas_park := pin sides
+MEASURE_PIN_ITEMS_vas_bank := pin sides,clock pin,port buffers
+MEASURE_PIN_ITEMS_vas_park := pin sides,port buffers
 # The reduced top (MEASURE_LAYOUT_vas_top=build/vas_top/reduced/layout) is held to the base's
 # database of the same stage, and its kept pins are judged too.
 MEASURE_BASE_DEF_vas_top ?= $(if $(filter $(REDUCED_DIR),$(MEASURE_LAYOUT_vas_top)),$(BUILD)/vas_top/layout/$(MEASURE_STAGE).def)
@@ -143,7 +143,7 @@ measure-bad-channels:
 	  --lef $(MEASURE_LEFS) --abstract $(MEASURE_ABSTRACTS) --only channels,$(MEASURE_BAD_DIR)/channels.log,channels)
 
 MEASURE_BAD_PINS_vas_bank := "pin sides"
-MEASURE_BAD_PINS_vas_park := "pin sides"
+MEASURE_BAD_PINS_vas_park := "pin sides" "port buffers.*1 of the attribute copies without"
 MEASURE_BAD_PINS_vas_top := "pin sides" "pin keep-out"
 
 measure-bad-pins:

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Write a copy of a placed DEF with floorplan and scan faults, for the floorplan check to catch.
 
-Faults: the first memory turned to R180, one pin moved onto a forbidden edge or stretch, and
-one scan input cut from its chain.
+Faults: the first memory turned to R180, one pin moved onto a forbidden edge or stretch, one
+scan input cut from its chain, and for vas_park one attribute copy's buffer made weaker.
 """
 
 import argparse
@@ -40,8 +40,17 @@ def main():
         text = text[:middle] + text[end:]
         cut = 1
 
+    # vas_park: the buffer of one attribute copy made a BUFx12f
+    weakened = 0
+    if args.level == "vas_park":
+        net = re.search(r"^\s*- attr_east_data\[0\] \( PIN attr_east_data\[0\] \) \( (\S+) Y \)", text, flags=re.M)
+        if net:
+            text, weakened = re.subn(r"(- %s )BUFx24_ASAP7_75t_L " % re.escape(net.group(1)),
+                                     r"\1BUFx12f_ASAP7_75t_L ", text, count=1)
+
     pathlib.Path(args.out).write_text(text)
-    print(f"{args.out}: {turned} memory turned, {moved} pin moved ({pin}), {cut} scan input cut")
+    print(f"{args.out}: {turned} memory turned, {moved} pin moved ({pin}), {cut} scan input cut, "
+          f"{weakened} attribute buffer weakened")
 
 
 if __name__ == "__main__":
