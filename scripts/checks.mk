@@ -1,8 +1,6 @@
 # Targets that the sign-off command does not measure, held against each level's
 # final database. MEASURE_STAGE=place runs the same checks on the placed ones.
 MEASURE_STAGE ?= final
-MEASURE_DIR := $(BUILD)/checks/$(MEASURE_STAGE)
-MEASURE_BAD_DIR := $(BUILD)/checks/bad_$(MEASURE_STAGE)
 MEASURE_THREADS ?= 4
 MEASURE_LEFS := $(foreach flavor,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   $(foreach memory,$(sort $(MACROS_vas_bank) $(MACROS_vas_park) $(MACROS_vas_top)),$(KIT_LEF)/$(memory).lef)
@@ -12,6 +10,11 @@ MEASURE_LAYOUT_vas_bank ?= $(BUILD)/vas_bank/layout
 MEASURE_LAYOUT_vas_park ?= $(BUILD)/vas_park/layout
 MEASURE_LAYOUT_vas_top ?= $(patsubst %/,%,$(dir $(firstword $(wildcard $(BUILD)/vas_top/base/layout/$(MEASURE_STAGE).def) \
   $(BUILD)/vas_top/layout/$(MEASURE_STAGE).def)))
+# Each top layout has a folder of its own for the extracted and joined parasitics, which make
+# judges by date: the reduced top's DEF is older than the base's parasitics of the same run, and
+# in one folder its flat sessions read the base's top parasitics (35,532 drivers without them).
+MEASURE_DIR := $(BUILD)/checks/$(MEASURE_STAGE)$(if $(filter $(REDUCED_DIR),$(MEASURE_LAYOUT_vas_top)),_reduced)
+MEASURE_BAD_DIR := $(BUILD)/checks/bad_$(MEASURE_STAGE)$(if $(filter $(REDUCED_DIR),$(MEASURE_LAYOUT_vas_top)),_reduced)
 $(foreach level,$(LEVELS),$(eval MEASURE_DEF_$(level) ?= $(MEASURE_LAYOUT_$(level))/$(MEASURE_STAGE).def))
 $(foreach level,$(LEVELS),$(eval MEASURE_NETLIST_$(level) ?= $(MEASURE_LAYOUT_$(level))/$(MEASURE_STAGE).v))
 MEASURE_ABSTRACTS ?= $(MEASURE_LAYOUT_vas_bank)/vas_bank.lef $(MEASURE_LAYOUT_vas_park)/vas_park.lef
