@@ -51,6 +51,8 @@ extraction of the routed wires.
 
 .. image:: route_vas_park.png
 
+vas_park as routed in P10 (``make signoff`` at commit 136f373).
+
 Runs
 ----
 
@@ -217,3 +219,33 @@ P9 was built and signed off by ``make signoff`` on a clean clone of commit
    figures: setup_slack_ns=0.022171 hold_slack_ns=0.011335 power_mw=17.248
 
 Its utilization is 54.7% against 54%.
+
+P10: BUFx24 on the attribute copies
+-----------------------------------
+
+The base top's sign-off at commit 0f222a6 (T31, ``route_vas_top.rst``) was
+open on one partition pin's slew: ``u_bank3/attr_data[19]`` at 0.3122 ns
+against 0.3068 at SS, on vas_park's ``attr_east_data[19]``.  At sign-off's
+extraction that net is one resistor of 2.1 kOhm over bank 1 with 48 fF at
+its far end, 41 fF of it coupled to its neighbouring bits; its slew is
+54 ps at vas_park's pin and 312 ps at bank 3's, so the wire sets most of it
+and the driver the rest.  A flat session on T27 had read the worst such net
+4.6% faster with a BUFx24 in place of the BUFx12f.  From P10 on, placement
+gives each of the 512 attribute copies (``attr_west_data``,
+``attr_east_data``) a BUFx24 at its pin, the strongest buffer of the
+library, and the other 228 outputs keep their BUFx12f.  The floorplan check
+fails an attribute copy with any other buffer; on P9's layout it failed
+all 512, and ``make measure-bad-pins`` weakens one in a damaged copy, which
+it fails.
+
+P10 was built and signed off by ``make signoff`` on a clean clone of commit
+136f373, and passes::
+
+   SIGNOFF PASS vas_park: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+   figures: setup_slack_ns=0.037235 hold_slack_ns=0.01118 power_mw=17.267
+   cell_area_um2=4947.3
+
+The cell area grew by 86 um2 over P9's 4,861 um2, and setup at sign-off
+from +22.2 to +37.2 ps.  vas_bank is unchanged: its layout in that run is
+B8's, byte for byte in its DEF and views.

@@ -287,10 +287,53 @@ signoff/vas_top.toml -D variant=reduced --only ir``::
 The worst points are now in the west strip, as in the base, and the pending
 row for the drop is removed.
 
+R10: the reduced top of release 1.0
+-----------------------------------
+
+R10 is the reduced top of ``make signoff`` on a clean clone of commit
+136f373, laid out beside T32 on B8 and P10 (``route_vas_top.rst``, T32 and
+R10).  Its global route read setup -0.3 ps after legalization and was
+repaired once more (+44.5 ps), its detailed route ended clean in its first
+call, and its ECO ended at setup +12.4 ps and hold +13.3 ps on its own
+extraction.  It passes sign-off (``signoff.rst``): setup +12.4 ps at SS,
+hold +13.3 ps at FF, drop 1.60% of VDD and 1.94% of VSS (estimates), every
+partition pin under its slew limit (worst ``u_bank2/attr_data[41]``, 0.953
+of its limit at SS), and the frozen check holds the kept ports, pins and
+pin order.
+
+``make compare-pins`` and ``make compare-plans`` pass on T32 and R10 with
+the same counts as on T27 and R6 (1,412 west, 330 north and 145 south pins
+identical, 9 east pins on the new edge in order), and ``make
+compare-pins-bad`` fails on ``fe_ref0_valid`` moved by 0.096 um.  ``make
+compare-partitions`` finds the twelve partition files equal, byte for
+byte; both revisions read the same synthesized netlist,
+``build/vas_top/synth/vas_top.v`` (sha256
+ecfa54e5f115b3a217387e5c39a2553e6385850014d769f0baae987cc5c9e58f in that
+build, as before), and the partition files in that build are:
+
+================================== ================================================================
+File                               sha256 (base and reduced)
+================================== ================================================================
+vas_bank/layout/views/vas_bank.lef a07b7b4f8f304b561c349876212ff7c3db5fd9dfc53681f914d58c2ddf05d55b
+vas_bank/layout/final.def          f8f0cdb8fcca395c776852f7485665ba23f14d8d20cb6febe65a422d01d8ccf0
+vas_bank/layout/final.gds          1c35b65dc5d530c28ab49c1ca30bd7a494eab50ebef0b9c95c711d01d884db23
+vas_park/layout/views/vas_park.lef 56a5865691d364cc287bb36e8f3befe02b8077bd9415bbdedefbee5096965afe
+vas_park/layout/final.def          a2851e652b01a4314a86be5d5b3398c19e1ee7c403749d9b1954646736775d3e
+vas_park/layout/final.gds          818215b92817da2cd335e5007836e35552f8d313c69de5dabd162d6677960496
+================================== ================================================================
+
+The Liberty views of every corner are equal too (``build/compare_partitions``
+lists them).  ``make measure`` on R10 passes all 50 items, with flat setup
++19.7 ps at SS and flat hold +11.2 ps at FF in the func mode and +11.8 ps in
+the shift mode, insertion 496.9 ps and skew 55.4 ps at SS, and the
+north/south keep-out in the east-most 12% of the new edge (``signoff.rst``).
+
+.. image:: route_vas_top_reduced.png
+
+R10 as written after its ECO, M2 to M7.
+
 Not run
 -------
 
-The project's flat checks on R6 (``make measure`` with
-``MEASURE_LAYOUT_vas_top=build/vas_top/reduced/layout``), ``make
-compare-views`` and ``make boundary-slew`` on the reduced top, and ``signoff
-run --release`` on it were not run.
+``make compare-views`` on the reduced top and ``signoff run --release`` on it
+were not run (``signoff.rst``).

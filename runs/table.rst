@@ -85,6 +85,9 @@ R7    vas_top  192   ECO           +28.9      0          +12.5    0        0    
 T29   vas_top  192   ECO           +7.6       0          +14.0    1        0        297.648 x 446.580  69.0% route_vas_top.rst
 T31   vas_top  192   ECO           +3.0       0          +13.7    n/a      0        297.648 x 446.580  69.0% route_vas_top.rst
 R9    vas_top  192   ECO           +8.2       0          +12.6    n/a      0        267.840 x 446.580  76.6% route_vas_top.rst
+P10   vas_park 192   sign-off      +37.2      0          +11.2    0        0        196.992 x 59.130   55.4% route_vas_park.rst
+T32   vas_top  192   sign-off      +28.1      0          +12.2    0        0        297.648 x 446.580  69.2% route_vas_top.rst
+R10   vas_top  192   sign-off      +12.4      0          +13.3    0        0        267.840 x 446.580  76.8% route_vas_top.rst
 ===== ======== ===== ============= ========== ========== ======== ======== ======== ================== ===== ======================
 
 The WNS and TNS of runs T-A to T-D are the figures that ``place_vas_top.rst``
@@ -196,4 +199,11 @@ the base top of the committed scripts on the partitions' views written from
 OpenRCX's parasitics, without the spacing rule.  Their timing is the ECO's
 own extraction and their utilization after the tree (``route_vas_top.rst``,
 ``route_vas_top_reduced.rst``).  T31 and R9 are the tops of commit a380380, whose ECO times them on
-OpenRCX's parasitics.
+OpenRCX's parasitics; a clean ``make signoff`` of commit 0f222a6 rebuilt T31
+and signed it off open on electrical alone (one pin's slew at SS).
+
+P10 is vas_park with BUFx24 on its 512 attribute copies, and T32 and R10 the
+base and reduced tops on B8 and P10 with a second setup repair at the global
+route, all from one ``make signoff`` on a clean clone of commit 136f373,
+release 1.0.  Their timing and utilization are sign-off's, and the hold
+figure is the worst over SS, TT and FF, at FF in each.
