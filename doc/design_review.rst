@@ -38,12 +38,12 @@ model/vas_ref_test.py        the reference model's ten self-tests pass (run at
 runs/synthesis.rst,          synthesis of all three levels
 runs/slots.rst
 runs/route_vas_bank.rst,     clock trees and routes of every level, and the
-runs/route_vas_park.rst,     layout runs of runs/table.rst (B8, P9, T27 and R6
+runs/route_vas_park.rst,     layout runs of runs/table.rst (B8, P10, T32 and R10
 runs/route_vas_top.rst       are the final layouts, from make signoff at
-                             bcef956)
-runs/signoff.rst             sign-off of B8 and P9 (both pass), of T27
-                             (electrical open) and of R6 (drop on VSS over),
-                             and the mutation survivors
+                             136f373)
+runs/signoff.rst             sign-off of B8, P10, T32 and R10 at 136f373
+                             (all four pass), and the mutation
+                             survivors
 runs/wake_registers.rst      the wake register trials and the return-path change
 ============================ ===================================================
 
@@ -165,10 +165,10 @@ runs/wake_registers.rst      the wake register trials and the return-path change
        the western 60% of the bank's north edge. Return bits are interleaved
        along the west edge, and the west strip is 35.7 um wide.
      - first global route of the top, T1 (runs/groute_vas_top.rst), and the
-       detailed route of the final tops, T27 and R6 (runs/route_vas_top.rst)
-     - Passed: the detailed routes of T27 and R6 end with no router marker
+       detailed route of the final tops, T32 and R10 (runs/route_vas_top.rst)
+     - Passed: the detailed routes of T32 and R10 end with no router marker
        in their first call and their GDS is merged, and sign-off's routing
-       check passes on T27 (runs/signoff.rst).  T19 to T25 had stopped or
+       check passes on both (runs/signoff.rst).  T19 to T25 had stopped or
        closed by chance at the middle channel's mouth until the top's
        placement followed its routes (T26). T1 had ended its global route with an overflow
        of 4 tracks on 4 gcell edges, in the strip below the middle channel.
@@ -470,8 +470,8 @@ runs/wake_registers.rst      the wake register trials and the return-path change
        7 cycles, against the limit of 8.
      - top synthesis estimate, top layout timing (runs/route_vas_top.rst)
      - Passed: the return pins reach a register through one gate at most,
-       and the final top meets setup by 9.0 ps at SS in its sign-off run
-       (T27, runs/signoff.rst).
+       and the final top meets setup by 28.1 ps at SS in its sign-off run
+       (T32, runs/signoff.rst).
    * - 36
      - The change put the top at 41,773 synthesized cells, 227 below its
        ceiling of 42,000, with no room for a timing fix.
@@ -488,9 +488,10 @@ runs/wake_registers.rst      the wake register trials and the return-path change
        with each partition's measured growth through the clock tree and
        repair.
      - the project's utilization check (make measure-utilization), sign-off
-       of B7 and P8, and of B8 and P9
-     - Passed: vas_bank 51.4% and vas_park 54.7% on B8 and P9, the layouts
-       under T27 and R6 (runs/table.rst).
+       of B7 and P8, of B8 and P9, and of B8 and P10
+     - Passed: vas_bank 51.4% and vas_park 55.4% on B8 and P10, the layouts
+       under T32 and R10, within the check's band of 2 points
+       (runs/table.rst).
    * - 38
      - The Murphi models still described one wake register and no hit
        buffer.

@@ -40,9 +40,10 @@ to the extracted clock tree, as in sign-off.  The timing model is written from c
 the port drivers, which would otherwise be counted into every arc.  The
 partitions' own views are copied rather than written again, since they come
 from the same kind of session (views.tcl).  ``make handoff`` on the build
-of ``make signoff`` at commit bcef956 wrote all four units (B8, P9, T27 and
-R6), 13 files each with their manifests, in about 5 minutes, and every
-delivered SDC read without a message in a plain timer session.
+of ``make signoff`` at commit 136f373 wrote all four units (B8, P10, T32
+and R10), 13 files each with their manifests, in about 5 minutes (47, 37,
+104 and 104 s), and every delivered SDC read without a message in a plain
+timer session.
 
 vas_top's model keeps no exception that names a ``-through`` or ``-to``
 point.  The scan outputs that the functional mode leaves false and the
@@ -139,6 +140,21 @@ its ``setRC.tcl``), which is the extraction that sign-off and the flat check
 read.  Written on the router's own extraction, which spreads a long wire's
 coupling along it, they had read the paths between levels up to 8.4 ps
 better than flat timing on T27 (``runs/route_vas_top.rst``).
+
+On T32, the base top of ``make signoff`` at commit 136f373, with the sign-off
+runs' parasitics (``make -j2 compare-views MEASURE_PARASITICS=signoff``), 18
+of the 20 items pass and setup at SS and FF in the func mode fails: three
+of bank 1's attribute inputs read setup up to 9.7 ps (SS) and 9.9 ps (FF)
+better on the views than flat, ``u_bank1/attr_data[211]`` the worst, where
+flat timing leaves them about 780 ps of setup slack.  Hold agrees within
+0.8 ps in the func mode and 2.3 ps in the shift mode, and no other pin reads
+setup more than 4.8 ps better.  These are the attribute copies whose
+vas_park buffer became a BUFx24 in P10 (on T27 with BUFx12f the same pins
+read up to 7.3 ps better): the difference comes with the stronger driver of
+a long net with a near and a far load, and was not analysed further.  Chip
+timing on these views should allow 10 ps of setup on bank 1's
+``attr_data`` pins; the slack there makes that immaterial, but the views are
+not fixed, and the comparison stays failing.
 
 The comparison takes the databases and parasitics of ``make measure``, so
 ``MEASURE_LAYOUT_<level>``, ``MEASURE_DEF_<level>``,

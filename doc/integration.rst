@@ -11,10 +11,10 @@ port enter from the south.  The ports, their protocols and the registers are
 specified in `Laitila-VAS interface <interface.rst>`_, and the views that the
 block is delivered with in `Hand-off views <handoff.rst>`_.
 
-Each figure below names the run that made it.  B8 and P9 are the final
-layouts of vas_bank and vas_park, T27 the final layout of the base top and
-R6 that of the reduced top, all four from one ``make signoff`` on a clean
-clone of commit bcef956 (``runs/table.rst``).  Their sign-off runs are
+Each figure below names the run that made it.  B8 and P10 are the final
+layouts of vas_bank and vas_park, T32 the final layout of the base top and
+R10 that of the reduced top, all four from one ``make signoff`` on a clean
+clone of commit 136f373, release 1.0 (``runs/table.rst``).  Their sign-off runs are
 recorded in ``runs/signoff.rst``, and the tops' clock, flat timing and ECO
 figures in ``runs/route_vas_top.rst``.  The SRAM macros come with a typical view only,
 and their power for the drop analysis is a configured figure, so figures
@@ -27,7 +27,7 @@ Base revision
 ~~~~~~~~~~~~~
 
 The base revision of vas_top is 297.648 x 446.580 um (132,924 um2), with
-the height 1.50 times the width (T27).  Coordinates are measured from the
+the height 1.50 times the width (T32).  Coordinates are measured from the
 die's lower left corner, and a pin's location is the centre of its shape.
 The block has 1,896 signal pins, all on the die's edges.
 
@@ -49,7 +49,7 @@ ports 0 to 3 side by side.  North and south pins stay west of 0.78 of the
 base width less 1 um (x = 231.17 um), which keeps them out of the east-most
 12% of those edges in both revisions.  The layer and location of each pin
 are listed in `Pin plan <pins.rst>`_, which ``make pin-plan`` writes from the
-routed DEFs of T27 and R6.
+routed DEFs of T32 and R10.
 
 The supply pins VDD and VSS are the top's M9 straps, 1.6 um wide at a
 7.2 um pitch and alternating between the nets, 41 shapes of each net over
@@ -74,7 +74,7 @@ east edge, on M4 with the base's shape, in the base's order from south to
 north.  ``make compare-pins`` holds the two routed DEFs to these rules, and
 ``make compare-partitions`` requires the reduced revision's partition views
 to equal the base's byte for byte (`Hand-off views <handoff.rst>`_, Revisions
-of the top).  Both pass on T27 and R6, whose die is 267.840 x 446.580 um.
+of the top).  Both pass on T32 and R10, whose die is 267.840 x 446.580 um.
 
 Clocks
 ------
@@ -102,17 +102,17 @@ The plan budgets that latency at 550 ps at SS.  The delivered constraints
 name the register whose arrival lies nearest the mean as the reference pin
 of the port delays.
 
-On T27, the ECO's extraction put the top's registers between 429.4 and
-479.5 ps at SS, with their mean at 446.8 ps.  The flat measurement over all
+On T32, the ECO's extraction put the top's registers between 413.8 and
+469.4 ps at SS, with their mean at 439.5 ps.  The flat measurement over all
 levels (``make measure``, arrival midway between early and late) gives the
 window of all sinks:
 
 ====== ============= =========== ======= ===========
 Corner Earliest sink Latest sink Skew    Run
 ====== ============= =========== ======= ===========
-SS     408.1 ps      477.7 ps    69.6 ps T27, flat
-TT     306.1 ps      360.9 ps    54.9 ps T27, flat
-FF     243.0 ps      298.5 ps    55.5 ps T27, flat
+SS     413.7 ps      472.6 ps    59.0 ps T32, flat
+TT     316.2 ps      356.5 ps    40.3 ps T32, flat
+FF     253.0 ps      293.0 ps    40.0 ps T32, flat
 ====== ============= =========== ======= ===========
 
 The earliest sink at FF is a tag SRAM's clock pin, whose load comes from the
@@ -196,12 +196,12 @@ contains both.
 ========================================= ======================== ========================
 Timing of vas_top                         Value                    Run
 ========================================= ======================== ========================
-setup WNS at SS, func and shift           +9.0 ps                  T27 sign-off
-hold WNS at SS, TT and FF, func and shift +31.5, +13.9, +2.9 ps    T27 sign-off
-setup WNS at SS, flat over all levels     +37.3 ps                 T27, sign-off's
+setup WNS at SS, func and shift           +28.1 ps                 T32 sign-off
+hold WNS at SS, TT and FF, func and shift +34.9, +20.7, +12.2 ps   T32 sign-off
+setup WNS at SS, flat over all levels     +35.2 ps                 T32, sign-off's
                                                                    parasitics joined
-hold WNS at SS and FF, flat, func         +27.5, +1.9 ps           T27, the same
-hold WNS at FF, flat, shift               -3.6 ps, a top port path T27, the same
+hold WNS at SS and FF, flat, func         +28.6, +11.2 ps          T32, the same
+hold WNS at FF, flat, shift               +11.8 ps                 T32, the same
 ========================================= ======================== ========================
 
 Paths through an SRAM are timed on its typical view with the wider derate,
@@ -255,7 +255,7 @@ may or may not have taken effect.  The cache keeps running, and a new access
 may start in the first cfg_clk cycle after cfg_rst_n is released.
 
 The four-state reset check (``make reset-check``, 973 checks of 12 control
-outputs) passes on T27's netlists.
+outputs) passes on T32's netlists.
 
 Scan
 ----
@@ -290,7 +290,7 @@ For shifting, scan_en and scan_mode are both 1, and both clocks run at
 100 MHz.  scan_en is the shift enable and the test enable of the clock
 gates, and scan_mode takes the reset pins past their synchronizers.  Both are
 0 in the functional mode.  The scan shift test (``make scan-shift``) passes
-through all 28 chains on T27's netlists and compares 1,792 bits, a window of
+through all 28 chains on T32's netlists and compares 1,792 bits, a window of
 64 bits at each chain's output.
 
 Power
@@ -316,10 +316,10 @@ drop must be analysed again on the chip's bumps.
 =========== ===== ================================ ==================
 Level       Share Static drop (estimate)           Run
 =========== ===== ================================ ==================
-vas_top     2.2%  1.64% of VDD, 2.06% of VSS       T27 sign-off
-vas_bank    0.8%  0.48%                            B8 sign-off
-vas_park    0.8%  0.36%                            P9 sign-off
-total       3.0%  2.12% of VDD, 2.54% of VSS       sum of the above,
+vas_top     2.2%  1.55% of VDD, 2.06% of VSS       T32 sign-off
+vas_bank    0.8%  0.41% of VDD, 0.48% of VSS       B8 sign-off
+vas_park    0.8%  0.31% of VDD, 0.31% of VSS       P10 sign-off
+total       3.0%  1.96% of VDD, 2.54% of VSS       sum of the above,
                                                    top and bank
 =========== ===== ================================ ==================
 
@@ -331,8 +331,8 @@ they are estimates.
 Level      Power (estimate)                         Run
 ========== ======================================== ==============
 vas_bank   34.93 mW                                 B8 sign-off
-vas_park   17.25 mW                                 P9 sign-off
-vas_top    189.90 mW, the whole block, with each    T27 sign-off
+vas_park   17.27 mW                                 P10 sign-off
+vas_top    189.71 mW, the whole block, with each    T32 sign-off
            partition at its sign-off figure
 ========== ======================================== ==============
 
@@ -378,42 +378,34 @@ timing models and the slack of paths through an SRAM, and the SRAM
 clock pins' loads in the insertion and skew figures.  The static drop and
 the power rest on the configured SRAM power.
 
-The views are written on the layout's extraction.  On T27, with the levels'
-sign-off parasitics joined for flat timing, they read the paths between the
-levels up to 8.4 ps better than flat timing at SS and 3.8 ps at FF, for hold
-and setup, at the 8 ps hold margin of the top's repair (``make
-compare-views``, ``runs/route_vas_top.rst``).  Chip timing on these views
-should keep at least that margin on the partitions' pins.  The views are
-written in the functional mode only.
+The views are written on OpenRCX's parasitics of each routed partition, the
+extraction that sign-off reads.  On T32, with the levels' sign-off
+parasitics joined for flat timing, they read hold within 0.8 ps of flat
+timing in the functional mode and 2.3 ps in the shift mode, at SS and FF;
+setup on three of bank 1's attribute inputs reads up to 9.9 ps better than
+flat, where those paths keep about 780 ps of slack, and no other pin more
+than 4.8 ps better (``make compare-views``, `Hand-off views
+<handoff.rst>`_).  Chip timing on these views should keep 10 ps of setup
+margin on the partitions' pins.  The views are written in the functional
+mode only.
 
-What is not signed off
-----------------------
+What stays open
+---------------
 
-The design is not signed off.  vas_bank (B8) and vas_park (P9) pass
-sign-off.  The base top (T27) passes every check but electrical, and the
-reduced top (R6) fails its static drop on VSS.
+Every level is signed off: vas_bank (B8), vas_park (P10), the base top
+(T32) and the reduced top (R10) give SIGNOFF PASS in one ``make signoff`` on
+a clean clone of commit 136f373, release 1.0 (``runs/signoff.rst``).  What
+stays open or rests on estimates:
 
-* electrical on T27: the slew of two of vas_park's attribute nets into the
-  banks is over its limit at SS, ``u_bank3/attr_data[152]`` at 0.3218 ns
-  against 0.3076 and ``u_bank2/attr_data[41]`` at 0.3188 ns against 0.3091,
-  and the first at TT (``signoff/pending``).  FF passes, and the reduced top
-  passes at every corner.
-* The static drop of R6 is 2.51% of VSS against the top's 2.2% share, at the
-  tile table memory by the reduced die's east edge, where the base's bumps
-  of the removed strip are gone.  The reduced die has 360 feed points a
-  rail against the base's 420.  Its sign-off run also failed on the
-  electrical pending row, which then named both revisions.
-* Setup (+9.0 ps at SS) and hold (+2.9 ps at FF) of T27 at sign-off are
-  thin.  Flat timing over all levels reads hold at FF +1.9 ps on the
-  landing paths with the sign-off parasitics (-0.5 ps with the platform's
-  extraction), and -3.6 ps in the shift mode on a port path of the top alone.
-* The partitions' views read the paths between levels up to 8.4 ps better
-  than flat timing (above), and ``make compare-views`` fails.
+* ``make compare-views`` fails: the views read setup on three of bank 1's
+  attribute inputs up to 9.9 ps better than flat timing, against its 8 ps
+  margin (above).
 * Of the mutants that survive the bench, vas_top 29 and vas_bank 0 change
   behaviour that the specification leaves free, and vas_top 30 is undecided
   (``runs/mutants.rst``).
 * The bank-use goal holds at the workload's mix and up to one miss in 14
-  references of a bank.
+  references of a bank; at one miss in 12 it reads 97.00%, a listed miss of
+  the testbench.
 * The drop and power figures of all levels, and the timing of paths through
   an SRAM, rest on the SRAMs' typical view and configured power, so they are
   estimates.
