@@ -1,17 +1,160 @@
 Sign-off runs
 =============
 
-The final layouts are B8 and P9 (the partitions), T27 (the base top) and
-R6 (the reduced top), all four from one ``make signoff`` on a clean clone of
-commit bcef956 with build/ empty and the lock folder beside the clone.  The
-partitions pass sign-off, and the base top is open on electrical alone (two
-of vas_park's attribute nets over their slew limit at SS, one at TT).  What
-fails is listed in ``signoff/pending``.  The reduced top fails on its static
-drop on VSS and on a pending row that then named both revisions.  The
-sections after the run's own record the earlier runs.
+The final layouts are B8 (vas_bank), P10 (vas_park), T32 (the base top) and
+R10 (the reduced top), all four from one ``make signoff`` on a clean clone of
+commit 136f373, release 1.0, with build/ empty and the lock folder beside the
+clone.  Every level and both revisions of the top give SIGNOFF PASS, and every
+step of the run passed.  What is still open is listed in
+``signoff/pending`` (the bench's listed miss of bank use at one miss in 12)
+and in the README.  The sections after the run's own record the earlier
+runs.
+
+``make signoff`` at 136f373
+---------------------------
+
+The summary of the run (``build/signoff/summary.txt``) reads::
+
+   synth                  21 s  pass
+   layout-vas_park        79 s  pass
+   layout-vas_bank        82 s  pass
+   layout-vas_top-reduced    841 s  pass
+   layout-vas_top        991 s  pass
+   signoff-vas_park     1005 s  pass
+   reset-check            22 s  pass
+   scan-shift             60 s  pass
+   signoff-vas_bank     1240 s  pass
+   measure               605 s  pass
+   signoff-vas_top      3500 s  pass
+   signoff-vas_top-reduced   3082 s  pass
+   SIGNOFF PASS vas_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS vas_park: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS vas_top-reduced: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS vas_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run took 2 hours 14 minutes (18:01 to 20:15 on 15 cores).  The partitions' layouts are B8, byte for byte the
+bank of the earlier runs, and P10 (``route_vas_park.rst``); the tops are T32
+and R10 (``route_vas_top.rst``), each routed clean in its first detailed
+call.  The scratch build of commit 600c59f had made the same layouts.
+
+vas_bank (B8) and vas_park (P10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   SIGNOFF PASS vas_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   figures: setup_slack_ns=0.023272 hold_slack_ns=0.005829 power_mw=34.929
+   drop/VDD 0.41186 % (at most 0.8), drop/VSS 0.48414 % (at most 0.8), utilisation_pct=51.40
+   SIGNOFF PASS vas_park: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   figures: setup_slack_ns=0.037235 hold_slack_ns=0.01118 power_mw=17.267
+   drop/VDD 0.31486 % (at most 0.8), drop/VSS 0.306 % (at most 0.8), utilisation_pct=55.44
+
+vas_top, base (T32)
+~~~~~~~~~~~~~~~~~~~
+
+::
+
+   PASS  electrical   13 of 13 items passed
+         slew/func/SS: 0 pins over; worst u_bank3/attr_data[151] 0.2958 ns (at most 0.3064)
+         slew/func/TT: 0 pins over; worst u_bank3/attr_data[151] 0.2894 ns (at most 0.3063)
+         slew/func/FF: 0 pins over; worst u_bank3/attr_data[151] 0.2863 ns (at most 0.3061)
+   PASS  slack        42 of 42 items passed
+   PASS  ir           drop/VDD 1.5489 % (at most 2.2), drop/VSS 2.0599 % (at most 2.2)
+   PASS  drc          3 of 3 items passed, 3489 s
+   PASS  goals        3 of 3 items passed
+   figures: setup_slack_ns=0.028063 hold_slack_ns=0.012208 power_mw=189.71
+   utilisation_pct=69.24 clock_skew_ns=0.0556 die_area_um2=1.3292e+05
+   SIGNOFF PASS vas_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+All 29 checks pass: lock, size, structure, bench, design, equiv,
+coverage, crossings, rtl, gatesim, grid, mutants, placement, electrical,
+parasitics, corners, slack, lvs, exceptions, clocks, constrained, sdc,
+macros, power, ir, routing, drc, levels and goals.
+Setup is +28.1 ps at SS (+166.8 ps at TT, +241.7 ps at FF) and hold
++34.9 ps at SS, +20.7 ps at TT and +12.2 ps at FF, the same in both modes;
+the ECO's own extraction had read +27.9 ps and +12.2 ps.  The drop rests on
+the SRAMs' configured power, so it is an estimate.  Against T31 in the
+clean run of 0f222a6 (one pin over at SS, 0.3122 ns against 0.3068), every
+partition pin is now under its slew limit, the worst at 0.965 of it.
+Coverage is 99.8% of lines and 99.5% of branches, and mutants 27 of 30
+caught with 20 of 20 controls.
+
+vas_top, reduced (R10)
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   PASS  frozen       ports, pins, pin order: 0 changes; 0 frozen.except names that match no change
+   PASS  electrical   13 of 13 items passed
+         slew/func/SS: 0 pins over; worst u_bank2/attr_data[41] 0.2918 ns (at most 0.3061)
+         slew/func/TT: 0 pins over; worst u_bank2/attr_data[41] 0.2857 ns (at most 0.306)
+         slew/func/FF: 0 pins over; worst u_bank2/attr_data[41] 0.2825 ns (at most 0.3059)
+   PASS  slack        42 of 42 items passed
+   PASS  ir           drop/VDD 1.5969 % (at most 2.2), drop/VSS 1.9371 % (at most 2.2)
+   figures: setup_slack_ns=0.012374 hold_slack_ns=0.013275 power_mw=189.18
+   utilisation_pct=76.80 clock_skew_ns=0.0434 die_area_um2=1.1961e+05
+   SIGNOFF PASS vas_top-reduced: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+All 30 checks pass, the base's 29 and frozen, which holds the change order's
+kept ports, pins and pin order.  Setup is +12.4 ps at SS (+157.1 ps at TT,
++235.3 ps at FF) and hold +34.7 ps at SS, +21.2 ps at TT and +13.3 ps at FF.
+The drop on VSS, 2.51% on R6 at the tile table memory, is 1.94% with the
+memory between a VDD and a VSS pad row (R7); both drops are estimates.
+Coverage and mutants are the base's.
+
+Other steps of the run and after it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make measure`` on T32 passed all 49 items: flat setup +35.2 ps at SS,
+flat hold +28.6 ps at SS and +11.2 ps at FF in the func mode and +11.8 ps at
+FF in the shift mode, insertion 472.6 ps and skew 59.0 ps at SS, channels
+11.70 um at most, SLVT 3.1%, and the partitions' port buffers (740 at
+vas_park with BUFx24 on all 512 attribute copies, 369 at vas_bank).
+``make scan-shift`` passed (28 chains, 1,792 bits) and ``make reset-check``
+passed (973 checks of 12 control outputs).  After the run, in its build:
+``make boundary-slew`` on both revisions (worst 0.965 of the limit on T32
+and 0.953 on R10 at SS, none above 1.0 at any corner), ``make measure`` on
+R10 (``MEASURE_LAYOUT_vas_top=build/vas_top/reduced/layout``: 50 items
+pass; flat setup +19.7 ps at SS, flat hold +11.2 ps at FF in the func mode
+and +11.8 ps in the shift mode, insertion 496.9 ps and skew 55.4 ps at SS,
+kept pins and keep-out pass), ``make compare-pins``, ``make
+compare-plans``, ``make compare-partitions`` and their damaged copies
+(each passes, and each damaged copy fails on its one fault), ``make
+handoff`` (all four units, 13 files each) and ``make pin-plan``.  ``make
+-j2 compare-views MEASURE_PARASITICS=signoff`` on T32 fails 2 of its 20
+items (``doc/handoff.rst``).  A first ``make measure`` on R10 in the same
+folder as T32's read the base's top parasitics, which make judged newer
+than R10's DEF (35,532 drivers without parasitics); commit b448fc3 gives
+each top layout a folder of its own, and the figures above come from a
+second run with ``MEASURE_DIR=build/checks/final_reduced``, that folder.
+
+Release runs at 136f373
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/<level>.toml --release`` on the layouts of this run,
+in its build, each with an output folder of its own::
+
+   SIGNOFF PASS vas_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS vas_park: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS vas_top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The base top's release run adds the record check to the 29 of its
+sign-off run, and took about an hour (20:22 to 21:25).  The reduced top's
+release run (``-D variant=reduced``) was started after it, since two top
+runs cannot share the machine's memory, and had not ended when this record
+was written.
+
+CI on the release's records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` on a clean clone of commit 136f373 with an empty HOME passed
+every step (``ci: 14 passed, 0 failed``, 1048 s), and again on 74b03d8, which
+adds the records and the folder of the reduced top's ``make measure`` (729 s).
 
 ``make signoff`` at bcef956
 ---------------------------
+
+This was the run of release 1.0 until the tag moved to 136f373.
 
 The summary of the run (``build/signoff/summary.txt``) reads::
 
