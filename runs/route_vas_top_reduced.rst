@@ -335,5 +335,5 @@ R10 as written after its ECO, M2 to M7.
 Not run
 -------
 
-``make compare-views`` on the reduced top and ``signoff run --release`` on it
-were not run (``signoff.rst``).
+``make compare-views`` was not run on the reduced top.  ``signoff run
+--release`` on it gives SIGNOFF PASS (31 passed, ``signoff.rst``).

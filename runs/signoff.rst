@@ -137,12 +137,12 @@ in its build, each with an output folder of its own::
    SIGNOFF PASS vas_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS vas_park: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS vas_top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS vas_top-reduced: 31 passed; not applicable: antenna, rebuilt, faults
 
 The base top's release run adds the record check to the 29 of its
 sign-off run, and took about an hour (20:22 to 21:25).  The reduced top's
 release run (``-D variant=reduced``) was started after it, since two top
-runs cannot share the machine's memory, and had not ended when this record
-was written.
+runs cannot share the machine's memory, and passed too (21:25 to 22:14).
 
 CI on the release's records
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
