@@ -34,7 +34,9 @@ module vas_top_evict
   logic [TILES-1:0]       closed;
   logic [SEQ_BITS-1:0]    pointer;
   logic [TILE_BITS-1:0]   pointer_slot;
+  logic                   retire_ready;
   logic                   retire;
+  logic                   read_waited;
   logic [CREDIT_BITS-1:0] credits_owed;
   logic                   credit_q;
 
@@ -61,8 +63,11 @@ module vas_top_evict
   // closed bits and in-order retire
   // The generation of a slot is not stored, because it follows from the
   // retire pointer.  Slots before the pointer's slot are one lap ahead.
+  // A record read that has waited one cycle behind a retire takes the next
+  // cycle, and the retire waits for it.
   assign pointer_slot = pointer[TILE_BITS-1:0];
-  assign retire = closed[pointer_slot];
+  assign retire_ready = closed[pointer_slot];
+  assign retire = retire_ready & ~(read_request & read_waited);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -111,7 +116,7 @@ module vas_top_evict
 
   assign ts_tile_credit = credit_q;
 
-  // tile table port, retire write first
+  // tile table port, retire write first; a read waits at most one cycle
   assign read_issued = read_request & ~retire;
 
   always_ff @(posedge clk) begin
@@ -120,11 +125,13 @@ module vas_top_evict
       sram_we <= 1'b0;
       read_wait <= 1'b0;
       read_done <= 1'b0;
+      read_waited <= 1'b0;
     end else begin
       sram_ce <= retire | read_request;
       sram_we <= retire;
       read_wait <= read_issued;
       read_done <= read_wait;
+      read_waited <= read_request & retire;
     end
   end
 

@@ -63,9 +63,11 @@ module vas_top_regs
   logic             clear_strays;
   logic [31:0]      register_value;
 
+  // The request's synchronizer is not reset with the gpu_clk logic, so that
+  // the access sequence sees through a reset whether the request has fallen.
   vas_sync u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (cfg_request),
     .sync_out (request)
   );
@@ -146,11 +148,16 @@ module vas_top_regs
 
   // access sequence
   // A request that falls before its tile read has been issued is dropped,
-  // which returns the port to idle after a register port reset.
+  // which returns the port to idle after a register port reset.  A reset
+  // serves no request and abandons a tile read, but keeps an acknowledge
+  // already raised until its request falls: the cfg_clk side may be sampling
+  // it, and rdata stays as read until then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
-      ack <= 1'b0;
+      if (state != DONE || !request) begin
+        state <= IDLE;
+        ack <= 1'b0;
+      end
     end else begin
       case (state)
         IDLE: begin
@@ -187,7 +194,9 @@ module vas_top_regs
   end
 
   always_ff @(posedge clk) begin
-    if (state == IDLE && request) begin
+    if (!rst_n) begin
+      // held
+    end else if (state == IDLE && request) begin
       rdata <= tile_access ? 32'd0 : register_value;
     end else if (state == TILE_WAIT && read_done) begin
       rdata <= request_addr[2] ? read_data[63:32] : read_data[31:0];
