@@ -239,18 +239,27 @@ shader cores   Restart with no attribute credits.  They send a return only
 tile scheduler Restarts with no tile credits.  It issues tile slots in order
                against the 128 credits that ts_tile_credit grants after the
                reset, from slot 0, where the block's retire pointer restarts.
-register port  An access that meets a gpu_clk reset waits for reg_ack until
-master         the reset has ended and is then carried out, so a write can
-               take effect twice and a read returns the value after reset.
+register port  An access that meets a gpu_clk reset before the gpu_clk side
+master         has carried it out waits for reg_ack until the reset has
+               ended and is then carried out, so a write can take effect
+               twice and a read returns the value after reset.  One that the
+               gpu_clk side carried out before the reset completes with the
+               value read before it, and reg_ack can rise during the reset.
 ============== ==============================================================
 
 Because the shader cores and the tile scheduler hold no credits until the
-block grants them, no transfer can reach logic that is still in reset,
-whatever the skew between the neighbours' reset synchronizers.
+block grants them, no transfer can reach logic that is still in reset.  The
+first tile credit is high after the fourth rising edge of gpu_clk after
+gpu_rst_n rises, and the first attribute credit after the fifth, so the shader
+cores and the tile scheduler must sample sc_attr_credit and ts_tile_credit at
+every rising edge of gpu_clk from the fifth after gpu_rst_n rises.  A
+neighbour whose own reset synchronizer releases it later loses credits for
+good.
 
 A cfg_clk reset alone ends any register access in progress on the cfg_clk
-side.  reg_ack falls, and the gpu_clk side returns to idle without starting
-another access.  A write whose request had already reached the gpu_clk side
+side.  reg_ack is low from the second rising edge of cfg_clk after cfg_rst_n
+falls, and the gpu_clk side returns to idle without starting another access.
+reg_req must be low while cfg_rst_n is low.  A write whose request had already reached the gpu_clk side
 may or may not have taken effect.  The cache keeps running, and a new access
 may start in the first cfg_clk cycle after cfg_rst_n is released.
 
@@ -403,9 +412,10 @@ stays open or rests on estimates:
 * Of the mutants that survive the bench, vas_top 29 and vas_bank 0 change
   behaviour that the specification leaves free, and vas_top 30 is undecided
   (``runs/mutants.rst``).
-* The bank-use goal holds at the workload's mix and up to one miss in 14
-  references of a bank; at one miss in 12 it reads 97.00%, a listed miss of
-  the testbench.
+* The bank-use goal holds up to one miss in 15 references of a bank (seeds 1
+  to 8 of the workload).  At one miss in 12 the listed run (seed 1) reads
+  97.00% and the lowest of seeds 1 to 8 reads 95.11%, a listed miss of the
+  testbench.
 * The drop and power figures of all levels, and the timing of paths through
   an SRAM, rest on the SRAMs' typical view and configured power, so they are
   estimates.

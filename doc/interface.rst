@@ -31,25 +31,34 @@ gpu_clk logic is in reset:
 
 * every ready, valid and credit output of the block is low,
 * fe_ref, sc_attr and ts_close inputs are ignored,
-* a register access waits for reg_ack until the reset has ended.
+* a register access waits for reg_ack until the reset has ended, unless the
+  gpu_clk side carried it out before the reset (see Register port).
+
+cfg_clk may stop while no register access is in progress.
 
 gpu_rst_n is the render slice's reset.  The front end, the shader cores and the
 tile scheduler are reset with the block, and their transfers that were
 outstanding before the reset are void.  A gpu_clk reset alone clears the cache,
 the pending tables, the park store, the tile table state, all queues and all
-counters.  After it ends the block grants its initial credits one per cycle,
+counters.  A gpu_clk reset keeps the tile records.  After it ends the block grants its initial credits one per cycle,
 starting in the first cycle out of reset:
 
 * eight attribute credits on sc_attr_credit (the depth of the attribute buffer),
 * 128 tile credits on ts_tile_credit.
 
 The shader cores and the tile scheduler restart with no credits, so no transfer
-can reach logic that is still in reset, whatever the skew between the
-neighbours' own reset synchronizers.
+can reach logic that is still in reset.  The first tile credit is high after
+the fourth rising edge of gpu_clk after gpu_rst_n rises, and the first
+attribute credit after the fifth (each one edge later when gpu_rst_n rises
+within the synchronizer's setup window).  The shader cores and the tile
+scheduler must sample sc_attr_credit and ts_tile_credit at every rising edge
+of gpu_clk from the fifth after gpu_rst_n rises.
 
 A cfg_clk reset alone ends any register access in progress on the cfg_clk
-side.  reg_ack falls, the request seen by the gpu_clk side falls, and the
-gpu_clk side returns to idle without starting another access.  A write whose
+side.  reg_ack is low from the second rising edge of cfg_clk after cfg_rst_n
+falls, the request seen by the gpu_clk side falls, and the gpu_clk side
+returns to idle without starting another access.  reg_req must be low while
+cfg_rst_n is low.  A write whose
 request had already reached the gpu_clk side may or may not have taken effect.
 The cache keeps running.
 
@@ -147,8 +156,10 @@ vertex.  Data and tag are held while valid is high and ready is low.  Returns
 on one port are in no fixed order, with one exception: references that waited
 for the same launch return in the order in which they reached their bank.
 
-A hit without contention reaches the port's output register seven cycles after
-the reference was captured in the port's input register.
+A hit with no other reference, attribute write or woken reference ahead of it
+in its bank, and no other return waiting for its port, reaches the port's
+output register seven cycles after the reference was captured in the port's
+input register.
 
 Returns wait at the top in one queue per bank, and each cycle every port is
 paired with at most one bank that holds a return for it.  A return held at
@@ -177,8 +188,12 @@ Bits        Field    Description
 Valid/ready as for the replay ports; the data is held while valid is high and
 ready is low.  The block launches a vertex when a reference finds it neither
 cached nor in flight.  While a launch is outstanding, further references to the
-same vertex wait for it, so a vertex is never launched twice at once.  A vertex
-can be launched again after it has been evicted.
+same vertex wait for it, so a vertex is never launched twice at once.  A miss
+whose set has no way to give (every way in flight, holding references still
+to return, or stamped with a tile that has not retired) is launched without a
+slot.  Its attributes go only to the references that wait for it, and a later
+reference launches the vertex again.  A vertex can also be launched again
+after it has been evicted.
 
 Attribute return (north)
 ------------------------
@@ -222,11 +237,20 @@ There is no ready: a close is taken in every cycle out of reset.  Each issued
 tile must be closed exactly once.
 
 Tiles retire in order: a tile retires once it and every older tile are closed,
-at most one tile per cycle.  Each retire returns one tile credit.  A retire
-makes every vertex slot whose newest referencing tile is the retired tile (or
-an older one) eligible for eviction, once its waiting references have been
-returned.  A tile can close while its references are still in flight or parked
-inside the block, so a retire does not wait for them.
+at most one tile per cycle.  Each retire returns one tile credit.  A retire's
+tile credit is high after the fourth rising edge of gpu_clk after the edge
+that takes the close letting the tile retire, or the fifth when a waiting tile
+record read delays the retire (Concurrent events).  Credits owed together
+leave one per cycle.
+
+A retire makes every vertex slot whose newest referencing tile is the retired
+tile (or an older one) eligible for eviction, once its waiting references have
+been returned, except a slot held by a late reference as described below.  A
+tile can close while its references are still in flight or parked inside the
+block, so a retire does not wait for them.  A reference that reaches its bank
+after 128 or more later tiles have retired is taken for an open tile, and the
+slot that it touches stays held until the same sequence value retires again,
+at most 256 retires later.
 
 Register port (south)
 ---------------------
@@ -253,7 +277,8 @@ the first cfg_clk cycle after cfg_rst_n is released.
 Address      Name      Access   Description
 ============ ========= ======== ============================================================
 0x0000       ID        RO       0x5641_5301
-0x0004       STATUS    RO       [7:0] sequence of the next tile to retire, [8+b] req_ready of bank b
+0x0004       STATUS    RO       [7:0] sequence of the next tile to retire, [8+b] req_ready of bank b,
+                                other bits read 0
 0x0008       SCRATCH   RW       32 bits, reset to 0
 0x0010       REFS      RO       references accepted, wraps
 0x0014       LAUNCHES  RO       launches accepted by the shader cores, wraps
@@ -268,12 +293,18 @@ Counters and SCRATCH are on gpu_clk and are cleared by gpu_rst_n.
 
 A tile record is written when the tile retires.  It holds the running totals at
 that moment: [21:0] REFS, [42:22] LAUNCHES and [63:43] PARKS, each taken modulo
-its field.  Consecutive tiles' records give each tile's counts.  A record reads
-as undefined until its slot has retired once after power-up.
+its field.  The difference between consecutive records counts the events
+between their retires.  A record reads as undefined until its slot has retired
+once after power-up.
 
-A gpu_clk reset in the middle of an access holds reg_ack low until the reset
-has ended.  The access is then carried out, so a write can take effect twice
-and a read returns the value after reset.
+A gpu_clk reset that begins before the gpu_clk side has carried out an access
+holds reg_ack low until the reset has ended.  The access is then carried out,
+so a write can take effect twice and a read returns the value after reset.  An
+access that the gpu_clk side carried out before the reset began, whose
+acknowledge is on its way to the cfg_clk side, is not carried out again: the
+acknowledge is kept through the reset until reg_req falls, and reg_ack rises,
+while the reset is on or after it, with the value read before the reset.  The
+reset clears what such a write set in SCRATCH or STRAYS.
 
 Concurrent events
 -----------------
@@ -295,12 +326,16 @@ Eviction of a slot against a hit on it           The check stage decides.  A ref
 A tile close against references still in flight  The close is taken.  The slots that those references touch later
                                                  are marked retired at once.
 Two closes of different tiles in one stream      Order is free; tiles still retire in order.
-A retire cascade                                 One tile retires per cycle while the oldest open tile is closed.
+A retire cascade                                 One tile retires per cycle while the oldest open tile is closed,
+                                                 except in a cycle that a waiting tile record read takes.
 A park store, queue or table full                References stall at the replay ports; nothing is dropped.
 Attribute return with an unknown sc_tag          Dropped, counted in STRAYS, credit granted.
-Register access against a gpu_clk reset          reg_ack waits for the end of the reset.
+Register access against a gpu_clk reset          reg_ack waits for the end of the reset, and the access is then
+                                                 carried out.  An access that the gpu_clk side carried out before
+                                                 the reset completes with the value read before it.
 Register access against a cfg_clk reset          The access ends; the gpu_clk side returns to idle.
-Tile record read against a retire                The retire's write goes first; the read waits one cycle.
+Tile record read against a retire                The retire's write goes first; the read waits one cycle, and
+                                                 then goes before the next retire.
 ================================================ =================================================================
 
 Throughput
@@ -323,10 +358,12 @@ for the cycles it needs to leave, which costs at most a few bank cycles per
 woken reference in a stream of hits.  A hit that waits behind woken
 references returns after at most eight of them.
 
-Measured on the workload of Laitila-VAS plan (Queues and credits), the banks
-take a reference or an attribute write in at least 99.9% of their cycles
-while each bank sees at most one miss, with two parked references, in every
-14 references.  More misses lower that share.
+Bank use is the number of references accepted plus attribute writes, over
+four bank cycles per cycle, summed over the block.  Measured on the workload
+of Laitila-VAS plan (Throughput), in the lowest of three windows of 1,500
+cycles, it is at least 99.9% while each bank sees at most one miss, with two
+parked references, in every 15 references.  More misses lower it, and how far
+depends on how the parks bunch (Laitila-VAS plan, Throughput).
 
 The four ports' returns share each bank's return queue and hit buffer.  A
 port whose fe_ret ready stays low therefore stops, once those are full, the

@@ -339,12 +339,30 @@ than eight quads are bound by the walk, at one write per k + 1 cycles.  The seco
 the next write meanwhile, so over four banks this is at most about 0.73 writes
 per cycle for lists of one quad.
 
-The bank-use goal needs fewer misses than that bound.  The workload run with
-one miss and two parked references in every 14 references of a bank reaches
-99.95%, in every 13 it reaches 99.60%, and in every 12 it reaches 97.00%
-(test=workload, seed 1, with +miss_period=14, 13 and 12).  Below one miss in
-14, the woken quads take more output cycles than the misses, parks and
-bubbles leave, and hits wait in the hit buffer until its places run out.
+The bank-use goal needs fewer misses than that bound.  Bank use is counted
+over the block, as references accepted plus attribute writes over four bank
+cycles per cycle, in the lowest of three windows of 1,500 cycles, each started
+from an idle block after 300 cycles of traffic.  In the workload run the four
+ports step through the banks in turn, so each port feeds a different bank in
+every cycle.  In each bank's stream every Nth reference is a new vertex and
+the next two reference it, and the others hit resident vertices.  The seed
+draws the resident keys and the sets of the new vertices.  Seeds 1 to 8 of
+test=workload with +miss_period=N give:
+
+== ============== ==============
+N  lowest window  highest window
+== ============== ==============
+16 99.93%         100.00%
+15 99.93%         100.00%
+14 99.73%         100.00%
+13 97.87%         99.60%
+12 95.11%         97.40%
+== ============== ==============
+
+The goal therefore holds up to one miss in 15 references of a bank.  At one in
+12, parks (each miss's own quad included) come to 0.90 per cycle, close to
+the park store's one write per cycle, so the banks wait for park credits and
+bank use follows how the parks bunch (Laitila-VAS design review, row 34).
 
 A hit that gave way to a woken quad leaves the hit buffer in the next cycle
 without a hit at the bank output, which each miss, park and bubble leaves.  A
@@ -355,8 +373,8 @@ bank's admission until it leaves (Partition interfaces, Wakes).
 
 The workload run (test=workload) stays inside these bounds, with one miss and
 two parks in every 16 references of a bank, and meets the bank-use goal: the
-lowest window reaches 99.93% with seed 1, 99.97% with seed 2 and 99.97% with
-seed 3, the shader model never waits for an attribute credit, and a hit
+lowest window reaches 99.93% with seed 1, the listed run, and at least 99.93%
+with seeds 1 to 8, the shader model never waits for an attribute credit, and a hit
 reaches the port output register in 7 cycles.  With one wake register, a
 single pairing round and returns that passed only an empty queue, the same
 run reached 98.60% and the shader model waited 1,718 cycles
@@ -888,7 +906,8 @@ The register port crosses from cfg_clk to gpu_clk by a four-phase handshake.
    (vas_sync).
 2. On the synchronized request the gpu_clk side samples address and data,
    carries out the access (a tile record read waits one cycle behind a retire
-   write), registers the read data and raises its acknowledge level.
+   write, and the next retire then waits for the read), registers the read
+   data and raises its acknowledge level.
 3. The cfg_clk side synchronizes the acknowledge in two stages, loads
    reg_rdata from the gpu_clk side's read data register and raises reg_ack.
 4. When the master lowers reg_req, the gpu_clk side lowers its acknowledge,
@@ -900,9 +919,13 @@ domains are constrained with a maximum delay of one gpu_clk period (datapath
 only) instead of a clock relation.  The cfg_clk side passes a new request only
 after its synchronized acknowledge reads low.  This covers a cfg_clk reset
 that ends before the gpu_clk side has returned to idle, which could otherwise
-leave the old acknowledge to complete the new access.  A gpu_clk reset clears
-the gpu_clk side, which then sees the request still high after its reset and
-carries out the access again (Laitila-VAS interface, Register port).
+leave the old acknowledge to complete the new access.  A gpu_clk reset
+returns the gpu_clk side to idle and abandons a tile read, but keeps an
+acknowledge already raised, and the read data with it, until the request
+falls, because the cfg_clk side may be sampling them.  The request's
+synchronizer is therefore not reset with the gpu_clk logic.  An access that
+the gpu_clk side had not acknowledged is carried out after the reset
+(Laitila-VAS interface, Register port).
 
 The sign-off configuration lists each crossing with its scheme: request and
 acknowledge as synchronizers, address, write data and read data as data
