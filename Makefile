@@ -85,7 +85,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/mutant_checks.mk
 
-.PHONY: help synth synth-bank synth-park synth-top eq-bank lint model sim clean-synth rebuild \
+.PHONY: help synth synth-bank synth-park synth-top eq-bank lint model sim sim-listed-bad clean-synth rebuild \
   pin-plan compare-pins compare-pins-bad compare-plans compare-partitions compare-partitions-bad
 
 help:
@@ -130,6 +130,21 @@ sim:
 	@test -f tb/run.sh || { echo "tb/run.sh is missing, so no testbench ran" >&2; exit 1; }
 	bash tb/run.sh
 
+# The listed run must fail, and not pass as its miss, under a row that names a figure whose goal
+# it meets and when it is stopped before it ends.  Both reuse the binary of the last make sim.
+SIM_LISTED_RUN := test=workload,seed=1,miss_period=12
+SIM_BAD_DIR := $(BUILD)/tb/bad
+
+sim-listed-bad:
+	@mkdir -p $(SIM_BAD_DIR)
+	@{ ! TB_REUSE=1 TB_ONLY=$(SIM_LISTED_RUN) TB_PENDING=tests/cases/pending_other_figure bash tb/run.sh \
+	  > $(SIM_BAD_DIR)/other_figure.log; } && grep -q 'listed, but another check failed' $(SIM_BAD_DIR)/other_figure.log \
+	  || { echo "a failure on another check passed as the listed miss"; cat $(SIM_BAD_DIR)/other_figure.log; exit 1; }
+	@{ ! TB_REUSE=1 TB_ONLY=$(SIM_LISTED_RUN) TB_TIMEOUT=0.1 bash tb/run.sh > $(SIM_BAD_DIR)/stopped.log; } \
+	  && grep -q 'listed, but the run did not end by itself' $(SIM_BAD_DIR)/stopped.log \
+	  || { echo "a stopped run passed as the listed miss"; cat $(SIM_BAD_DIR)/stopped.log; exit 1; }
+	@grep -h '^FAIL' $(SIM_BAD_DIR)/other_figure.log $(SIM_BAD_DIR)/stopped.log
+
 clean-synth:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth) $(EQ_DIR)
 
@@ -147,7 +162,7 @@ CI_CORES := 3
 CI_CORES_vas_bank := 3
 CI_CORES_vas_park := 2
 CI_CORES_vas_top := 4
-CI_STEPS := model $(foreach level,$(LEVELS),bench-$(level)) place equivalence floorplan floorplan-bad \
+CI_STEPS := model sim $(foreach level,$(LEVELS),bench-$(level)) place equivalence floorplan floorplan-bad \
   synthesis $(foreach level,$(LEVELS),early-$(level)) bumps plans
 CI_BAD_DIR := $(CI_DIR)/bad_floorplan
 
@@ -177,6 +192,10 @@ ci:
 
 ci-model:
 	$(call ci_step,model,python3 model/vas_ref_test.py)
+
+# every run of tb/run.sh, the listed miss included, and its rule on two bad inputs
+ci-sim:
+	$(call ci_step,sim,bash tb/run.sh && $(MAKE) --no-print-directory sim-listed-bad)
 
 # the top's bench at every level, with mutants and coverage; signoff/pending holds what is still open
 $(foreach level,$(LEVELS),ci-bench-$(level)):ci-bench-%:

@@ -42,3 +42,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after placement"
+
+# The runs of tb/run.sh beyond the bench's twelve, but for the listed miss at one miss in 12
+# references, which make ci runs on its own (sim)
+[[extra_bench]]
+top = "vas_tb"
+files = [
+  "rtl/vas_park.sv",
+  "rtl/vas_park_attr.sv",
+  "rtl/vas_park_find_first.sv",
+  "rtl/vas_park_free.sv",
+  "rtl/vas_park_intake.sv",
+  "rtl/vas_park_launch.sv",
+  "rtl/vas_park_queue.sv",
+  "rtl/vas_park_round_robin.sv",
+  "rtl/vas_park_store.sv",
+  "rtl/vas_park_walk.sv",
+  "rtl/vas_reset_sync.sv",
+  "rtl/vas_sram_128x64.sv",
+  "rtl/vas_sram_256x64.sv",
+  "rtl/vas_sync.sv",
+  "rtl/vas_top.sv",
+  "rtl/vas_top_evict.sv",
+  "rtl/vas_top_ref_port.sv",
+  "rtl/vas_top_reg_cfg.sv",
+  "rtl/vas_top_regs.sv",
+  "rtl/vas_top_req_queue.sv",
+  "rtl/vas_top_ret_match.sv",
+  "rtl/vas_top_ret_port.sv",
+  "rtl/vas_top_ret_queue.sv",
+  "rtl/sram_models/fakeram7_128x64.sv",
+  "rtl/sram_models/fakeram_256x64.sv",
+  "tb/vas_tb_pkg.sv",
+  "tb/vas_tb.sv",
+  "tb/vas_tb_frontend.sv",
+  "tb/vas_tb_regs.sv",
+  "tb/vas_tb_scoreboard.sv",
+  "tb/vas_tb_shader.sv",
+  "tb/vas_tb_tiles.sv",
+]
+plusargs = ["+test=ways +seed=1", "+test=strays +seed=1", "+test=credits +seed=1", "+test=reissue +seed=1"]
+timescale = "1ns/1ps"

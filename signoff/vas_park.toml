@@ -57,3 +57,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after placement"
+
+# The runs of tb/run.sh beyond the bench's twelve, but for the listed miss at one miss in 12
+# references, which make ci runs on its own (sim)
+[[extra_bench]]
+top = "vas_tb"
+files = [
+  "rtl/vas_bank.sv",
+  "rtl/vas_bank_entries.sv",
+  "rtl/vas_bank_input.sv",
+  "rtl/vas_bank_output.sv",
+  "rtl/vas_bank_pool.sv",
+  "rtl/vas_bank_slots.sv",
+  "rtl/vas_bank_wake_queue.sv",
+  "rtl/vas_reset_sync.sv",
+  "rtl/vas_sram_128x64.sv",
+  "rtl/vas_sram_256x128.sv",
+  "rtl/vas_sram_64x21.sv",
+  "rtl/vas_sync.sv",
+  "rtl/vas_top.sv",
+  "rtl/vas_top_evict.sv",
+  "rtl/vas_top_ref_port.sv",
+  "rtl/vas_top_reg_cfg.sv",
+  "rtl/vas_top_regs.sv",
+  "rtl/vas_top_req_queue.sv",
+  "rtl/vas_top_ret_match.sv",
+  "rtl/vas_top_ret_port.sv",
+  "rtl/vas_top_ret_queue.sv",
+  "rtl/sram_models/fakeram7_128x64.sv",
+  "rtl/sram_models/fakeram_256x128.sv",
+  "rtl/sram_models/fakeram7_64x21.sv",
+  "tb/vas_tb_pkg.sv",
+  "tb/vas_tb.sv",
+  "tb/vas_tb_frontend.sv",
+  "tb/vas_tb_regs.sv",
+  "tb/vas_tb_scoreboard.sv",
+  "tb/vas_tb_shader.sv",
+  "tb/vas_tb_tiles.sv",
+]
+plusargs = ["+test=ways +seed=1", "+test=strays +seed=1", "+test=credits +seed=1", "+test=reissue +seed=1"]
+timescale = "1ns/1ps"

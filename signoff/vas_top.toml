@@ -110,3 +110,19 @@ name = "vas_park"
 lef = "build/vas_park/layout/views/vas_park.lef"
 gds = "build/vas_park/layout/final.gds"
 lib = { slow = "build/vas_park/layout/views/vas_park_ss.lib", typical = "build/vas_park/layout/views/vas_park_tt.lib", fast = "build/vas_park/layout/views/vas_park_ff.lib" }
+
+# The runs of tb/run.sh beyond the bench's twelve, but for the listed miss at one miss in 12
+# references, which make ci runs on its own (sim)
+[[extra_bench]]
+top = "vas_tb"
+files = [
+  "tb/vas_tb_pkg.sv",
+  "tb/vas_tb.sv",
+  "tb/vas_tb_frontend.sv",
+  "tb/vas_tb_regs.sv",
+  "tb/vas_tb_scoreboard.sv",
+  "tb/vas_tb_shader.sv",
+  "tb/vas_tb_tiles.sv",
+]
+plusargs = ["+test=ways +seed=1", "+test=strays +seed=1", "+test=credits +seed=1", "+test=reissue +seed=1"]
+timescale = "1ns/1ps"
