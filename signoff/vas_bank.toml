@@ -81,5 +81,6 @@ files = [
   "tb/vas_tb_shader.sv",
   "tb/vas_tb_tiles.sv",
 ]
-plusargs = ["+test=ways +seed=1", "+test=strays +seed=1", "+test=credits +seed=1", "+test=reissue +seed=1"]
+plusargs = ["+test=ways +seed=1", "+test=strays +seed=1", "+test=credits +seed=1", "+test=reissue +seed=1",
+  "+test=record_read +seed=1", "+test=reg_reset +seed=1"]
 timescale = "1ns/1ps"

@@ -22,6 +22,8 @@ runs=(
   "+test=records +seed=1"
   "+test=credits +seed=1"
   "+test=reissue +seed=1"
+  "+test=record_read +seed=1"
+  "+test=reg_reset +seed=1"
   "+test=workload +seed=1 +miss_period=12"
 )
 
@@ -88,6 +90,7 @@ files+=(rtl/sram_models/*.sv rtl/cell_models/*.sv tb/vas_tb_pkg.sv)
 for file in tb/*.sv; do
   [ "$file" = tb/vas_tb_pkg.sv ] || files+=("$file")
 done
+files+=(tb/probes/*.sv)
 
 # TB_REUSE=1 runs the binary that the last build left, for the checks on bad inputs
 if [ "${TB_REUSE:-0}" = 1 ] && [ -x "$out/obj/vas_tb" ]; then

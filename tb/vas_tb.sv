@@ -15,6 +15,8 @@ module vas_tb;
   localparam int PROFILE_PARKS_ABOVE = 5;
   localparam int PROFILE_SCATTER = 6;
 
+  localparam real CFG_PERIOD = 5.0;
+
   // clocks and resets
 
   real gpu_period;
@@ -35,7 +37,7 @@ module vas_tb;
   initial begin
     cfg_clk = 1'b0;
     #0.37;
-    forever #2.5 cfg_clk = ~cfg_clk;
+    forever #(CFG_PERIOD / 2.0) cfg_clk = ~cfg_clk;
   end
 
   initial begin
@@ -1902,6 +1904,358 @@ module vas_tb;
     wait_quiet(16);
   endtask
 
+  // register port timing
+
+  real request_rose_at;
+  real ack_latency;
+  bit ack_in_gpu_reset;
+  longint request_issued;
+  longint ack_issued;
+
+  // close-on-issue stream of the tile scheduler
+  bit stream_on;
+  bit stream_watch;
+  longint stream_start;
+  longint stream_end;
+  int stream_gap;
+  longint stream_missing;
+  longint stream_reads;
+
+  initial begin
+    request_rose_at = 0.0;
+    ack_latency = 0.0;
+    ack_in_gpu_reset = 1'b0;
+    request_issued = 0;
+    ack_issued = 0;
+    stream_on = 1'b0;
+    stream_watch = 1'b0;
+    stream_start = 0;
+    stream_end = 0;
+    stream_gap = 0;
+    stream_missing = 0;
+    stream_reads = 0;
+  end
+
+  always @(posedge reg_req) begin
+    request_rose_at = $realtime;
+    request_issued = u_tiles.issued;
+    if (stream_watch)
+      stream_reads++;
+  end
+
+  always @(posedge reg_ack) begin
+    ack_latency = $realtime - request_rose_at;
+    ack_issued = u_tiles.issued;
+    ack_in_gpu_reset = !gpu_rst_n;
+  end
+
+  always @(negedge gpu_clk)
+    if (stream_on && gpu_rst_n) begin
+      stream_watch = u_tiles.issued >= stream_start + 16 && u_tiles.issued < stream_end;
+      if (u_tiles.credits > 0 && u_tiles.issued < stream_end)
+        u_tiles.request_close(u_tiles.open_tile(), 0);
+    end
+
+  // with a close in every cycle, a tile retires and a credit comes back in every cycle but
+  // the one that each tile record read takes
+  always @(posedge gpu_clk)
+    if (stream_watch) begin
+      if (ts_tile_credit) begin
+        stream_gap = 0;
+      end else begin
+        stream_gap++;
+        stream_missing++;
+        if (stream_gap == 2)
+          fail("no tile credit for two cycles in a row while every issued tile closes at once");
+      end
+    end
+
+  // tile record reads against a retire cascade
+  // A record read waits at most one cycle behind the cascade, so it may take up to three cfg_clk
+  // periods longer than with the table idle: up to one for the phase of each crossing and one for
+  // the wait.  A tile of the stream has retired at the latest RETIRE_LAG cycles after its issue.
+
+  localparam int RETIRE_LAG = 24;
+
+  task automatic record_read_in_stream(input int slot, input int word, input logic [31:0] earlier,
+                                       input logic [31:0] rewritten, input real quiet_latency);
+    logic [15:0] address;
+    logic [31:0] value;
+    longint reissue;
+    real bound;
+    bit was_earlier;
+    bit was_rewritten;
+
+    address = REG_TILE_BASE + 16'(8 * slot + 4 * word);
+    bound = quiet_latency + 3.0 * CFG_PERIOD;
+    u_regs.read(address, value);
+    $display("%s: tile record %h reads %h after %0.3f ns, tiles %0d to %0d issued meanwhile", test, address,
+             value, ack_latency, request_issued, ack_issued);
+    if (ack_latency > bound)
+      fail($sformatf("tile record %h: reg_ack %0.3f ns after reg_req with a tile retiring in every cycle, more than %0.3f ns (%0.3f ns with the table idle)",
+                     address, ack_latency, bound, quiet_latency));
+
+    // every retire in the stream writes the same totals
+    reissue = ack_issued - 1 - (ack_issued - 1 - longint'(slot)) % TILES;
+    was_earlier = value == earlier && !(reissue >= stream_start && reissue + RETIRE_LAG <= request_issued);
+    was_rewritten = value == rewritten && reissue >= stream_start;
+    if (reissue < stream_start && value != earlier)
+      fail($sformatf("tile record %h reads %h in the stream, expected %h from before it", address, value, earlier));
+    else if (!was_earlier && !was_rewritten)
+      fail($sformatf("tile record %h reads %h in the stream, expected %h%s", address, value, rewritten,
+                     reissue + RETIRE_LAG <= request_issued ? "" : $sformatf(" or %h", earlier)));
+  endtask
+
+  task automatic test_record_read();
+    localparam int FIRST_SLOT = 68;
+    localparam int SECOND_SLOT = 110;
+    logic [31:0] refs;
+    logic [31:0] launches;
+    logic [31:0] parks;
+    logic [63:0] totals;
+    logic [31:0] first_word;
+    logic [31:0] second_word;
+    real quiet_latency;
+    longint base;
+
+    cycle_limit = 20000;
+    power_up();
+    wait_initial_credits();
+    set_shader(SHADER_AUTO, 2, 10, 100);
+    set_offer(100);
+    set_ret_ready('1, 100);
+    u_tiles.auto_mode = 1'b0;
+
+    // every slot retires once, after two more references to a new vertex
+    for (int s = 0; s < TILES; s++)
+      if (u_tiles.open_tile() != s)
+        fail($sformatf("tile %0d opened out of order", s));
+    base = cycle + 2;
+    for (int s = 0; s < TILES; s++) begin
+      for (int i = 0; i < 2; i++) begin
+        u_tiles.note_offer(s);
+        push_ref(s % PORTS, ref_word(hot_key(s % BANKS, s / BANKS), TILE_BITS'(s), next_rtag(s % PORTS)),
+                 base + 4 * s);
+      end
+      u_tiles.request_close(s, 0);
+    end
+    drain();
+
+    // totals and two records with the table idle
+    u_regs.read(REG_REFS, refs);
+    u_regs.read(REG_LAUNCHES, launches);
+    u_regs.read(REG_PARKS, parks);
+    totals = {parks[20:0], launches[20:0], refs[21:0]};
+    u_regs.read(REG_TILE_BASE + 16'(8 * FIRST_SLOT), first_word);
+    quiet_latency = ack_latency;
+    u_regs.read(REG_TILE_BASE + 16'(8 * SECOND_SLOT + 4), second_word);
+    if (ack_latency > quiet_latency)
+      quiet_latency = ack_latency;
+    $display("%s: totals %h, record %0d low %h, record %0d high %h, idle read %0.3f ns", test, totals, FIRST_SLOT,
+             first_word, SECOND_SLOT, second_word, quiet_latency);
+    if (first_word[21:0] < 22'(2 * (FIRST_SLOT + 1)) || first_word[21:0] > refs[21:0])
+      fail($sformatf("record %0d holds REFS %0d, expected %0d to %0d", FIRST_SLOT, first_word[21:0],
+                     2 * (FIRST_SLOT + 1), refs[21:0]));
+    if (first_word == totals[31:0] || second_word == totals[63:32])
+      fail("the records read before the stream equal the totals, so the reads in it cannot tell them apart");
+
+    // the stream, with reads of two slots that retire later and of one that retired lately
+    stream_start = u_tiles.issued;
+    stream_end = stream_start + 320;
+    stream_missing = 0;
+    stream_reads = 0;
+    stream_gap = 0;
+    stream_on = 1'b1;
+    while (u_tiles.issued < stream_start + 20)
+      @(negedge gpu_clk);
+    record_read_in_stream(FIRST_SLOT, 0, first_word, totals[31:0], quiet_latency);
+    record_read_in_stream(SECOND_SLOT, 1, second_word, totals[63:32], quiet_latency);
+    record_read_in_stream(int'((u_tiles.issued - 40) % TILES), 0, totals[31:0], totals[31:0], quiet_latency);
+    record_read_in_stream(int'((u_tiles.issued - 40) % TILES), 1, totals[63:32], totals[63:32], quiet_latency);
+    if (u_tiles.issued >= stream_end)
+      fail("the stream of closes ended before the last record read");
+    while (u_tiles.issued < stream_end)
+      @(negedge gpu_clk);
+    stream_on = 1'b0;
+    stream_watch = 1'b0;
+    wait_quiet(16);
+    $display("%s: %0d tiles retired in the stream, %0d cycles without a tile credit for %0d record reads", test,
+             stream_end - stream_start, stream_missing, stream_reads);
+    if (stream_missing > stream_reads)
+      fail($sformatf("%0d cycles without a tile credit in the stream, more than the %0d tile record reads",
+                     stream_missing, stream_reads));
+    check_counters(0);
+  endtask
+
+  // register access against a gpu_clk reset
+  // gpu_rst_n falls at a sweep of offsets after reg_req rises.  Every access of the sweep starts
+  // with reg_req rising 0.3 ns after a gpu_clk edge, give or take 150 ps, so that an offset meets
+  // the gpu_clk edges at nearly the same places in every access.  This phase keeps the offsets at
+  // least 90 ps clear of the gpu_clk edge that decides whether the access goes before the reset.
+
+  localparam real PHASE = 0.3;
+  localparam real PHASE_SPREAD = 0.15;
+  localparam real OFFSET_STEP = 0.5;
+  localparam int BEFORE = 1;
+  localparam int AFTER = 2;
+  localparam int UNDECIDED = 3;
+
+  real gpu_edge_at;
+  initial gpu_edge_at = 0.0;
+
+  always @(posedge gpu_clk)
+    gpu_edge_at = $realtime;
+
+  // Four cfg_clk periods are 8 ps longer than 17 gpu_clk periods, so the four edges that follow
+  // fall a quarter period apart in gpu_clk phase and one of them is within the spread.
+  task automatic wait_gpu_phase();
+    real lag;
+    for (int i = 0; i < 16; i++) begin
+      @(posedge cfg_clk);
+      lag = $realtime + CFG_PERIOD - gpu_edge_at;
+      lag -= gpu_period * $floor(lag / gpu_period + 0.5);
+      if (lag >= PHASE - PHASE_SPREAD && lag <= PHASE + PHASE_SPREAD)
+        return;
+    end
+    fail($sformatf("no cfg_clk edge %0.3f ns after a gpu_clk edge in 16 cycles", PHASE));
+  endtask
+
+  function automatic string outcome_name(input int outcome);
+    case (outcome)
+      BEFORE: return "before";
+      AFTER: return "after";
+      default: return "neither";
+    endcase
+  endfunction
+
+  // BEFORE when the gpu_clk side carried the access out before the reset, AFTER when it did so after
+  task automatic access_against_reset(input bit write, input real offset, input real length, output int outcome);
+    logic [31:0] value;
+    logic [31:0] value_before;
+    logic [31:0] value_after;
+    bit ok;
+    bit ack_in_reset;
+    string kind;
+    string name;
+    string reading;
+
+    kind = write ? "write" : "read";
+    name = $sformatf("%s of SCRATCH against a %0.1f ns gpu_clk reset %0.1f ns after reg_req", kind, length, offset);
+    outcome = UNDECIDED;
+    if (!write)
+      u_regs.write(REG_SCRATCH, 32'h1111_1111);
+    wait_gpu_phase();
+    fork
+      u_regs.access(write, REG_SCRATCH, 32'h5A5A_5A5A, value, ok);
+      begin
+        @(posedge reg_req);
+        #(offset);
+        gpu_rst_n = 1'b0;
+        #(length);
+        gpu_rst_n = 1'b1;
+      end
+    join
+    ack_in_reset = ack_in_gpu_reset;
+    if (!ok) begin
+      fail($sformatf("the %s did not complete", name));
+      return;
+    end
+
+    // a write carried out before the reset is cleared by it
+    value_before = write ? 32'h0 : 32'h1111_1111;
+    value_after = write ? 32'h5A5A_5A5A : 32'h0;
+    if (write)
+      u_regs.read(REG_SCRATCH, value);
+    if (value == value_before)
+      outcome = BEFORE;
+    else if (value == value_after)
+      outcome = AFTER;
+    else begin
+      reading = write ? "SCRATCH reads" : "the read returned";
+      fail($sformatf("%s %h after the %s, expected %h or %h", reading, value, name, value_before, value_after));
+    end
+    if (ack_in_reset && outcome != BEFORE)
+      fail($sformatf("reg_ack rose while gpu_rst_n was low in the %s, which was not carried out before the reset",
+                     name));
+  endtask
+
+  task automatic test_reg_reset();
+    real lengths[4] = '{3.5, 4.5, 10.0, 30.0};
+    logic [31:0] value;
+    int outcome;
+    int common;
+    int offsets;
+    int first_before;
+    bit differs;
+    bit seen_after;
+    bit seen_before;
+    real window;
+    real offset;
+    string outcomes;
+
+    cycle_limit = 60000;
+    power_up();
+    wait_initial_credits();
+
+    // reg_ack's delay without a reset bounds the sweep
+    wait_gpu_phase();
+    u_regs.read(REG_SCRATCH, value);
+    window = ack_latency + 2.0;
+    offsets = int'($floor(window / OFFSET_STEP)) + 1;
+    $display("%s: reg_ack %0.3f ns after reg_req without a reset, gpu_rst_n falls from 0 to %0.1f ns after it", test,
+             ack_latency, OFFSET_STEP * (offsets - 1));
+
+    // every length and both kinds of access at each offset
+    first_before = -1;
+    seen_after = 1'b0;
+    seen_before = 1'b0;
+    for (int i = 0; i < offsets; i++) begin
+      offset = OFFSET_STEP * i;
+      common = 0;
+      differs = 1'b0;
+      outcomes = "";
+      foreach (lengths[l])
+        for (int write = 0; write < 2; write++) begin
+          access_against_reset(write[0], offset, lengths[l], outcome);
+          if (write)
+            outcomes = {outcomes, ", write ", outcome_name(outcome)};
+          else if (l == 0)
+            outcomes = $sformatf("%0.1f ns: read %s", lengths[l], outcome_name(outcome));
+          else
+            outcomes = {outcomes, $sformatf("; %0.1f ns: read %s", lengths[l], outcome_name(outcome))};
+          if (common == 0)
+            common = outcome;
+          else if (common != outcome)
+            differs = 1'b1;
+        end
+      $display("%s: gpu_rst_n falls %0.1f ns after reg_req, reset of %s", test, offset, outcomes);
+      if (differs)
+        fail($sformatf("gpu_rst_n falls %0.1f ns after reg_req, and the length of the reset or the kind of access decides whether the access goes before it (%s)",
+                       offset, outcomes));
+      if (differs || common == UNDECIDED)
+        continue;
+      if (common == BEFORE) begin
+        seen_before = 1'b1;
+        if (first_before < 0)
+          first_before = i;
+      end else begin
+        seen_after = 1'b1;
+      end
+      if (common == AFTER && seen_before)
+        fail($sformatf("an access goes after a reset that falls %0.1f ns after reg_req, but before one that falls %0.1f ns after it",
+                       offset, OFFSET_STEP * first_before));
+    end
+    if (!seen_after || !seen_before)
+      fail($sformatf("at no offset did every access go %s the reset, so the sweep missed the window",
+                     outcome_name(seen_after ? BEFORE : AFTER)));
+    else
+      $display("%s: accesses go before a reset that falls from %0.1f ns after reg_req on", test,
+               OFFSET_STEP * first_before);
+
+    wait_initial_credits();
+    check_counters(0);
+  endtask
+
   // directed scripts from the reference model (tb/vectors, written by model/vas_ref_vectors.py)
 
   logic [127:0] script [SCRIPT_WORDS];
@@ -2152,6 +2506,8 @@ module vas_tb;
       "records": test_records();
       "credits": test_credits();
       "reissue": test_reissue();
+      "record_read": test_record_read();
+      "reg_reset": test_reg_reset();
       "script": begin
         string path;
         path = "";
