@@ -123,6 +123,51 @@ proc begin_round {} {
   global_route -start_incremental
 }
 
+# A knot that the router's calls leave is routed again from its guides, with room: every signal
+# net of the markers, and of the cells within the radius (um) of them, loses its wires.  R11's
+# ECO left 15 markers on nine nets in one spot after three calls, between bank 2's return pins
+# and the hold buffers on its landing registers; ripping up the nine alone left 15, and 134 nets
+# within 2 um left six shorts on M5 and M7 there.
+proc rip_up_markers {report radius} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets [lmap marker [regexp -all -inline {net:[^ \n]+} $text] {string range $marker 4 end}]
+  set units [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    lappend boxes [list [expr {round(($x0 - $radius) * $units)}] [expr {round(($y0 - $radius) * $units)}] \
+      [expr {round(($x1 + $radius) * $units)}] [expr {round(($y1 + $radius) * $units)}]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area left bottom right top
+      if {[$box xMax] >= $left && [$box xMin] <= $right && [$box yMax] >= $bottom && [$box yMin] <= $top} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend nets [$net getName]
+          }
+        }
+        break
+      }
+    }
+  }
+  set nets [lsort -unique $nets]
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $nets] nets within $radius um of the markers routed again"
+}
+
 proc end_round {name} {
   set block [ord::get_db_block]
   # resized cells may move as well
@@ -154,7 +199,15 @@ proc end_round {name} {
   }
   puts "eco $name: $changed nets routed again"
   global_route -end_incremental -allow_congestion
-  route_in_detail $::layout_dir/eco.drc.rpt $::top_layer
+  set report $::layout_dir/eco.drc.rpt
+  set radius 2
+  while {[catch {route_in_detail $report $::top_layer} message]} {
+    if {![string match "detailed route left*" $message] || $radius > 8} {
+      error $message
+    }
+    rip_up_markers $report $radius
+    incr radius 3
+  }
   filler_placement $::fillers
   global_connect
   check_placement
