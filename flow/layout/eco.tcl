@@ -123,51 +123,6 @@ proc begin_round {} {
   global_route -start_incremental
 }
 
-# A knot that the router's calls leave is routed again from its guides, with room: every signal
-# net of the markers, and of the cells within the radius (um) of them, loses its wires.  R11's
-# ECO left 15 markers on nine nets in one spot after three calls, between bank 2's return pins
-# and the hold buffers on its landing registers; ripping up the nine alone left 15, and 134 nets
-# within 2 um left six shorts on M5 and M7 there.
-proc rip_up_markers {report radius} {
-  set block [ord::get_db_block]
-  set file [open $report]
-  set text [read $file]
-  close $file
-  set nets [lmap marker [regexp -all -inline {net:[^ \n]+} $text] {string range $marker 4 end}]
-  set units [$block getDbUnitsPerMicron]
-  set boxes {}
-  foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
-    lappend boxes [list [expr {round(($x0 - $radius) * $units)}] [expr {round(($y0 - $radius) * $units)}] \
-      [expr {round(($x1 + $radius) * $units)}] [expr {round(($y1 + $radius) * $units)}]]
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area left bottom right top
-      if {[$box xMax] >= $left && [$box xMin] <= $right && [$box yMax] >= $bottom && [$box yMin] <= $top} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            lappend nets [$net getName]
-          }
-        }
-        break
-      }
-    }
-  }
-  set nets [lsort -unique $nets]
-  foreach net_name $nets {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [llength $nets] nets within $radius um of the markers routed again"
-}
-
 proc end_round {name} {
   set block [ord::get_db_block]
   # resized cells may move as well
@@ -200,13 +155,24 @@ proc end_round {name} {
   puts "eco $name: $changed nets routed again"
   global_route -end_incremental -allow_congestion
   set report $::layout_dir/eco.drc.rpt
-  set radius 2
-  while {[catch {route_in_detail $report $::top_layer} message]} {
-    if {![string match "detailed route left*" $message] || $radius > 8} {
+  if {[catch {route_in_detail $report $::top_layer} message]} {
+    if {![string match "detailed route left*" $message]} {
       error $message
     }
-    rip_up_markers $report $radius
-    incr radius 3
+    # Markers that the router's calls leave are routed again with every signal net, from the
+    # guides, as the route stage does; the clock nets keep their wires and so the balance.  R11's
+    # ECO left 15 markers after three calls at the middle channel's west mouth, between bank 2's
+    # return pins and the hold buffers on its landing registers.  Ripping up the nine marked nets
+    # left 15, the 134 nets within 2 um left six, and the 459 within 5 um left 944 after two calls.
+    set ripped 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
+      }
+    }
+    puts "eco $name: $ripped signal nets routed again"
+    route_in_detail $report $::top_layer
   }
   filler_placement $::fillers
   global_connect
