@@ -18,9 +18,12 @@ The statuses come from these runs, with SLOTS at 192:
 ============================ ===================================================
 Run                          Result
 ============================ ===================================================
-bash tb/run.sh               at commit 1965af5, 16 of the 17 runs pass, and
+bash tb/run.sh               at commit 7589b96, 18 of the 19 runs pass, and
                              test=workload with +miss_period=12 fails as the
-                             listed miss of row 34 (97.00%); test=workload,
+                             listed miss of row 34 (97.00%); CI runs it
+                             (step sim) and the sign-off configurations run
+                             the seven beyond the bench's twelve, but the
+                             listed one, as an extra bench; test=workload,
                              seed 1, gives bank_cycle_use_pct 99.93 (goal at
                              least 99.9) and hit_latency_cycles 7 (limit 8),
                              with no credit stall, and in every run the
@@ -38,11 +41,12 @@ model/vas_ref_test.py        the reference model's ten self-tests pass (run at
 runs/synthesis.rst,          synthesis of all three levels
 runs/slots.rst
 runs/route_vas_bank.rst,     clock trees and routes of every level, and the
-runs/route_vas_park.rst,     layout runs of runs/table.rst (B8, P10, T32 and R10
-runs/route_vas_top.rst       are the final layouts, from make signoff at
-                             136f373)
-runs/signoff.rst             sign-off of B8, P10, T32 and R10 at 136f373
-                             (all four pass), and the mutation
+runs/route_vas_park.rst,     layout runs of runs/table.rst (B8, P10, T33 and
+runs/route_vas_top.rst       R11 are the final layouts, from make signoff at
+                             4437a79, and R11 at 130b37f)
+runs/signoff.rst             sign-off of B8, P10 and T33 at 4437a79 (all
+                             three pass) and of R11 at 130b37f (open on the
+                             slew of four pins at SS), and the mutation
                              survivors
 runs/wake_registers.rst      the wake register trials and the return-path change
 ============================ ===================================================
@@ -439,26 +443,28 @@ runs/wake_registers.rst      the wake register trials and the return-path change
    * - 34
      - The bank-use goal holds at the workload's mix (one miss and two parks in
        16 references of a bank), but not at every mix inside the write bound:
-       at one miss in 13 references bank use is 99.60%, at one in 12 it is
-       97.00%.
+       with seed 1, at one miss in 13 references bank use is 99.60%, at one in
+       12 it is 97.00%.
      - high
-     - The specification states the measured limit, one miss in 14 references
-       (Laitila-VAS interface, Throughput; Laitila-VAS plan, Queues and
-       credits). The design is not changed for it.
-     - test=workload with +miss_period (14, 13, 12), seed 1; the run at 12 is
-       in tb/run.sh
-     - Open: test=workload with +miss_period=12 gives 97.00% at commit
-       1965af5 and is a listed miss (signoff/pending). 99.95% at 14 and
-       99.60% at 13 were measured before. At 12, parks (each miss's own quad
-       included) come to 0.90 per cycle against 0.71 at the workload's mix,
-       close to the park store's one write per cycle (Laitila-VAS interface,
-       Throughput). The banks' park queues fill, and each bank waits for a
-       park credit in 53 to 92 of the 4,498 window cycles. Ports held by a
-       full request queue then leave the other banks idle for 31 to 52
-       cycles. No bank waits for return places, pending
-       entries, launch credits or records, and no wake is held for hits
-       (counted on the banks' admission in a copy of the bench with monitors
-       added, not committed).
+     - The specification states the measured limit, one miss in 15 references
+       over seeds 1 to 8, and how bank use is counted (Laitila-VAS interface,
+       Throughput; Laitila-VAS plan, Throughput). The design is not changed
+       for it.
+     - test=workload with +miss_period from 16 to 12, seeds 1 to 8; the run
+       at 12, seed 1, is in tb/run.sh, which CI runs (step sim)
+     - Open: at one miss in 12, seed 1 gives 97.00% and seeds 1 to 8 give
+       95.11% to 97.40% (commit da49053), a listed miss (signoff/pending).
+       At one in 14, seeds 5 to 7 give 99.73% to 99.75%, so the limit
+       stated before (14) was moved to 15, where seeds 1 to 8 give 99.93% at
+       the lowest. At 12, parks (each miss's own quad included) come to 0.90
+       per cycle against 0.71 at the workload's mix, close to the park
+       store's one write per cycle (Laitila-VAS interface, Throughput). The
+       banks' park queues fill, and each bank waits for a park credit in 53
+       to 92 of the 4,498 window cycles. Ports held by a full request queue
+       then leave the other banks idle for 31 to 52 cycles. No bank waits
+       for return places, pending entries, launch credits or records, and no
+       wake is held for hits (counted at commit 1965af5 on the banks'
+       admission in a copy of the bench with monitors added, not committed).
    * - 35
      - The pairing logic at the top took the bank's return pins in the same
        cycle, so the route from banks 1 and 3 across the central channel and

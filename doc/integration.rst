@@ -12,9 +12,12 @@ specified in `Laitila-VAS interface <interface.rst>`_, and the views that the
 block is delivered with in `Hand-off views <handoff.rst>`_.
 
 Each figure below names the run that made it.  B8 and P10 are the final
-layouts of vas_bank and vas_park, T32 the final layout of the base top and
-R10 that of the reduced top, all four from one ``make signoff`` on a clean
-clone of commit 136f373, release 1.0 (``runs/table.rst``).  Their sign-off runs are
+layouts of vas_bank and vas_park, T33 the final layout of the base top and
+R11 that of the reduced top, on the RTL of commit 7b69829: B8, P10 and T33
+from one ``make signoff`` on a clean clone of commit 4437a79, and R11 from
+the same build at commit 130b37f (``runs/table.rst``).  The views and the
+comparison with flat timing were made on T32 and R10, the tops of release
+1.0 on the same partitions, and were not made again.  Their sign-off runs are
 recorded in ``runs/signoff.rst``, and the tops' clock, flat timing and ECO
 figures in ``runs/route_vas_top.rst``.  The SRAM macros come with a typical view only,
 and their power for the drop analysis is a configured figure, so figures
@@ -102,21 +105,22 @@ The plan budgets that latency at 550 ps at SS.  The delivered constraints
 name the register whose arrival lies nearest the mean as the reference pin
 of the port delays.
 
-On T32, the ECO's extraction put the top's registers between 413.8 and
-469.4 ps at SS, with their mean at 439.5 ps.  The flat measurement over all
+On T33, the ECO's extraction put the top's registers between 440.7 and
+494.8 ps at SS, with their mean at 461.6 ps.  The flat measurement over all
 levels (``make measure``, arrival midway between early and late) gives the
 window of all sinks:
 
 ====== ============= =========== ======= ===========
 Corner Earliest sink Latest sink Skew    Run
 ====== ============= =========== ======= ===========
-SS     413.7 ps      472.6 ps    59.0 ps T32, flat
-TT     316.2 ps      356.5 ps    40.3 ps T32, flat
-FF     253.0 ps      293.0 ps    40.0 ps T32, flat
+SS     440.7 ps      499.2 ps    58.5 ps T33, flat
+TT     328.8 ps      375.7 ps    47.0 ps T33, flat
+FF     262.8 ps      305.6 ps    42.7 ps T33, flat
 ====== ============= =========== ======= ===========
 
-The earliest sink at FF is a tag SRAM's clock pin, whose load comes from the
-macro's typical view, so that arrival and the skews are estimates.  The insertion delay of cfg_clk is not in the run records.
+The window takes in the SRAMs' clock pins, whose loads come from the macros'
+typical view, so the arrivals and skews are estimates.  cfg_clk reaches its
+86 registers at 464.3 ps at SS, with 3.8 ps of skew (T33, flat).
 The register port's budgets leave 2.965 ns of its 5.0 ns period inside the
 block.
 
@@ -196,12 +200,12 @@ contains both.
 ========================================= ======================== ========================
 Timing of vas_top                         Value                    Run
 ========================================= ======================== ========================
-setup WNS at SS, func and shift           +28.1 ps                 T32 sign-off
-hold WNS at SS, TT and FF, func and shift +34.9, +20.7, +12.2 ps   T32 sign-off
-setup WNS at SS, flat over all levels     +35.2 ps                 T32, sign-off's
+setup WNS at SS, func and shift           +26.1 ps                 T33 sign-off
+hold WNS at SS, TT and FF, func and shift +36.1, +20.7, +13.0 ps   T33 sign-off
+setup WNS at SS, flat over all levels     +29.4 ps                 T33, sign-off's
                                                                    parasitics joined
-hold WNS at SS and FF, flat, func         +28.6, +11.2 ps          T32, the same
-hold WNS at FF, flat, shift               +11.8 ps                 T32, the same
+hold WNS at SS and FF, flat, func         +28.6, +11.2 ps          T33, the same
+hold WNS at FF, flat, shift               +11.8 ps                 T33, the same
 ========================================= ======================== ========================
 
 Paths through an SRAM are timed on its typical view with the wider derate,
@@ -325,7 +329,7 @@ drop must be analysed again on the chip's bumps.
 =========== ===== ================================ ==================
 Level       Share Static drop (estimate)           Run
 =========== ===== ================================ ==================
-vas_top     2.2%  1.55% of VDD, 2.06% of VSS       T32 sign-off
+vas_top     2.2%  1.51% of VDD, 2.06% of VSS       T33 sign-off
 vas_bank    0.8%  0.41% of VDD, 0.48% of VSS       B8 sign-off
 vas_park    0.8%  0.31% of VDD, 0.31% of VSS       P10 sign-off
 total       3.0%  1.96% of VDD, 2.54% of VSS       sum of the above,
@@ -341,7 +345,7 @@ Level      Power (estimate)                         Run
 ========== ======================================== ==============
 vas_bank   34.93 mW                                 B8 sign-off
 vas_park   17.27 mW                                 P10 sign-off
-vas_top    189.71 mW, the whole block, with each    T32 sign-off
+vas_top    190.32 mW, the whole block, with each    T33 sign-off
            partition at its sign-off figure
 ========== ======================================== ==============
 
@@ -401,17 +405,20 @@ mode only.
 What stays open
 ---------------
 
-Every level is signed off: vas_bank (B8), vas_park (P10), the base top
-(T32) and the reduced top (R10) give SIGNOFF PASS in one ``make signoff`` on
-a clean clone of commit 136f373, release 1.0 (``runs/signoff.rst``).  What
-stays open or rests on estimates:
+vas_bank (B8), vas_park (P10) and the base top (T33) give SIGNOFF PASS in
+one ``make signoff`` on a clean clone of commit 4437a79.  The reduced top
+(R11), signed off in the same build at commit 130b37f, fails on the slew of
+four pins at SS alone (0.3614 ns at worst against 0.32, ``runs/signoff.rst``).
+What stays open or rests on estimates:
 
-* ``make compare-views`` fails: the views read setup on three of bank 1's
-  attribute inputs up to 9.9 ps better than flat timing, against its 8 ps
-  margin (above).
+* ``make compare-views`` failed on T32: the views read setup on three of
+  bank 1's attribute inputs up to 9.9 ps better than flat timing, against
+  its 8 ps margin (above).  It was not run on T33 or R11, nor were the
+  hand-off views written again from them.
 * Of the mutants that survive the bench, vas_top 29 and vas_bank 0 change
   behaviour that the specification leaves free, and vas_top 30 is undecided
-  (``runs/mutants.rst``).
+  (``runs/mutants.rst``); vas_bank 5 and 19 and vas_top 7 have no test that
+  catches them yet (``runs/signoff.rst``).
 * The bank-use goal holds up to one miss in 15 references of a bank (seeds 1
   to 8 of the workload).  At one miss in 12 the listed run (seed 1) reads
   97.00% and the lowest of seeds 1 to 8 reads 95.11%, a listed miss of the

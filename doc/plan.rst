@@ -431,17 +431,17 @@ Level            Estimate   SLOTS 256,      SLOTS 256,      SLOTS 192,      SLOT
 ================ ========== =============== =============== =============== ===============
 vas_bank         20,000     29,558          29,496          24,178          28,768
 vas_park         19,000     20,631          20,216          20,216          20,631
-vas_top          14,000     40,123          40,123          40,123          39,895
-block, unique    53,000     90,312          89,835          84,517          89,294
-block, bank four 113,000    178,986         178,323         157,051         175,598
+vas_top          14,000     40,123          40,123          40,123          40,064
+block, unique    53,000     90,312          89,835          84,517          89,463
+block, bank four 113,000    178,986         178,323         157,051         175,767
 times
 ================ ========== =============== =============== =============== ===============
 
 The estimates are the requirement's.  The last column is the synthesis of
 the built design, with the return path of two wake registers per bank, the
 bank's hit buffer and the top's landing registers (synthesis stamps
-``42860fd93770`` vas_bank, ``db7dac5cd60c`` vas_park and ``88891123d152``
-vas_top).  SLOTS is 192, the least that the requirement accepts.  Every level
+``42860fd93770`` vas_bank, ``2ac29f809ab4`` vas_park and ``42dc05850d69``
+vas_top, with the register port change of commit 7b69829).  SLOTS is 192, the least that the requirement accepts.  Every level
 is above its estimate, and the planned sizes are corrected to the synthesized
 counts:
 
@@ -451,7 +451,7 @@ counts:
   Its planned size is the count as built.
 * vas_park is 9% over (20,631 cells).  Its planned size is its synthesized
   count.
-* vas_top is 2.8 times its estimate (39,895 cells).  Its return queues alone
+* vas_top is 2.9 times its estimate (40,064 cells).  Its return queues alone
   hold about 9,300 flip-flops (four banks, eight places of 256 data bits and
   their tag, one of them the landing register), where the first estimate put
   3,440 flip-flops in the whole return path.  The specification lets the

@@ -328,12 +328,39 @@ lists them).  ``make measure`` on R10 passes all 50 items, with flat setup
 the shift mode, insertion 496.9 ps and skew 55.4 ps at SS, and the
 north/south keep-out in the east-most 12% of the new edge (``signoff.rst``).
 
+R11: the reduced top after the register port change
+---------------------------------------------------
+
+R11 is the reduced top of the netlist of commit 7b69829, laid out beside T33
+on B8 and P10 (``route_vas_top.rst``, T33 and R11).  ``make signoff`` on a
+clean clone of commit 4437a79 stopped in R11's ECO: the clock balance took
+four pads off each partition's branch, the hold repair put 1,413 buffers
+in, mostly on bank 2's returns, and the detailed route left 15 markers at
+the middle channel's west mouth, where R2 and R3 had stopped.  Ripping up
+the nets around the markers did not close them (within 5 um it left 944),
+and the ECO now routes every signal net again from its guides when markers
+remain (commit 130b37f).  R11 was then laid out in the same clean build at
+130b37f (``make layout-vas_top-final TOP_REVISION=reduced``), and the full
+route of its signal nets closed in its first call.  Its ECO ended at setup
++28.6 ps at SS and hold +8.4 ps at FF on its own extraction, and a scratch
+build of the same commit gave the same DEF.  Its sign-off run passes every
+check but electrical: four pins are over the slew limit at SS, the worst
+``_43466_/A`` at 0.3614 ns against 0.32, since no repair of slew follows
+the full route (``signoff.rst``).
+
+On T33 and R11 (scratch build at 130b37f), ``make compare-pins`` passes
+(1,412 west, 330 north and 145 south pins identical, 9 east pins on the new
+edge in order), ``make compare-partitions`` finds the partition files equal
+byte for byte, and ``make pin-plan`` gives the pin tables of
+``doc/pins.rst`` unchanged from T32 and R10.
+
 .. image:: route_vas_top_reduced.png
 
-R10 as written after its ECO, M2 to M7.
+R11 as written after its ECO, M2 to M7.
 
 Not run
 -------
 
-``make compare-views`` was not run on the reduced top.  ``signoff run
---release`` on it gives SIGNOFF PASS (31 passed, ``signoff.rst``).
+``make compare-views`` was not run on the reduced top, nor on T33.  ``signoff run
+--release`` gave SIGNOFF PASS on R10 (31 passed, ``signoff.rst``) and was not
+run on R11.

@@ -29,31 +29,31 @@ vas_park,timed_endpoints,33392
 vas_park,wire_length_um,245363
 vas_top-base,bench_bank_cycle_use_pct,99.93
 vas_top-base,bench_hit_latency_cycles,7
-vas_top-base,cell_area_um2,10239.4
+vas_top-base,cell_area_um2,10349.6
 vas_top-base,core_area_um2,132121
 vas_top-base,die_area_um2,132924
 vas_top-base,excepted_endpoints,804
 vas_top-base,exceptions,12
-vas_top-base,hold_slack_ns,0.012208
+vas_top-base,hold_slack_ns,0.013048
 vas_top-base,max_delays_ns,11.176
 vas_top-base,period_ns,1.176
-vas_top-base,power_mw,189.712
-vas_top-base,setup_slack_ns,0.028063
-vas_top-base,synth_cells,39895
-vas_top-base,timed_endpoints,68744
-vas_top-base,wire_length_um,1.15969e+06
+vas_top-base,power_mw,190.318
+vas_top-base,setup_slack_ns,0.026062
+vas_top-base,synth_cells,40064
+vas_top-base,timed_endpoints,68750
+vas_top-base,wire_length_um,1.22436e+06
 vas_top-reduced,bench_bank_cycle_use_pct,99.93
 vas_top-reduced,bench_hit_latency_cycles,7
-vas_top-reduced,cell_area_um2,10058
+vas_top-reduced,cell_area_um2,10172.7
 vas_top-reduced,core_area_um2,118842
 vas_top-reduced,die_area_um2,119612
 vas_top-reduced,excepted_endpoints,804
 vas_top-reduced,exceptions,12
-vas_top-reduced,hold_slack_ns,0.013275
+vas_top-reduced,hold_slack_ns,0.008344
 vas_top-reduced,max_delays_ns,11.176
 vas_top-reduced,period_ns,1.176
-vas_top-reduced,power_mw,189.175
-vas_top-reduced,setup_slack_ns,0.012374
-vas_top-reduced,synth_cells,39895
-vas_top-reduced,timed_endpoints,68704
-vas_top-reduced,wire_length_um,1.14755e+06
+vas_top-reduced,power_mw,189.394
+vas_top-reduced,setup_slack_ns,0.02714
+vas_top-reduced,synth_cells,40064
+vas_top-reduced,timed_endpoints,68722
+vas_top-reduced,wire_length_um,1.14339e+06

@@ -1,14 +1,116 @@
 Sign-off runs
 =============
 
-The final layouts are B8 (vas_bank), P10 (vas_park), T32 (the base top) and
-R10 (the reduced top), all four from one ``make signoff`` on a clean clone of
-commit 136f373, release 1.0, with build/ empty and the lock folder beside the
-clone.  Every level and both revisions of the top give SIGNOFF PASS, and every
-step of the run passed.  What is still open is listed in
-``signoff/pending`` (the bench's listed miss of bank use at one miss in 12)
-and in the README.  The sections after the run's own record the earlier
-runs.
+The final layouts are B8 (vas_bank), P10 (vas_park), T33 (the base top) and
+R11 (the reduced top), on the RTL of commit 7b69829, which changed the
+register port.  B8, P10 and T33 come from one ``make signoff`` on a clean
+clone of commit 4437a79, with build/ empty and the lock folder beside the
+clone; R11's ECO stopped in that run, and R11 was laid out and signed off in
+the same build at commit 130b37f, whose ECO routes every signal net again
+when markers remain (the base's layout is the same at both commits).
+vas_bank, vas_park and the base top give SIGNOFF PASS; the reduced top fails
+on the slew of four pins at SS.  What is still open is listed in
+``signoff/pending`` (that slew, and the bench's listed miss of bank use at
+one miss in 12) and in the README.  The sections after these record the earlier
+runs, release 1.0 among them.
+
+``make signoff`` at 4437a79, and R11 at 130b37f
+-----------------------------------------------
+
+The run's steps (``build/signoff/*.log``; the summary's last lines were
+lost when the reduced top's stopped layout was ended by hand)::
+
+   synth                  12 s  pass
+   layout-vas_park        45 s  pass
+   layout-vas_bank        46 s  pass
+   layout-vas_top        325 s  pass
+   signoff-vas_park      663 s  pass
+   scan-shift             36 s  pass
+   reset-check            13 s  pass
+   signoff-vas_bank      806 s  pass
+   measure               634 s  pass
+   signoff-vas_top      3365 s  pass
+   layout-vas_top-reduced   stopped in its ECO (15 markers after three calls)
+
+   SIGNOFF PASS vas_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS vas_park: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS vas_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Synthesis and the partitions' layouts took seconds because the tools
+reuse results for inputs that they have seen.  The partitions' DEFs are
+B8's and P10's byte for byte.  At 130b37f in the same build::
+
+   make layout-vas_top-final TOP_REVISION=reduced     about 1,320 s  pass
+   make signoff-vas_top-reduced                       about 1,800 s  FAIL
+
+   SIGNOFF FAIL vas_top-reduced (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, faults, record
+   FAIL  electrical   11 of 13 items passed, 451 s
+         fail slew/func/SS: 4 pins over; worst _43466_/A 0.3614 ns (at most 0.32), load_slew20511/A 0.3354 ns (at most 0.32)
+         fail slew/shift/SS: 4 pins over; worst _43466_/A 0.3614 ns (at most 0.32), load_slew20511/A 0.3354 ns (at most 0.32)
+
+R11 therefore fails sign-off on the slew of four pins at SS (TT and FF pass),
+and the two items stand in ``signoff/pending``, so that the run reads
+SIGNOFF OPEN.  Its ECO routed every signal net again to clear the markers
+that its first route left (``route_vas_top_reduced.rst``), and no repair of
+slew follows that route, so nets that the new route made longer keep the
+drivers sized for the old one.  The next step is a repair of slew and
+capacitance after that route, in the same ECO round, and sign-off again;
+it was not made in this session.  Every other check of R11 passes,
+frozen and levels among them.
+
+The levels' figures, from each run's report:
+
+================================ ============== ============== ============== ==============
+Figure                           vas_bank (B8)  vas_park (P10) base (T33)     reduced (R11)
+================================ ============== ============== ============== ==============
+setup at SS, func                +23.3 ps       +37.2 ps       +26.1 ps       +27.1 ps
+hold at FF (SS), func            +5.8 (+16.1)   +11.2 (+33.9)  +13.0 (+36.1)  +8.3 (+34.7)
+static drop, VDD / VSS           0.41 / 0.48%   0.31 / 0.31%   1.51 / 2.06%   1.59 / 1.94%
+worst slew, partition pins (TT)  n/a            n/a            0.2893 of      0.2849 of
+                                                               0.3063 ns      0.3059 at FF
+power at TT, test=workload       34.9 mW        17.3 mW        190.3 mW       189.4 mW
+mutants, all / control           90 / 100%      100 / 90%      86.7 / 100%    86.7 / 100%
+coverage, lines / branches       100 / 100%     100 / 100%     99.66 / 99.30% 99.66 / 99.30%
+================================ ============== ============== ============== ==============
+
+Drop, power and paths through an SRAM rest on the SRAMs' typical view, so
+they are estimates.  The top's worst slew at SS is ``load_slew21801/A``,
+0.3182 ns against 0.32, inside the top.  ``make measure`` on T33 passes
+every item: flat setup +29.4 ps at SS, flat hold +28.6 ps at SS and
++11.2 ps at FF in the func mode, +11.8 ps at FF in the shift mode,
+insertion 499.2 ps and skew 58.5 ps at SS, SLVT 3.2%.  ``make scan-shift``
+(28 chains) and ``make reset-check`` pass.
+
+The coverage of the top misses four lines of vas_top_regs, the request that
+falls while a tile read waits or before it is issued, which the bench's
+twelve runs do not reach; test=reg_reset, in the extra bench, does not
+count for coverage.
+
+Mutants with the extra bench
+----------------------------
+
+The sign-off configurations of all three levels take test=ways, strays,
+credits, reissue, record_read and reg_reset as an extra bench, which counts
+for the mutants as well as the bench.  CI on a clean clone of commit 7589b96
+passed, 15 of 15 steps in 505 s with an empty HOME, and its mutants steps
+gave:
+
+========= ================ ================ ===================================
+Level     all              control          survivors
+========= ================ ================ ===================================
+vas_bank  27 of 30 (90%)   20 of 20 (100%)  0, 5 and 19; 100 is caught
+vas_park  30 of 30 (100%)  18 of 20 (90%)   90 and 109 (proved equivalent)
+vas_top   26 of 30 (86.7%) 20 of 20 (100%)  6 (proved equivalent), 7, 29, 30
+========= ================ ================ ===================================
+
+Control mutants by the design's own bench alone were 95% at vas_bank, so the
+extra bench catches mutant 100 (a wake sent without a return credit, by
+test=credits).  Mutants 5 (the bank hash's residue compare) and 19 (a tag
+write on a stray return) survive: test=ways and test=strays had been seen to
+fail on copies of the RTL mutated by hand, and those copies were not the
+mutants that the check draws.  vas_top 7 is new with 7b69829: the register
+that marks a record read as waited, inverted.  The three have no test that
+catches them at commit 4437a79, and stay listed in the README.
 
 ``make signoff`` at 136f373
 ---------------------------

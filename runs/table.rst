@@ -88,6 +88,8 @@ R9    vas_top  192   ECO           +8.2       0          +12.6    n/a      0    
 P10   vas_park 192   sign-off      +37.2      0          +11.2    0        0        196.992 x 59.130   55.4% route_vas_park.rst
 T32   vas_top  192   sign-off      +28.1      0          +12.2    0        0        297.648 x 446.580  69.2% route_vas_top.rst
 R10   vas_top  192   sign-off      +12.4      0          +13.3    0        0        267.840 x 446.580  76.8% route_vas_top.rst
+T33   vas_top  192   sign-off      +26.1      0          +13.0    0        0        297.648 x 446.580  69.2% route_vas_top.rst
+R11   vas_top  192   sign-off      +27.1      0          +8.3     0        0        267.840 x 446.580  76.7% route_vas_top.rst
 ===== ======== ===== ============= ========== ========== ======== ======== ======== ================== ===== ======================
 
 The WNS and TNS of runs T-A to T-D are the figures that ``place_vas_top.rst``
@@ -206,4 +208,8 @@ P10 is vas_park with BUFx24 on its 512 attribute copies, and T32 and R10 the
 base and reduced tops on B8 and P10 with a second setup repair at the global
 route, all from one ``make signoff`` on a clean clone of commit 136f373,
 release 1.0.  Their timing and utilization are sign-off's, and the hold
-figure is the worst over SS, TT and FF, at FF in each.
+figure is the worst over SS, TT and FF, at FF in each.  T33 and R11 are the base and
+reduced tops of the netlist of commit 7b69829 (the register port change) on
+the same B8 and P10: T33 from ``make signoff`` on a clean clone of commit
+4437a79, and R11 from the same clean build at commit 130b37f, whose ECO
+routes every signal net again when markers remain.
