@@ -173,7 +173,6 @@ proc end_round {name} {
     }
     puts "eco $name: $ripped signal nets routed again"
     route_in_detail $report $::top_layer
-    set ::full_route 1
   }
   filler_placement $::fillers
   global_connect
@@ -346,20 +345,6 @@ load_constraints
 wire_estimates
 set_propagated_clock [all_clocks]
 end_round repair
-
-# A full route of the signal nets lengthens some of them after their drivers were sized: R11's
-# left four pins over the slew limit at SS (0.3614 ns against 0.32).  Slew is repaired once more
-# on the new wires.
-if {[info exists ::full_route]} {
-  extract
-  begin_round
-  unset_case_analysis [get_ports scan_en]
-  repair_design
-  load_constraints
-  wire_estimates
-  set_propagated_clock [all_clocks]
-  end_round slew
-}
 
 # Database, DEF and netlist come before extraction, which drops the router's patches.
 write_db $layout_dir/final.odb
