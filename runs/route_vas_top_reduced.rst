@@ -346,7 +346,15 @@ route of its signal nets closed in its first call.  Its ECO ended at setup
 build of the same commit gave the same DEF.  Its sign-off run passes every
 check but electrical: four pins are over the slew limit at SS, the worst
 ``_43466_/A`` at 0.3614 ns against 0.32, since no repair of slew follows
-the full route (``signoff.rst``).
+the full route (``signoff.rst``).  Repairing slew after the full route
+(commit 8cbebde, reverted by 48f4a1d) brought the markers back at the same
+mouth, and a second full route left three of them.  Three ways to route the
+knot and keep the slew have now failed at that spot: ripping up the nets
+around the markers, a full route of the signal nets, and a repair after
+it.  What limits R11 is the middle channel's west mouth, where bank 2's
+return pins, their hold buffers and the channel's M5 and M7 runs meet in
+the narrower die; the reduced placement holds more of the top's cells in the
+west strip than the base (Placement, above).
 
 On T33 and R11 (scratch build at 130b37f), ``make compare-pins`` passes
 (1,412 west, 330 north and 145 south pins identical, 9 east pins on the new

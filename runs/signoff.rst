@@ -53,10 +53,13 @@ and the two items stand in ``signoff/pending``, so that the run reads
 SIGNOFF OPEN.  Its ECO routed every signal net again to clear the markers
 that its first route left (``route_vas_top_reduced.rst``), and no repair of
 slew follows that route, so nets that the new route made longer keep the
-drivers sized for the old one.  The next step is a repair of slew and
-capacitance after that route, in the same ECO round, and sign-off again;
-it was not made in this session.  Every other check of R11 passes,
-frozen and levels among them.
+drivers sized for the old one.  A third attempt (commit 8cbebde) repaired
+slew once more after the full route and routed the changed nets again: that
+incremental route left markers at the same mouth, the second full route of
+the signal nets left 14, 13 and then 3 markers after three calls, and the
+stage stopped, so commit 48f4a1d returned to 130b37f's script, which
+rebuilds R11 as signed off.  Every other check of R11 passes, frozen and
+levels among them.
 
 The levels' figures, from each run's report:
 
