@@ -1301,7 +1301,88 @@ module vas_tb;
 
     u_tiles.request_close(second, 0);
     wait_quiet(16);
+    tag_bit_rounds(4, 16);
     check_counters(0);
+  endtask
+
+  // Keys drawn from the whole key space, each followed by the keys of its set whose tags differ
+  // from its own in one bit.  A miss on a new tag must not find a neighbouring tag's slot or
+  // launch, and with the tile held open only the first WAYS keys of a set get a slot, so the
+  // others are launched again when referenced again.
+
+  localparam longint REST_LIMIT = longint'(1) << (KEY_BITS - 2);
+
+  task automatic tag_bit_rounds(input int rounds, input int groups);
+    logic [KEY_BITS-1:0] keys[$];
+    int places[$];
+    int ports[$];
+    bit used[logic [KEY_BITS-1:0]];
+    bit taken[int];
+    logic [KEY_BITS-1:0] group[$];
+    logic [KEY_BITS-1:0] base;
+    longint tag;
+    int tile;
+    int bank;
+    int set_index;
+    int expected;
+    bit fresh;
+
+    for (int round = 0; round < rounds; round++) begin
+      wait_tile_credit();
+      tile = u_tiles.open_tile();
+      u_shader.mark();
+      keys.delete();
+      places.delete();
+      ports.delete();
+      taken.delete();
+
+      // one group per set, so that each set starts with four ways to give
+      while (taken.num() < groups) begin
+        base = KEY_BITS'($urandom);
+        bank = bank_of(base);
+        set_index = set_of(base);
+        if (taken.exists(bank * SETS + set_index))
+          continue;
+        group.delete();
+        group.push_back(base);
+        for (int j = 0; j < TAG_BITS; j++) begin
+          tag = longint'(tag_of(base)) ^ (longint'(1) << j);
+          if (tag * SETS + set_index < REST_LIMIT)
+            group.push_back(join_key(bank, set_index, int'(tag)));
+        end
+        fresh = 1'b1;
+        foreach (group[i])
+          if (used.exists(group[i]))
+            fresh = 1'b0;
+        if (!fresh)
+          continue;
+        foreach (group[i]) begin
+          used[group[i]] = 1'b1;
+          keys.push_back(group[i]);
+          places.push_back(i);
+          ports.push_back(taken.num() % PORTS);
+        end
+        taken[bank * SETS + set_index] = 1'b1;
+      end
+
+      // each group in order on one port, then everything again
+      for (int pass = 0; pass < 2; pass++) begin
+        foreach (keys[k])
+          offer(ports[k], keys[k], 0);
+        drain();
+      end
+
+      foreach (keys[k]) begin
+        expected = places[k] < WAYS ? 1 : 2;
+        if (u_shader.key_count(keys[k]) != expected)
+          fail($sformatf("key %h (bank %0d set %0d tag %h, key %0d of its set) launched %0d times with its tile open, expected %0d",
+                         keys[k], bank_of(keys[k]), set_of(keys[k]), tag_of(keys[k]), places[k],
+                         u_shader.key_count(keys[k]), expected));
+      end
+
+      u_tiles.request_close(tile, 0);
+      wait_quiet(16);
+    end
   endtask
 
   // slot counts: a way whose quads were parked and woken is free again once its tile retires
@@ -1411,9 +1492,10 @@ module vas_tb;
   endtask
 
   task automatic test_strays();
-    logic [KEY_BITS-1:0] held_key[BANKS];
-    logic [KEY_BITS-1:0] old_key[BANKS];
-    logic [KEY_BITS-1:0] fresh_key[BANKS];
+    logic [KEY_BITS-1:0] held_key[BANKS][WAYS];
+    logic [KEY_BITS-1:0] old_key[BANKS][WAYS];
+    logic [KEY_BITS-1:0] fresh_key[BANKS][WAYS];
+    logic [KEY_BITS-1:0] filler[BANKS][WAYS][WAYS];
     int first;
     int second;
 
@@ -1426,59 +1508,84 @@ module vas_tb;
     wait_tile_credit();
     first = u_tiles.open_tile();
     u_shader.mark();
-    for (int b = 0; b < BANKS; b++) begin
-      held_key[b] = join_key(b, 20, 301 + b);
-      old_key[b] = join_key(b, 5, 401 + b);
-      fresh_key[b] = join_key(b, 5, 501 + b);
-    end
+    for (int b = 0; b < BANKS; b++)
+      for (int w = 0; w < WAYS; w++) begin
+        held_key[b][w] = join_key(b, 20 + w, 301 + b);
+        old_key[b][w] = join_key(b, 5 + w, 401 + b);
+        fresh_key[b][w] = join_key(b, 5 + w, 501 + b);
+        for (int i = 0; i < w; i++)
+          filler[b][w][i] = join_key(b, 5 + w, 601 + 10 * i + b);
+      end
 
-    // entry 0 waits on its launch while the old key takes entry 1 and way 0 of set 5
+    // in set 5 + w the fillers take the ways below way w
+    set_shader(SHADER_AUTO, 2, 10, 100);
+    for (int b = 0; b < BANKS; b++)
+      for (int w = 0; w < WAYS; w++)
+        for (int i = 0; i < w; i++)
+          offer(b, filler[b][w][i], 0);
+    drain();
+
+    // entries 0 to 3 wait on their launches while the old keys take entries 4 to 7 and way w
     set_shader(SHADER_HOLD, 2, 10, 100);
     for (int b = 0; b < BANKS; b++)
-      offer(b, held_key[b], 0);
-    wait_held(BANKS);
+      for (int w = 0; w < WAYS; w++)
+        offer(b, held_key[b][w], 0);
+    wait_held(WAYS * BANKS);
     for (int b = 0; b < BANKS; b++)
-      offer(b, old_key[b], 0);
-    wait_held(2 * BANKS);
+      for (int w = 0; w < WAYS; w++)
+        offer(b, old_key[b][w], 0);
+    wait_held(2 * WAYS * BANKS);
     for (int b = 0; b < BANKS; b++)
-      void'(u_shader.release_key(old_key[b], cycle + 4));
-    wait_outstanding(BANKS);
+      for (int w = 0; w < WAYS; w++)
+        void'(u_shader.release_key(old_key[b][w], cycle + 4));
+    wait_outstanding(WAYS * BANKS);
     for (int b = 0; b < BANKS; b++)
-      void'(u_shader.release_key(held_key[b], cycle + 4));
+      for (int w = 0; w < WAYS; w++)
+        void'(u_shader.release_key(held_key[b][w], cycle + 4));
     drain();
     u_tiles.request_close(first, 0);
     wait_quiet(16);
 
-    // the new key evicts the old one through entry 0, and entry 1 still names way 0
+    // the fillers move to an open tile, and each new key evicts the old one of its set through one
+    // of entries 0 to 3, while entries 4 to 7 still name the old keys' ways
     set_shader(SHADER_AUTO, 2, 10, 100);
     wait_tile_credit();
     second = u_tiles.open_tile();
     for (int b = 0; b < BANKS; b++)
-      offer(b, fresh_key[b], 0);
+      for (int w = 0; w < WAYS; w++)
+        for (int i = 0; i < w; i++)
+          offer(b, filler[b][w][i], 0);
     drain();
-
-    // a stray to entry 1 must leave the tag of way 0 alone
     for (int b = 0; b < BANKS; b++)
-      u_shader.send_stray(SC_TAG_BITS'(b * ENTRIES + 1), cycle);
-    wait_quiet(16);
-    for (int b = 0; b < BANKS; b++) begin
-      offer(b, old_key[b], 0);
-      offer(b, fresh_key[b], 0);
-    end
+      for (int w = 0; w < WAYS; w++)
+        offer(b, fresh_key[b][w], 0);
     drain();
 
-    for (int b = 0; b < BANKS; b++) begin
-      if (u_shader.key_count(old_key[b]) != 2)
-        fail($sformatf("bank %0d: evicted key %h launched %0d times, expected 2", b, old_key[b],
-                       u_shader.key_count(old_key[b])));
-      if (u_shader.key_count(fresh_key[b]) != 1)
-        fail($sformatf("bank %0d: key %h launched %0d times, expected 1", b, fresh_key[b],
-                       u_shader.key_count(fresh_key[b])));
-    end
+    // a stray to a freed entry must leave the tag of its former way alone
+    for (int b = 0; b < BANKS; b++)
+      for (int e = WAYS; e < 2 * WAYS; e++)
+        u_shader.send_stray(SC_TAG_BITS'(b * ENTRIES + e), cycle);
+    wait_quiet(16);
+    for (int b = 0; b < BANKS; b++)
+      for (int w = 0; w < WAYS; w++) begin
+        offer(b, old_key[b][w], 0);
+        offer(b, fresh_key[b][w], 0);
+      end
+    drain();
+
+    for (int b = 0; b < BANKS; b++)
+      for (int w = 0; w < WAYS; w++) begin
+        if (u_shader.key_count(old_key[b][w]) != 2)
+          fail($sformatf("bank %0d way %0d: evicted key %h launched %0d times, expected 2", b, w, old_key[b][w],
+                         u_shader.key_count(old_key[b][w])));
+        if (u_shader.key_count(fresh_key[b][w]) != 1)
+          fail($sformatf("bank %0d way %0d: key %h launched %0d times, expected 1", b, w, fresh_key[b][w],
+                         u_shader.key_count(fresh_key[b][w])));
+      end
 
     u_tiles.request_close(second, 0);
     wait_quiet(16);
-    check_counters(BANKS);
+    check_counters(WAYS * BANKS);
   endtask
 
   // park store full: one held launch per bank with 111 references parked on it
@@ -2084,7 +2191,91 @@ module vas_tb;
     if (stream_missing > stream_reads)
       fail($sformatf("%0d cycles without a tile credit in the stream, more than the %0d tile record reads",
                      stream_missing, stream_reads));
+    retire_against_record_read();
     check_counters(0);
+  endtask
+
+  // one retire against a read of its own record
+  // The only closable tile closes at a sweep of cycles around the read's turn at the tile table.
+  // No read can have waited behind an earlier retire, so the credit is due after the fourth edge
+  // after the one that takes the close, and the read returns the record that the retire writes
+  // up to some offset and the one before it from there on.  reg_req rises 0.3 ns after the fourth
+  // rising edge after the falling edge that the offset counts from.  The close leaves the tile
+  // scheduler model on the edge that counts due and is taken on the next, so the credit is seen
+  // on the edge that counts due + CREDIT_EDGE.
+
+  localparam int SWEEP = 16;
+  localparam int CREDIT_EDGE = 6;
+
+  task automatic retire_against_record_read();
+    logic [15:0] address;
+    logic [31:0] earlier;
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [31:0] refs;
+    logic [31:0] launches;
+    longint credits;
+    longint due;
+    longint start;
+    int slot;
+    int first_earlier;
+    string outcomes;
+
+    first_earlier = -1;
+    outcomes = "";
+    for (int offset = 0; offset < SWEEP; offset++) begin
+      wait_tile_credit();
+      slot = u_tiles.open_tile();
+      address = REG_TILE_BASE + 16'(8 * slot);
+      u_tiles.note_offer(slot);
+      push_ref(0, ref_word(hot_key(0, offset % HOT), TILE_BITS'(slot), next_rtag(0)), 0);
+      drain();
+      u_regs.read(address, earlier);
+      u_regs.read(REG_REFS, refs);
+      u_regs.read(REG_LAUNCHES, launches);
+      written = {launches[9:0], refs[21:0]};
+      credits = u_tiles.credits_received;
+
+      wait_gpu_phase();
+      fork
+        u_regs.read(address, value);
+        begin
+          @(negedge gpu_clk);
+          due = cycle + offset;
+          u_tiles.request_close(slot, due);
+        end
+      join
+      start = cycle;
+      while (u_tiles.credits_received == credits && cycle - start < 100)
+        @(negedge gpu_clk);
+
+      // credit edge
+      if (u_tiles.credits_received != credits + 1)
+        fail($sformatf("close of tile %0d at offset %0d: %0d tile credits, expected one", slot, offset,
+                       u_tiles.credits_received - credits));
+      else if (u_tiles.credit_cycles[$] != due + CREDIT_EDGE)
+        fail($sformatf("close of tile %0d at offset %0d: tile credit high after edge %0d after the edge that takes the close, expected edge %0d with no record read waiting",
+                       slot, offset, u_tiles.credit_cycles[$] - due - 2, CREDIT_EDGE - 2));
+
+      // record before or after the retire, switching once along the sweep
+      if (value == written) begin
+        outcomes = {outcomes, " new"};
+        if (first_earlier >= 0)
+          fail($sformatf("tile record %h reads the retire's record with the close at offset %0d, but the one before it at offset %0d",
+                         address, offset, first_earlier));
+      end else if (value == earlier) begin
+        outcomes = {outcomes, " old"};
+        if (first_earlier < 0)
+          first_earlier = offset;
+      end else begin
+        outcomes = {outcomes, " bad"};
+        fail($sformatf("tile record %h reads %h against its retire at offset %0d, expected %h from the retire or %h from before it",
+                       address, value, offset, written, earlier));
+      end
+    end
+    $display("%s: record read against its own retire, closes at offsets 0 to %0d:%s", test, SWEEP - 1, outcomes);
+    if (first_earlier <= 0)
+      fail("the sweep of closes did not cross the record read");
   endtask
 
   // register access against a gpu_clk reset
