@@ -417,8 +417,7 @@ What stays open or rests on estimates:
   hand-off views written again from them.
 * Of the mutants that survive the bench, vas_top 29 and vas_bank 0 change
   behaviour that the specification leaves free, and vas_top 30 is undecided
-  (``runs/mutants.rst``); vas_bank 5 and 19 and vas_top 7 have no test that
-  catches them yet (``runs/signoff.rst``).
+  (``runs/mutants.rst``).
 * The bank-use goal holds up to one miss in 15 references of a bank (seeds 1
   to 8 of the workload).  At one miss in 12 the listed run (seed 1) reads
   97.00% and the lowest of seeds 1 to 8 reads 95.11%, a listed miss of the

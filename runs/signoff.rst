@@ -112,8 +112,18 @@ test=credits).  Mutants 5 (the bank hash's residue compare) and 19 (a tag
 write on a stray return) survive: test=ways and test=strays had been seen to
 fail on copies of the RTL mutated by hand, and those copies were not the
 mutants that the check draws.  vas_top 7 is new with 7b69829: the register
-that marks a record read as waited, inverted.  The three have no test that
-catches them at commit 4437a79, and stay listed in the README.
+that marks a record read as waited, inverted.  Commit eeabb25 made three
+tests stronger, each seen to fail on the mutated netlist with its mutant
+and to pass without it: test=ways with keys from the whole key space and
+their one-bit tag neighbours (5: wrong attributes returned), test=strays
+with a stray to a freed entry in each way (19: wrong attributes), and
+test=record_read with one retire at a sweep of cycles around a read of its
+own record (7: the credit an edge late).  CI on a clean clone of eeabb25
+passed, 15 of 15 steps in 515 s, and its mutants steps gave vas_bank 29 of
+30 (96.7%; 0 survives) and 20 of 20, vas_park 30 of 30 and 18 of 20 (90
+and 109), and vas_top 27 of 30 (90%; 6, 29 and 30) and 20 of 20.  The
+sign-off runs above ran the bench of 4437a79 and 130b37f, before these
+tests.
 
 ``make signoff`` at 136f373
 ---------------------------
