@@ -27,10 +27,13 @@ CTS_FILES := flow/layout/cts.tcl flow/layout/gate_clones.tcl flow/layout/scan_re
 ROUTE_FILES := flow/layout/route.tcl flow/layout/corners.tcl flow/layout/corner_report.tcl \
   flow/layout/report.tcl flow/layout/image.tcl
 VIEWS_FILES := flow/layout/views.tcl flow/layout/corners.tcl scripts/block_views.py scripts/extract_rcx.tcl scripts/via_resistance.tcl
+SLEW_FILES := flow/layout/slew.tcl scripts/extract_rcx.tcl scripts/via_resistance.tcl flow/layout/corners.tcl \
+  flow/layout/corner_report.tcl flow/layout/report.tcl flow/layout/image.tcl
 ECO_FILES := flow/layout/eco.tcl scripts/extract_rcx.tcl scripts/via_resistance.tcl flow/layout/clock_balance.tcl flow/layout/top_views.tcl flow/layout/corners.tcl \
   flow/layout/corner_report.tcl flow/layout/report.tcl flow/layout/image.tcl
 
-# Levels whose routed database gets an ECO stage: the route writes routed.*, and the ECO final.*.
+# Levels whose routed database gets an ECO stage: the route writes routed.*, the ECO eco.* (its
+# script writes final.*, which the rule renames), and the slew stage final.*.
 ECO_LEVELS := vas_top
 
 # routed views of the partitions, where the top and its sign-off read them, one Liberty file a corner
@@ -52,19 +55,22 @@ CTS_KEY_$(1) := $$(call content_key,$$(CTS_FILES) $$(if $$(filter vas_top,$(1)),
 ROUTE_KEY_$(1) := $$(call content_key,$$(ROUTE_FILES),$$(CTS_KEY_$(1)))
 ROUTE_STEM_$(1) := $$(if $$(filter $(1),$$(ECO_LEVELS)),routed,final)
 ECO_KEY_$(1) := $$(call content_key,$$(ECO_FILES) $$(CLOCK_TOP),$$(ROUTE_KEY_$(1)))
-FINAL_KEY_$(1) := $$(if $$(filter $(1),$$(ECO_LEVELS)),$$(ECO_KEY_$(1)),$$(ROUTE_KEY_$(1)))
+SLEW_KEY_$(1) := $$(call content_key,$$(SLEW_FILES),$$(ECO_KEY_$(1)))
+FINAL_KEY_$(1) := $$(if $$(filter $(1),$$(ECO_LEVELS)),$$(SLEW_KEY_$(1)),$$(ROUTE_KEY_$(1)))
 GDS_KEY_$(1) := $$(call content_key,scripts/merge_gds.py $$(ROUTE_LYT),$$(FINAL_KEY_$(1)) $$(ROUTE_CELL_GDS) $$(GDS_BLOCK_KEYS_$(1)))
 VIEWS_KEY_$(1) := $$(call content_key,$$(VIEWS_FILES),$$(ROUTE_KEY_$(1)) $$(VIEW_CORNERS))
 CTS_STAMP_$(1) := $(LAYOUT_DIR_$(1))/cts.done.$$(CTS_KEY_$(1))
 ROUTE_STAMP_$(1) := $(LAYOUT_DIR_$(1))/route.done.$$(ROUTE_KEY_$(1))
 ECO_STAMP_$(1) := $(LAYOUT_DIR_$(1))/eco.done.$$(ECO_KEY_$(1))
-FINAL_STAMP_$(1) := $$(if $$(filter $(1),$$(ECO_LEVELS)),$$(ECO_STAMP_$(1)),$$(ROUTE_STAMP_$(1)))
+SLEW_STAMP_$(1) := $(LAYOUT_DIR_$(1))/slew.done.$$(SLEW_KEY_$(1))
+FINAL_STAMP_$(1) := $$(if $$(filter $(1),$$(ECO_LEVELS)),$$(SLEW_STAMP_$(1)),$$(ROUTE_STAMP_$(1)))
 GDS_STAMP_$(1) := $(LAYOUT_DIR_$(1))/gds.done.$$(GDS_KEY_$(1))
 VIEWS_STAMP_$(1) := $(LAYOUT_DIR_$(1))/views.done.$$(VIEWS_KEY_$(1))
 
 cts-$(1): $$(CTS_STAMP_$(1))
 route-$(1): $$(ROUTE_STAMP_$(1))
-eco-$(1): $$(FINAL_STAMP_$(1))
+eco-$(1): $$(ECO_STAMP_$(1))
+slew-$(1): $$(FINAL_STAMP_$(1))
 gds-$(1): $$(GDS_STAMP_$(1))
 views-$(1): $$(VIEWS_STAMP_$(1))
 layout-$(1): $$(GDS_STAMP_$(1)) $$(if $$(filter vas_top,$(1)),,$$(VIEWS_STAMP_$(1)))
@@ -89,15 +95,27 @@ $$(ROUTE_STAMP_$(1)): $$(CTS_STAMP_$(1)) $$(if $$(wildcard $(LAYOUT_DIR_$(1))/$$
 	cat $(LAYOUT_DIR_$(1))/route.summary
 	touch $$@
 
-$$(ECO_STAMP_$(1)): $$(ROUTE_STAMP_$(1)) $$(if $$(wildcard $(LAYOUT_DIR_$(1))/final.def),,rebuild)
+$$(ECO_STAMP_$(1)): $$(ROUTE_STAMP_$(1)) $$(if $$(wildcard $(LAYOUT_DIR_$(1))/eco.def),,rebuild)
 	rm -f $(LAYOUT_DIR_$(1))/eco.done.*
 	@echo "$$(LAYPNR) flow/layout/eco.tcl $(1)"
 	@$$(call layout_env,$(1)) $$(LAYPNR) $$(LAYOUT_ALLOW_$(1)) $$(ROUTE_ALLOW) $$(ECO_ALLOW) --run-record $(LAYOUT_DIR_$(1))/eco.record.json \
 	  -exit flow/layout/eco.tcl > $(LAYOUT_DIR_$(1))/eco.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR_$(1))/eco.log; exit 1; }
+	for kind in odb def v; do mv $(LAYOUT_DIR_$(1))/final.$$$$kind $(LAYOUT_DIR_$(1))/eco.$$$$kind; done
 	echo "drc_violations $$$$(grep -c '^violation' $(LAYOUT_DIR_$(1))/eco.drc.rpt || true)" >> $(LAYOUT_DIR_$(1))/eco.summary
-	@$$(call layout_image,$(1),final)
 	cat $(LAYOUT_DIR_$(1))/eco.summary
+	touch $$@
+
+$$(SLEW_STAMP_$(1)): $$(ECO_STAMP_$(1)) $$(if $$(wildcard $(LAYOUT_DIR_$(1))/final.def),,rebuild)
+	rm -f $(LAYOUT_DIR_$(1))/slew.done.* $(LAYOUT_DIR_$(1))/slew.drc.rpt
+	@echo "$$(LAYPNR) flow/layout/slew.tcl $(1)"
+	@$$(call layout_env,$(1)) $$(LAYPNR) $$(LAYOUT_ALLOW_$(1)) $$(ROUTE_ALLOW) $$(ECO_ALLOW) --run-record $(LAYOUT_DIR_$(1))/slew.record.json \
+	  -exit flow/layout/slew.tcl > $(LAYOUT_DIR_$(1))/slew.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR_$(1))/slew.log; exit 1; }
+	echo "drc_violations $$$$(grep -c '^violation' $(LAYOUT_DIR_$(1))/slew.drc.rpt || true)" >> $(LAYOUT_DIR_$(1))/slew.summary
+	@grep -h '^slew' $(LAYOUT_DIR_$(1))/slew.log
+	@$$(call layout_image,$(1),final)
+	cat $(LAYOUT_DIR_$(1))/slew.summary
 	touch $$@
 
 $$(GDS_STAMP_$(1)): $$(FINAL_STAMP_$(1)) $$(GDS_AFTER_$(1)) $$(if $$(wildcard $(LAYOUT_DIR_$(1))/final.gds),,rebuild)
@@ -127,7 +145,7 @@ $$(VIEWS_STAMP_$(1)): $$(ROUTE_STAMP_$(1)) $$(if $$(wildcard $$(VIEW_LIB_$(1))),
 	done
 	touch $$@
 
-.PHONY: cts-$(1) route-$(1) eco-$(1) gds-$(1) views-$(1) layout-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) slew-$(1) gds-$(1) views-$(1) layout-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call route_level,$(level))))
 
@@ -142,7 +160,7 @@ TOP_FINAL_ARGS = \
   FLOORPLAN_AFTER_vas_top='$(VIEWS_STAMP_vas_bank) $(VIEWS_STAMP_vas_park)' \
   FLOORPLAN_KEY_vas_top=$(call content_key,$(FLOORPLAN_FILES_vas_top) scripts/plan_floorplan.py flow/layout/scan_swap.tcl $(LAYOUT_COMMON),$(LAYOUT_NETLIST_KEY_vas_top) $(VIEWS_KEY_vas_bank) $(VIEWS_KEY_vas_park) $(LAYOUT_SETTINGS))
 
-TOP_FINAL_STAGES := floorplan place groute cts route eco gds layout
+TOP_FINAL_STAGES := floorplan place groute cts route eco slew gds layout
 $(addsuffix -vas_top-final,$(TOP_FINAL_STAGES)):%-vas_top-final: $(VIEWS_STAMP_vas_bank) $(VIEWS_STAMP_vas_park)
 	$(MAKE) --no-print-directory $(if $(filter groute,$*),groute-top,$*-vas_top) $(TOP_FINAL_ARGS)
 
