@@ -8,7 +8,8 @@
 # route left markers there again.  So this stage places nothing.  On OpenRCX's extraction it takes
 # each pin over its slew limit, gives the net's driver the SLVT cell of the same footprint and
 # pins, and routes again, alone, each net that is still over its limit on the same wires.  Nets
-# named in markers that this route leaves lose their wires and are routed once more.  A layout
+# named in markers that this route leaves lose their wires and are routed once more; the clock
+# nets are held fixed meanwhile.  A layout
 # with no pin over its limit is written out unchanged.  The enable's tree is judged too, as
 # sign-off judges it in both modes.
 set corners {ss ff}
@@ -93,6 +94,50 @@ proc net_driver {net} {
   return ""
 }
 
+# Nets of two pins or more without wires.  A route that leaves one (as laypnr's pass over the
+# last markers did on a clock net) stops the stage.
+proc unwired_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
+# The clock nets keep their wires while nets are routed again: each is held as a special net,
+# which the global router leaves out and the detailed router neither routes nor rips up, its
+# wires standing as they are.  Without this, R11's three nets pushed an M6 wire of a clock net of
+# the top's register tree onto bank 2's edge, and routing that net again ended with its wire
+# gone.  A copy of the wires as special wiring is not wanted: the router reads both, and each
+# cut of the copy stands on its own twin (69,377 cut shorts).
+proc hold_clock_nets {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $net setSpecial
+    lappend held $net
+  }
+  puts "slew: [llength $held] clock nets held"
+  return $held
+}
+
+proc release_clock_nets {held} {
+  foreach net $held {
+    $net clearSpecial
+  }
+}
+
+set unwired [unwired_nets]
+if {[llength $unwired] > 0} {
+  error "slew: nets without wires before the stage: [lrange $unwired 0 9]"
+}
 extract
 set over [over_slew routed]
 
@@ -134,6 +179,7 @@ if {[dict size $over] > 0} {
   puts "slew: $swapped drivers swapped, [llength $routed] nets routed again: $routed"
 }
 if {[llength $routed] > 0} {
+  set held [hold_clock_nets]
   global_route -start_incremental
   foreach name $routed {
     report_net -digits 1 $name
@@ -145,27 +191,24 @@ if {[llength $routed] > 0} {
     if {![string match "detailed route left*" $message]} {
       error $message
     }
-    # On R11 the three nets' route left one short, between the M6 wire of a clock net of the
-    # top's register tree and bank 2's edge; that net's route again closed it.
+    # Signal nets named in the markers that remain lose their wires and are routed once more.
     set marked {}
     set file [open $report]
     foreach line [split [read $file] \n] {
       foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-        if {$name ni $marked} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && $name ni $marked} {
           lappend marked $name
         }
       }
     }
     close $file
     if {[llength $marked] == 0} {
-      error "slew: markers name no net: $report"
+      error "slew: the markers name no signal net: $report"
     }
     global_route -start_incremental
     foreach name $marked {
       set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        error "slew: marker on $name, which is no routed net"
-      }
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
@@ -173,6 +216,11 @@ if {[llength $routed] > 0} {
     puts "slew: [llength $marked] marked nets routed again: $marked"
     global_route -end_incremental
     route_in_detail $report $top_layer
+  }
+  release_clock_nets $held
+  set unwired [unwired_nets]
+  if {[llength $unwired] > 0} {
+    error "slew: nets without wires after the route: [lrange $unwired 0 9]"
   }
 }
 
