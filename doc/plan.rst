@@ -716,7 +716,11 @@ Insertion delay is at most 600 ps at every corner.  The budget is set at the
 slow corner, where delays are largest.  The tree stage balances the branches
 on a trial global route, which reads the top's register tree about 90 ps
 slower than extraction does, so the route is followed by an ECO stage that
-balances them again on the extracted wires (runs/route_vas_top.rst).  A
+balances them again on the extracted wires (runs/route_vas_top.rst), and
+then by a slew stage, which gives each driver of a pin still over its slew
+limit the SLVT cell of the same footprint and routes such nets again alone,
+with the clock nets held, so that no cell moves and the tree stays as the
+ECO balanced it (runs/route_vas_top_reduced.rst, R12).  A
 partition's branch is judged by its pin's arrival plus the mean insertion of
 its registers, which its views give at each corner.  On T17, measured flat
 over every level by ``make measure``, the latest sink is at 517.2 ps at SS
