@@ -356,19 +356,96 @@ return pins, their hold buffers and the channel's M5 and M7 runs meet in
 the narrower die; the reduced placement holds more of the top's cells in the
 west strip than the base (Placement, above).
 
+R12: the slew stage on R11's ECO
+--------------------------------
+
+R12 is R11's ECO database taken through a new stage, ``make
+slew-vas_top-final TOP_REVISION=reduced`` (``flow/layout/slew.tcl``,
+commits 9577f63 and ada3b13), which places nothing.  On OpenRCX's
+extraction it takes each pin over its slew limit, gives the net's driver
+the SLVT cell of the same footprint and pins, and routes again, alone, each
+net that is still over its limit on the same wires.  The four pins and
+their nets on R11 (SS)::
+
+   slew routed: _43466_/A 362.3 ps, limit 320.0 ps
+   slew routed: load_slew20511/A 335.5 ps, limit 320.0 ps
+   slew routed: load_slew20525/A 329.6 ps, limit 320.0 ps
+   slew routed: _44293_/A 329.4 ps, limit 320.0 ps
+   slew: _43465_ AND4x2_ASAP7_75t_L -> AND4x2_ASAP7_75t_SL
+   slew: load_slew20510 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_SL
+   slew: load_slew20524 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_SL
+   slew swapped: _44293_/A 329.4 ps, limit 320.0 ps
+   slew swapped: _43466_/A 328.9 ps, limit 320.0 ps
+   slew swapped: load_slew20511/A 322.2 ps, limit 320.0 ps
+   slew: 3 drivers swapped, 3 nets routed again: _18684_ net20245 _19512_
+   slew: 2106 clock nets held
+   detailed route, call 1: 0 violations left
+   slew final: 0 pins over their limit
+
+The cause was the full route of R11's ECO: ``_18684_`` and ``_19512_``, two
+two-pin nets whose pins stand 73 and 91 um apart in the west strip, had
+about 285 um of wire each, most of it on M7, and 42.6 and 41.3 fF of wire
+capacitance; routed alone they have 18.5 and 18.0 fF.  ``net20245`` (a
+buffer of the scan enable's tree to a clock gate's enable and the next
+buffer) ran 69 um on M3, whose resistance made most of its slew; routed
+again it has 39.6 fF, on higher layers.  The swapped driver alone brought
+``load_slew20525/A`` under its limit.
+
+The stage's first form (9577f63) did not hold the clock nets.  The route of
+the three nets then pushed an M6 wire of ``clknet_4_2_0_gpu_clk``, a net of
+the top's register tree, onto bank 2's west edge (one short at x 34.56 um,
+y 151.2 um); routing that net again left the short, and laypnr's pass over
+the last markers cleared it by taking the net's wires away.  That layout's
+sign-off run failed on that one open (routing, lvs and parasitics) while
+its slew, timing and drc passed.  Commit ada3b13 holds every clock net as
+a special net while nets are routed, which the routers neither route nor
+rip up, and stops the stage if any net of two pins or more is left without
+wires (seen to stop on the open layout as its input).  R12's DEF (sha256
+aab60b37...) differs from R11's ECO in the three swapped cells and in the
+wires of 359 signal nets, which the router moved beside the three; no clock
+net and no other cell changed.  A second build of the stage from the same
+database gave the same DEF.  On T33 the stage finds no pin over its limit
+and writes T33's DEF unchanged (9537bbee...).
+
+``make measure MEASURE_LAYOUT_vas_top=build/vas_top/reduced/layout`` on
+R12 passes all 49 items: flat setup +32.9 ps at SS, flat hold +28.6 ps at SS
+and +9.0 ps at FF in the func mode and +11.8 ps at FF in the shift mode,
+insertion 497.2 ps and skew 58.3 ps at SS, and an SLVT share of 4.4% of the
+logic cells over every copy of every level (R12's three swapped cells
+included).  The lowest flat hold is on bank 2's return into the landing
+registers (``u_bank2/u_output.ret_data[99]``), the paths that hold the ECO's
+hold buffers.
+
+``make -j2 compare-views MEASURE_LAYOUT_vas_top=build/vas_top/reduced/layout``
+on R12, with the extraction of ``make measure``, passes 19 of its 20 items
+and fails setup at SS in the func mode: two of bank 1's attribute inputs
+read setup better on the partitions' views than flat, by 9.07 ps
+(``u_bank1/attr_data[213]``, 781.9 ps of flat slack) and 8.15 ps
+(``attr_data[212]``), against the 8 ps margin.  At FF the same pin reads
+7.96 ps better, and hold agrees within 0.91 ps in the func mode and 1.81 ps
+in the shift mode.  These are the pins that failed on T32 (9.7 and 9.9 ps);
+the partitions and their views are unchanged since.
+
+``make signoff`` on a clean clone of commit 86b0f72, with build/ empty,
+rebuilt R12 with the same DEF (aab60b37...) and gave SIGNOFF PASS on it (30
+passed), with setup +25.7 ps at SS, hold +8.4 ps at FF and +34.7 ps at SS,
+no pin over its slew limit at any corner (the worst at SS is
+``load_slew20525/A``, 0.317 ns against 0.32, the one that the swap alone
+brought under), drop 1.59% on VDD and 1.94% on VSS, and 189.4 mW at TT
+(``signoff.rst``; drop and power are estimates).
+
+.. image:: route_vas_top_reduced.png
+
+R12 as written by the slew stage, M2 to M7.
+
 On T33 and R11 (scratch build at 130b37f), ``make compare-pins`` passes
 (1,412 west, 330 north and 145 south pins identical, 9 east pins on the new
 edge in order), ``make compare-partitions`` finds the partition files equal
 byte for byte, and ``make pin-plan`` gives the pin tables of
 ``doc/pins.rst`` unchanged from T32 and R10.
 
-.. image:: route_vas_top_reduced.png
-
-R11 as written after its ECO, M2 to M7.
-
 Not run
 -------
 
-``make compare-views`` was not run on the reduced top, nor on T33.  ``signoff run
---release`` gave SIGNOFF PASS on R10 (31 passed, ``signoff.rst``) and was not
-run on R11.
+``signoff run --release`` gave SIGNOFF PASS on R10 (31 passed,
+``signoff.rst``) and was not run on R11 or R12.

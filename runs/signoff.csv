@@ -49,11 +49,11 @@ vas_top-reduced,core_area_um2,118842
 vas_top-reduced,die_area_um2,119612
 vas_top-reduced,excepted_endpoints,804
 vas_top-reduced,exceptions,12
-vas_top-reduced,hold_slack_ns,0.008344
+vas_top-reduced,hold_slack_ns,0.008363
 vas_top-reduced,max_delays_ns,11.176
 vas_top-reduced,period_ns,1.176
-vas_top-reduced,power_mw,189.394
-vas_top-reduced,setup_slack_ns,0.02714
+vas_top-reduced,power_mw,189.392
+vas_top-reduced,setup_slack_ns,0.025659
 vas_top-reduced,synth_cells,40064
 vas_top-reduced,timed_endpoints,68722
-vas_top-reduced,wire_length_um,1.14339e+06
+vas_top-reduced,wire_length_um,1.14305e+06

@@ -2,17 +2,75 @@ Sign-off runs
 =============
 
 The final layouts are B8 (vas_bank), P10 (vas_park), T33 (the base top) and
-R11 (the reduced top), on the RTL of commit 7b69829, which changed the
-register port.  B8, P10 and T33 come from one ``make signoff`` on a clean
-clone of commit 4437a79, with build/ empty and the lock folder beside the
-clone; R11's ECO stopped in that run, and R11 was laid out and signed off in
-the same build at commit 130b37f, whose ECO routes every signal net again
-when markers remain (the base's layout is the same at both commits).
-vas_bank, vas_park and the base top give SIGNOFF PASS; the reduced top fails
-on the slew of four pins at SS.  What is still open is listed in
-``signoff/pending`` (that slew, and the bench's listed miss of bank use at
-one miss in 12) and in the README.  The sections after these record the earlier
-runs, release 1.0 among them.
+R12 (the reduced top), on the RTL of commit 7b69829, which changed the
+register port.  All four come from one ``make signoff`` on a clean clone of
+commit 86b0f72, with build/ empty and the lock folder beside the clone, and
+all four give SIGNOFF PASS.  B8, P10 and T33 are the layouts of the run at
+4437a79 below, byte for byte in their DEFs; R12 is R11 taken through the
+slew stage that now follows the top's ECO (``route_vas_top_reduced.rst``,
+R12).  What is still open is listed in ``signoff/pending`` (the bench's
+listed miss of bank use at one miss in 12) and in the README.  The sections
+after this one record the earlier runs, release 1.0 among them.
+
+``make signoff`` at 86b0f72
+---------------------------
+
+The run's steps (``build/signoff/summary.txt``)::
+
+   synth                  12 s  pass
+   layout-vas_park        45 s  pass
+   layout-vas_bank        45 s  pass
+   layout-vas_top        515 s  pass
+   signoff-vas_park      941 s  pass
+   scan-shift             59 s  pass
+   reset-check            16 s  pass
+   signoff-vas_bank     1146 s  pass
+   measure               822 s  pass
+   layout-vas_top-reduced   2269 s  pass
+   signoff-vas_top      1938 s  pass
+   signoff-vas_top-reduced   1904 s  pass
+
+   SIGNOFF PASS vas_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS vas_park: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS vas_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS vas_top-reduced: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The DEFs are B8's, P10's and T33's of the run at 4437a79 (sha256
+f8f0cdb8..., a2851e65... and 9537bbee...) and R12's of the work build
+(aab60b37...).  The reduced top's layout step took 2,269 s, most of it R11's
+ECO, whose full route of the signal nets it repeats.  R12's electrical
+check, the one that failed on R11::
+
+   PASS  electrical   13 of 13 items passed, 467 s
+         slew/func/SS: 0 pins over; worst load_slew20525/A 0.317 ns (at most 0.32)
+         slew/func/TT: 0 pins over; worst u_bank2/attr_data[41] 0.2881 ns (at most 0.306)
+         slew/func/FF: 0 pins over; worst u_bank2/attr_data[41] 0.2849 ns (at most 0.3059)
+
+The levels' figures, from each run's report:
+
+================================ ============== ============== ============== ==============
+Figure                           vas_bank (B8)  vas_park (P10) base (T33)     reduced (R12)
+================================ ============== ============== ============== ==============
+setup at SS, func                +23.3 ps       +37.2 ps       +26.1 ps       +25.7 ps
+hold at FF (SS), func            +5.8 (+16.1)   +11.2 (+33.9)  +13.0 (+36.1)  +8.4 (+34.7)
+static drop, VDD / VSS           0.41 / 0.48%   0.31 / 0.31%   1.51 / 2.06%   1.59 / 1.94%
+power at TT, test=workload       34.9 mW        17.3 mW        190.3 mW       189.4 mW
+mutants, all / control           96.7 / 100%    100 / 90%      90 / 100%      90 / 100%
+coverage, lines / branches       100 / 100%     100 / 100%     99.66 / 99.30% 99.66 / 99.30%
+================================ ============== ============== ============== ==============
+
+Drop, power and paths through an SRAM rest on the SRAMs' typical view, so
+they are estimates.  The mutant scores count the extra bench at commit
+eeabb25 (test=ways, strays and record_read made stronger): vas_bank 5 and
+19 and vas_top 7, which had survived the run at 4437a79, are caught, and
+the survivors are vas_bank 0, vas_top 6, 29 and 30 (all), and vas_park 90
+and 109 (control).  ``make measure`` on T33 passes every item with the
+figures of the run at 4437a79, and ``make scan-shift`` (28 chains) and
+``make reset-check`` pass.  ``make measure`` on R12 passes its 49 items
+(flat setup +32.9 ps at SS, flat hold +9.0 ps at FF;
+``route_vas_top_reduced.rst``).  ``make compare-views`` fails on both tops
+on setup through a few partition pins (``route_vas_top.rst`` and
+``route_vas_top_reduced.rst``).
 
 ``make signoff`` at 4437a79, and R11 at 130b37f
 -----------------------------------------------

@@ -90,6 +90,7 @@ T32   vas_top  192   sign-off      +28.1      0          +12.2    0        0    
 R10   vas_top  192   sign-off      +12.4      0          +13.3    0        0        267.840 x 446.580  76.8% route_vas_top.rst
 T33   vas_top  192   sign-off      +26.1      0          +13.0    0        0        297.648 x 446.580  69.2% route_vas_top.rst
 R11   vas_top  192   sign-off      +27.1      0          +8.3     0        0        267.840 x 446.580  76.7% route_vas_top.rst
+R12   vas_top  192   sign-off      +25.7      0          +8.4     0        0        267.840 x 446.580  76.7% route_vas_top_reduced.rst
 ===== ======== ===== ============= ========== ========== ======== ======== ======== ================== ===== ======================
 
 The WNS and TNS of runs T-A to T-D are the figures that ``place_vas_top.rst``
@@ -212,4 +213,8 @@ figure is the worst over SS, TT and FF, at FF in each.  T33 and R11 are the base
 reduced tops of the netlist of commit 7b69829 (the register port change) on
 the same B8 and P10: T33 from ``make signoff`` on a clean clone of commit
 4437a79, and R11 from the same clean build at commit 130b37f, whose ECO
-routes every signal net again when markers remain.
+routes every signal net again when markers remain.  R12 is R11 after the slew
+stage that follows the ECO since commit ada3b13 (three drivers swapped to
+SLVT, three nets routed again), from ``make signoff`` on a clean clone of
+commit 86b0f72, which rebuilt B8, P10 and T33 unchanged; R12 passes
+sign-off, where R11 failed on the slew of four pins at SS.
