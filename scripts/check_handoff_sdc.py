@@ -37,7 +37,13 @@ def hidden_folders(extra):
     root = pathlib.Path(__file__).resolve().parent.parent
     folders = {"/opt/signoff", str(root), str((root / "build").resolve()), "/work"}
     folders.update(str(pathlib.Path(folder).resolve()) for folder in extra)
-    return sorted(folder for folder in folders if os.path.isdir(folder))
+    # A folder inside another hidden one is hidden with it, and could not be mounted over once its
+    # parent is (a clean clone whose build/ is a plain folder).
+    kept = []
+    for folder in sorted(folder for folder in folders if os.path.isdir(folder)):
+        if not any(folder.startswith(parent.rstrip("/") + "/") for parent in kept):
+            kept.append(folder)
+    return kept
 
 
 def load(args):
