@@ -85,7 +85,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/mutant_checks.mk
 
-.PHONY: help synth synth-bank synth-park synth-top eq-bank lint model sim sim-listed-bad clean-synth rebuild \
+.PHONY: help synth synth-bank synth-park synth-top eq-bank lint lint-bad model sim sim-listed-bad clean-synth rebuild \
   pin-plan compare-pins compare-pins-bad compare-plans compare-partitions compare-partitions-bad
 
 help:
@@ -118,8 +118,22 @@ synth-top: $(SYNTH_STAMP_vas_top)
 eq-bank: $(EQ_STAMP)
 
 # lint from the top, which holds every module
+# Lint under -Wall; lint/waivers.vlt names each warning that stands, with its reason.
 lint:
-	verilator --lint-only -Wall --top-module vas_top $(RTL_SOURCES) $(RTL_MODELS)
+	verilator --lint-only -Wall --top-module vas_top lint/waivers.vlt $(RTL_SOURCES) $(RTL_MODELS)
+
+# The waivers on a bad input: a copy of the register port with one unused signal more must fail
+# the lint on that signal.
+LINT_BAD_DIR := $(BUILD)/lint_bad
+lint-bad:
+	@mkdir -p $(LINT_BAD_DIR)/rtl
+	sed 's/^endmodule/  logic lint_bad_spare;\nendmodule/' rtl/vas_top_reg_cfg.sv > $(LINT_BAD_DIR)/rtl/vas_top_reg_cfg.sv
+	@if verilator --lint-only -Wall --top-module vas_top lint/waivers.vlt \
+	  $(filter-out rtl/vas_top_reg_cfg.sv,$(RTL_SOURCES)) $(LINT_BAD_DIR)/rtl/vas_top_reg_cfg.sv $(RTL_MODELS) \
+	  > $(LINT_BAD_DIR)/lint.log 2>&1; then echo "lint-bad: the bad input passed"; exit 1; fi
+	@grep -q "'lint_bad_spare'" $(LINT_BAD_DIR)/lint.log \
+	  || { echo "lint-bad: the lint failed, but not on the unused signal"; tail -n 5 $(LINT_BAD_DIR)/lint.log; exit 1; }
+	@echo "lint-bad: the unused signal fails the lint, as it should"
 
 # protocol models and testbench
 model:
@@ -162,7 +176,7 @@ CI_CORES := 3
 CI_CORES_vas_bank := 3
 CI_CORES_vas_park := 2
 CI_CORES_vas_top := 4
-CI_STEPS := model sim $(foreach level,$(LEVELS),bench-$(level)) place equivalence floorplan floorplan-bad \
+CI_STEPS := model lint sim $(foreach level,$(LEVELS),bench-$(level)) place equivalence floorplan floorplan-bad \
   synthesis $(foreach level,$(LEVELS),early-$(level)) bumps plans
 CI_BAD_DIR := $(CI_DIR)/bad_floorplan
 
@@ -192,6 +206,10 @@ ci:
 
 ci-model:
 	$(call ci_step,model,python3 model/vas_ref_test.py)
+
+# lint with its waivers, and the waivers on a bad input
+ci-lint:
+	$(call ci_step,lint,$(MAKE) --no-print-directory lint && $(MAKE) --no-print-directory lint-bad)
 
 # every run of tb/run.sh, the listed miss included, and its rule on two bad inputs
 ci-sim:
