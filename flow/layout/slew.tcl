@@ -94,7 +94,7 @@ proc net_driver {net} {
   return ""
 }
 
-# Nets of two pins or more without wires.  A route that leaves one (as laypnr's pass over the
+# Nets of two pins or more without wires.  A route that leaves one (as the router's pass over the
 # last markers did on a clock net) stops the stage.
 proc unwired_nets {} {
   set found {}
