@@ -42,12 +42,12 @@ runs/synthesis.rst,          synthesis of all three levels
 runs/slots.rst
 runs/route_vas_bank.rst,     clock trees and routes of every level, and the
 runs/route_vas_park.rst,     layout runs of runs/table.rst (B8, P10, T33 and
-runs/route_vas_top.rst       R11 are the final layouts, from make signoff at
-                             4437a79, and R11 at 130b37f)
-runs/signoff.rst             sign-off of B8, P10 and T33 at 4437a79 (all
-                             three pass) and of R11 at 130b37f (open on the
-                             slew of four pins at SS), and the mutation
-                             survivors
+runs/route_vas_top.rst       R12 are the final layouts, from make signoff at
+                             86b0f72; the reduced top's runs are in
+                             runs/route_vas_top_reduced.rst)
+runs/signoff.rst             sign-off of B8, P10, T33 and R12 at 86b0f72 (all
+                             four pass), of the earlier layouts, and the
+                             mutation survivors
 runs/wake_registers.rst      the wake register trials and the return-path change
 ============================ ===================================================
 

@@ -40,10 +40,14 @@ to the extracted clock tree, as in sign-off.  The timing model is written from c
 the port drivers, which would otherwise be counted into every arc.  The
 partitions' own views are copied rather than written again, since they come
 from the same kind of session (views.tcl).  ``make handoff`` on the build
-of ``make signoff`` at commit 136f373 wrote all four units (B8, P10, T32
-and R10), 13 files each with their manifests, in about 5 minutes (47, 37,
-104 and 104 s), and every delivered SDC read without a message in a plain
-timer session.
+of ``make signoff`` on a clean clone of commit 86b0f72, at commit cf3d9da,
+wrote all four units (B8, P10, T33 and R12), 13 files each with their
+manifests, in about three minutes (30, 24, 66 and 60 s), and every
+delivered SDC read without a message in a plain timer session.  Before
+cf3d9da the SDC check stopped in such a clean clone, whose build/ is a
+plain folder inside it: it hid the clone and then could not hide build/
+within it.  Release 1.0's units (T32 and R10) were written the same way at
+commit 136f373.
 
 vas_top's model keeps no exception that names a ``-through`` or ``-to``
 point.  The scan outputs that the functional mode leaves false and the
@@ -155,6 +159,17 @@ a long net with a near and a far load, and was not analysed further.  Chip
 timing on these views should allow 10 ps of setup on bank 1's
 ``attr_data`` pins; the slack there makes that immaterial, but the views are
 not fixed, and the comparison stays failing.
+
+On T33 and R12, the tops of ``make signoff`` on a clean clone of commit
+86b0f72, with the extraction of ``make measure`` (``make -j2
+compare-views``), 18 of the 20 items pass on T33 and 19 on R12.  Setup in
+the func mode fails on T33 at SS and FF and on R12 at SS:
+``u_bank1/attr_data[216]`` reads 10.15 ps better on the views than flat on
+T33 and ``u_bank1/attr_data[213]`` 9.07 ps on R12, and on T33
+``u_bank0/req_ready`` reads 22.67 ps better at FF, with 590.0 ps of flat
+setup slack.  Hold agrees within 0.91 ps in the func mode and 2.23 ps in the
+shift mode.  The ``req_ready`` difference was not analysed; chip timing on
+these views should allow 25 ps of setup on the partitions' pins.
 
 The comparison takes the databases and parasitics of ``make measure``, so
 ``MEASURE_LAYOUT_<level>``, ``MEASURE_DEF_<level>``,

@@ -13,11 +13,10 @@ block is delivered with in `Hand-off views <handoff.rst>`_.
 
 Each figure below names the run that made it.  B8 and P10 are the final
 layouts of vas_bank and vas_park, T33 the final layout of the base top and
-R11 that of the reduced top, on the RTL of commit 7b69829: B8, P10 and T33
-from one ``make signoff`` on a clean clone of commit 4437a79, and R11 from
-the same build at commit 130b37f (``runs/table.rst``).  The views and the
-comparison with flat timing were made on T32 and R10, the tops of release
-1.0 on the same partitions, and were not made again.  Their sign-off runs are
+R12 that of the reduced top, on the RTL of commit 7b69829, all four from one
+``make signoff`` on a clean clone of commit 86b0f72 (``runs/table.rst``).
+The hand-off views were written from these four by ``make handoff`` (`Hand-off
+views <handoff.rst>`_).  Their sign-off runs are
 recorded in ``runs/signoff.rst``, and the tops' clock, flat timing and ECO
 figures in ``runs/route_vas_top.rst``.  The SRAM macros come with a typical view only,
 and their power for the drop analysis is a configured figure, so figures
@@ -398,23 +397,26 @@ timing in the functional mode and 2.3 ps in the shift mode, at SS and FF;
 setup on three of bank 1's attribute inputs reads up to 9.9 ps better than
 flat, where those paths keep about 780 ps of slack, and no other pin more
 than 4.8 ps better (``make compare-views``, `Hand-off views
-<handoff.rst>`_).  Chip timing on these views should keep 10 ps of setup
-margin on the partitions' pins.  The views are written in the functional
+<handoff.rst>`_).  On T33 and R12, with the extraction of ``make measure``,
+hold agrees within 2.3 ps again, and setup reads up to 10.15 ps better on
+bank 1's attribute inputs and 22.67 ps better on ``u_bank0/req_ready`` of
+T33 at FF, which flat timing leaves 590 ps of slack
+(``runs/route_vas_top.rst``).  Chip timing on these views should keep 25 ps
+of setup margin on the partitions' pins.  The views are written in the functional
 mode only.
 
 What stays open
 ---------------
 
-vas_bank (B8), vas_park (P10) and the base top (T33) give SIGNOFF PASS in
-one ``make signoff`` on a clean clone of commit 4437a79.  The reduced top
-(R11), signed off in the same build at commit 130b37f, fails on the slew of
-four pins at SS alone (0.3614 ns at worst against 0.32, ``runs/signoff.rst``).
-What stays open or rests on estimates:
+vas_bank (B8), vas_park (P10), the base top (T33) and the reduced top (R12)
+give SIGNOFF PASS in one ``make signoff`` on a clean clone of commit 86b0f72
+(``runs/signoff.rst``).  What stays open or rests on estimates:
 
-* ``make compare-views`` failed on T32: the views read setup on three of
-  bank 1's attribute inputs up to 9.9 ps better than flat timing, against
-  its 8 ps margin (above).  It was not run on T33 or R11, nor were the
-  hand-off views written again from them.
+* ``make compare-views`` fails on both tops: the views read setup through a
+  few partition pins better than flat timing, by up to 22.67 ps at FF on
+  ``u_bank0/req_ready`` of T33 (590 ps of flat slack) and 10.15 ps on bank
+  1's attribute inputs, against its 8 ps margin; hold agrees within 2.3 ps
+  (above).
 * Of the mutants that survive the bench, vas_top 29 and vas_bank 0 change
   behaviour that the specification leaves free, and vas_top 30 is undecided
   (``runs/mutants.rst``).

@@ -394,7 +394,7 @@ again it has 39.6 fF, on higher layers.  The swapped driver alone brought
 The stage's first form (9577f63) did not hold the clock nets.  The route of
 the three nets then pushed an M6 wire of ``clknet_4_2_0_gpu_clk``, a net of
 the top's register tree, onto bank 2's west edge (one short at x 34.56 um,
-y 151.2 um); routing that net again left the short, and laypnr's pass over
+y 151.2 um); routing that net again left the short, and the router's pass over
 the last markers cleared it by taking the net's wires away.  That layout's
 sign-off run failed on that one open (routing, lvs and parasitics) while
 its slew, timing and drc passed.  Commit ada3b13 holds every clock net as
