@@ -72,6 +72,12 @@ figures of the run at 4437a79, and ``make scan-shift`` (28 chains) and
 on setup through a few partition pins (``route_vas_top.rst`` and
 ``route_vas_top_reduced.rst``).
 
+CI on a clean clone of commit b9d9290 (``.ci/run`` with an empty HOME)
+passed 16 of 16 steps in 576 s, the new lint step among them (6 s), with
+the mutants steps' scores as above.  At that commit the slew stage, rebuilt
+in the work build, gave R12's and T33's DEFs again (aab60b37... and
+9537bbee...).
+
 ``make signoff`` at 4437a79, and R11 at 130b37f
 -----------------------------------------------
 
