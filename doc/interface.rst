@@ -345,8 +345,11 @@ Each bank accepts one reference per cycle, less one cycle for each attribute
 write that it takes.  With references spread evenly over the banks, the block
 accepts four references per cycle less those bank cycles.  The park store
 writes one parked reference and reads one woken reference per cycle, so the
-rule holds while parks average at most one per cycle over the block.  At most
-one launch leaves per cycle and one attribute return enters per cycle.
+rule holds while parks average at most one per cycle over the block, and
+while each bank has fewer misses in flight, from its miss to the end of its
+wake, than its 16 pending entries allow (13 at full rate, since the
+references in the bank's cycles 2 to 4 hold three).  At most one launch
+leaves per cycle and one attribute return enters per cycle.
 
 Each bank holds the attributes of at most two returns whose waiting
 references are still to be returned, so it takes a third attribute write only

@@ -14,9 +14,9 @@ runs/, each named where it is used; runs made with SLOTS at 256 say so.
 Figures that rest on the SRAM models are estimates, because the fakeram
 macros come with a typical view only.
 
-The RTL is frozen at commit 6175783.  A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit.  The routed base
-outline of the top is 297.648 x 446.580 um (132,924 um2).
+The RTL is that of commit 7b69829, which changed the register port of the
+frozen RTL (RTL freeze).  The routed base outline of the top is 297.648 x
+446.580 um (132,924 um2).
 
 Levels
 ------
@@ -316,6 +316,11 @@ hold.
        cycles, for lists of k quads
      - two wake registers per bank, each freed only after the last woken quad
        of its write leaves (Laitila-VAS design review, row 21)
+   * - pending entries
+     - fewer misses in flight per bank, from the miss to the end of its
+       wake, than 13 at full rate
+     - 16 entries, of which the references in cycles 2 to 4 hold three
+       (Queues and credits)
    * - launches
      - one per cycle over the block
      - one north link
@@ -976,8 +981,11 @@ the longest chain takes about 22 us at 100 MHz.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6175783, with SLOTS at 192 (runs/slots.rst).  A
+The RTL was frozen at commit 6175783, with SLOTS at 192 (runs/slots.rst).  A
 later change needs a reason from a report, a review or a failing test, named
-in its commit.  At the freeze the base outline joined the locked limits as a
-goal on the die area, at most 133,000 um2, against T17's 297.648 x 446.580 um
-(132,924 um2).
+in its commit.  Commit 7b69829 is the one change since: it mends two faults
+of the register port, which test=record_read and test=reg_reset show (a tile
+record read that waited for as long as tiles retired, and a gpu_clk reset
+just after the gpu_clk side's acknowledge).  At the freeze the base outline
+joined the locked limits as a goal on the die area, at most 133,000 um2,
+against T17's 297.648 x 446.580 um (132,924 um2).
