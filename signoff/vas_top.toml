@@ -111,8 +111,8 @@ lef = "build/vas_park/layout/views/vas_park.lef"
 gds = "build/vas_park/layout/final.gds"
 lib = { slow = "build/vas_park/layout/views/vas_park_ss.lib", typical = "build/vas_park/layout/views/vas_park_tt.lib", fast = "build/vas_park/layout/views/vas_park_ff.lib" }
 
-# The runs of tb/run.sh beyond the bench's twelve, but for the listed miss at one miss in 12
-# references, which make ci runs on its own (sim)
+# The runs of tb/run.sh beyond the bench's twelve, but for the two listed misses (one miss in 12
+# references, and 120 cycles of shading), which make ci runs on their own (sim)
 [[extra_bench]]
 top = "vas_tb"
 files = [

@@ -25,6 +25,7 @@ runs=(
   "+test=record_read +seed=1"
   "+test=reg_reset +seed=1"
   "+test=workload +seed=1 +miss_period=12"
+  "+test=workload +seed=1 +shade_min=120 +shade_max=120"
 )
 
 # TB_ONLY picks runs by name (test=workload,seed=1), and TB_PENDING names the open items' file.

@@ -929,13 +929,21 @@ module vas_tb;
     longint worst;
     longint stalls;
     int samples;
+    int shade_min;
+    int shade_max;
     real use_pct;
 
     cycle_limit = 40000;
     power_up();
     wait_initial_credits();
     u_tiles.tile_length = 48;
-    set_shader(SHADER_AUTO, 2, 10, 100);
+    // the shader model's time from launch to attribute return, 2 to 10 cycles at random unless
+    // +shade_min and +shade_max set it (Laitila-VAS plan, Throughput)
+    shade_min = 2;
+    shade_max = 10;
+    void'($value$plusargs("shade_min=%d", shade_min));
+    void'($value$plusargs("shade_max=%d", shade_max));
+    set_shader(SHADER_AUTO, shade_min, shade_max, 100);
     set_offer(100);
     set_ret_ready('1, 100);
     gpu_cycles(4);
