@@ -365,8 +365,14 @@ Bank use is the number of references accepted plus attribute writes, over
 four bank cycles per cycle, summed over the block.  Measured on the workload
 of Laitila-VAS plan (Throughput), in the lowest of three windows of 1,500
 cycles, it is at least 99.9% while each bank sees at most one miss, with two
-parked references, in every 15 references.  More misses lower it, and how far
-depends on how the parks bunch (Laitila-VAS plan, Throughput).
+parked references, in every 15 references, and while the shader cores return
+each launch 2 to 10 cycles after it, or a fixed 5 to 32 cycles after it.
+Longer shading misses the goal at some times: at one miss in 16 references,
+99.63% with 120 cycles and 99.85% with 24 to 40 cycles at random; at one in
+15, 99.88% with 40 cycles, 99.82% with 160 cycles and 95.70% with 200 cycles,
+where the misses in flight pass the pending entries' bound.  The other times
+measured from 40 to 200 cycles keep at least 99.92%.  More misses lower it,
+and how far depends on how the parks bunch (Laitila-VAS plan, Throughput).
 
 The four ports' returns share each bank's return queue and hit buffer.  A
 port whose fe_ret ready stays low therefore stops, once those are full, the

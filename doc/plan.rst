@@ -351,7 +351,8 @@ from an idle block after 300 cycles of traffic.  In the workload run the four
 ports step through the banks in turn, so each port feeds a different bank in
 every cycle.  In each bank's stream every Nth reference is a new vertex and
 the next two reference it, and the others hit resident vertices.  The seed
-draws the resident keys and the sets of the new vertices.  Seeds 1 to 8 of
+draws the resident keys and the sets of the new vertices.  The shader model
+returns each launch 2 to 10 cycles after it, at random.  Seeds 1 to 8 of
 test=workload with +miss_period=N give:
 
 == ============== ==============
@@ -364,7 +365,8 @@ N  lowest window  highest window
 12 95.11%         97.40%
 == ============== ==============
 
-The goal therefore holds up to one miss in 15 references of a bank.  At one in
+The goal therefore holds up to one miss in 15 references of a bank with that
+shading.  At one in
 12, parks (each miss's own quad included) come to 0.90 per cycle, close to
 the park store's one write per cycle, so the banks wait for park credits and
 bank use follows how the parks bunch (Laitila-VAS design review, row 34).
@@ -384,6 +386,36 @@ reaches the port output register in 7 cycles.  With one wake register, a
 single pairing round and returns that passed only an empty queue, the same
 run reached 98.60% and the shader model waited 1,718 cycles
 (runs/wake_registers.rst).
+
+Neither the block nor this plan sets the shader cores' time from launch to
+attribute return.  With +shade_min and +shade_max the workload run takes
+other shading times, and seeds 1 to 8 give for the lowest window
+(runs/shading.rst):
+
+==================== ============== ==============
+Shading (cycles)     one miss in 16 one miss in 15
+==================== ============== ==============
+2 to 10, at random   99.93%         99.93%
+5 to 32, fixed       99.93%         99.92%
+40                   99.95%         99.88%
+48 to 100, fixed     99.93%         99.93%
+120                  99.63%         99.95%
+160                  99.93%         99.82%
+200                  99.92%         95.70%
+24 to 40, at random  99.85%         99.90%
+==================== ============== ==============
+
+The bank-use goal therefore holds at both mixes with 2 to 10 cycles of
+shading at random and with fixed times of 5 to 32 cycles, and not at every
+longer time.  Bank use follows how the four banks' attribute writes fall
+against each other, which the shading time sets.  A port held at one bank's
+full request queue offers nothing to the other banks, whose queues drain,
+and the count at the ports takes the drained references as lost as well as
+the few cycles in which a bank has nothing to take (at 120 cycles, seed 1,
+the banks themselves are busy in 99.90% of their cycles).  At 200 cycles and
+one miss in 15 the misses in flight pass the pending entries' bound above.
+This is a shortfall of the design against its goal: the run at 120 cycles,
+seed 1, is a listed miss of the testbench at 99.63%.
 
 Area
 ----
