@@ -379,7 +379,8 @@ the buffer is full, and after WAKE_WAIT_LIMIT (8) such cycles it stops the
 bank's admission until it leaves (Partition interfaces, Wakes).
 
 The workload run (test=workload) stays inside these bounds, with one miss and
-two parks in every 16 references of a bank, and meets the bank-use goal: the
+two parks in every 16 references of a bank, and with its 2 to 10 cycles of
+shading meets the bank-use goal: the
 lowest window reaches 99.93% with seed 1, the listed run, and at least 99.93%
 with seeds 1 to 8, the shader model never waits for an attribute credit, and a hit
 reaches the port output register in 7 cycles.  With one wake register, a
@@ -389,8 +390,8 @@ run reached 98.60% and the shader model waited 1,718 cycles
 
 Neither the block nor this plan sets the shader cores' time from launch to
 attribute return.  With +shade_min and +shade_max the workload run takes
-other shading times, and seeds 1 to 8 give for the lowest window
-(runs/shading.rst):
+other shading times, and seeds 1 to 8 give for the lowest window, at the
+lowest seed (runs/shading.rst):
 
 ==================== ============== ==============
 Shading (cycles)     one miss in 16 one miss in 15

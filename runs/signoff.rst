@@ -4,13 +4,50 @@ Sign-off runs
 The final layouts are B8 (vas_bank), P10 (vas_park), T33 (the base top) and
 R12 (the reduced top), on the RTL of commit 7b69829, which changed the
 register port.  All four come from one ``make signoff`` on a clean clone of
-commit 86b0f72, with build/ empty and the lock folder beside the clone, and
-all four give SIGNOFF PASS.  B8, P10 and T33 are the layouts of the run at
-4437a79 below, byte for byte in their DEFs; R12 is R11 taken through the
-slew stage that now follows the top's ECO (``route_vas_top_reduced.rst``,
-R12).  What is still open is listed in ``signoff/pending`` (the bench's
-listed miss of bank use at one miss in 12) and in the README.  The sections
-after this one record the earlier runs, release 1.0 among them.
+commit f456f02, with build/ empty and the lock folder beside the clone, and
+all four give SIGNOFF PASS.  Their DEFs are those of the run at 86b0f72
+below, byte for byte; f456f02 changes the testbench (the workload run's
+shading time) and documents, not the design or the flow.  What is still open
+is listed in ``signoff/pending`` (the bench's listed misses of bank use at
+one miss in 12 and with 120 cycles of shading) and in the README.  The
+sections after this one record the earlier runs, release 1.0 among them.
+
+``make signoff`` at f456f02
+---------------------------
+
+The run's steps (``build/signoff/summary.txt``), on a machine on which each
+step took 1.3 to 2.3 times as long as at 86b0f72::
+
+   synth                  20 s  pass
+   layout-vas_park        89 s  pass
+   layout-vas_bank        94 s  pass
+   layout-vas_top        689 s  pass
+   signoff-vas_park     1364 s  pass
+   scan-shift             83 s  pass
+   signoff-vas_bank     1566 s  pass
+   reset-check            26 s  pass
+   measure              1237 s  pass
+   layout-vas_top-reduced   3957 s  pass
+   signoff-vas_top      4362 s  pass
+   signoff-vas_top-reduced   3644 s  pass
+
+   SIGNOFF PASS vas_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS vas_park: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS vas_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS vas_top-reduced: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The DEFs' sha256 are f8f0cdb8... (B8), a2851e65... (P10), 9537bbee...
+(T33) and aab60b37... (R12), as at 86b0f72, and the figures that the runs
+wrote to ``runs/signoff.csv`` left the file unchanged (setup +26.1 ps on
+T33 and +25.7 ps on R12 at SS, hold +13.0 and +8.4 ps at FF).  The bench's figures
+are bank_cycle_use_pct 99.93 and hit_latency_cycles 7, from the workload run
+at its 2 to 10 cycles of shading; the mutant scores are unchanged (vas_top
+27 of 30 and 20 of 20).
+
+CI on a clean clone of commit f456f02 (``.ci/run`` with an empty HOME)
+passed 16 of 16 steps in 2,034 s.  Its sim step (2,033 s) is almost all the
+build of the testbench, and it ran both listed misses of ``tb/run.sh`` as
+misses (97.00% at one miss in 12, 99.63% with 120 cycles of shading).
 
 ``make signoff`` at 86b0f72
 ---------------------------
