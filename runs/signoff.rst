@@ -45,7 +45,8 @@ at its 2 to 10 cycles of shading; the mutant scores are unchanged (vas_top
 27 of 30 and 20 of 20).
 
 CI on a clean clone of commit f456f02 (``.ci/run`` with an empty HOME)
-passed 16 of 16 steps in 2,034 s.  Its sim step (2,033 s) is almost all the
+passed 16 of 16 steps in 2,034 s, and on commit efc41d6, which added the
+sign-off record above, in 1,924 s.  Its sim step (2,033 s) is almost all the
 build of the testbench, and it ran both listed misses of ``tb/run.sh`` as
 misses (97.00% at one miss in 12, 99.63% with 120 cycles of shading).
 
