@@ -624,6 +624,7 @@ module vas_tb;
   bit traffic_on;
   int profile;
   int miss_period;
+  bit feed_cycle;
   logic [BANKS-1:0] bank_mask;
   int port_count[PORTS];
   int rtag_count[PORTS];
@@ -639,6 +640,19 @@ module vas_tb;
     profile = PROFILE_WIDE;
     miss_period = 16;
     void'($value$plusargs("miss_period=%d", miss_period));
+    // +feed=cycle: the workload's reference that port p takes in cycle n is for bank (p + n) mod 4,
+    // so a held port leaves out the banks of the cycles it was held; else port p's i-th reference
+    // is for bank (p + i) mod 4 whatever the cycle (Laitila-VAS plan, Throughput)
+    feed_cycle = 1'b0;
+    begin
+      string feed;
+      feed = "port";
+      void'($value$plusargs("feed=%s", feed));
+      if (feed == "cycle")
+        feed_cycle = 1'b1;
+      else if (feed != "port")
+        $fatal(1, "+feed=%s is neither port nor cycle", feed);
+    end
     bank_mask = '1;
     for (int p = 0; p < PORTS; p++) begin
       port_count[p] = 0;
@@ -688,7 +702,7 @@ module vas_tb;
       // every 16th reference of a bank misses and the next two park on it, so that a bank's
       // attribute writes stay within one per 10 + 3 cycles (+miss_period changes the 16)
       PROFILE_WORKLOAD: begin
-        bank = (port + port_count[port]) % BANKS;
+        bank = feed_cycle ? int'((longint'(port) + cycle) % BANKS) : (port + port_count[port]) % BANKS;
         port_count[port]++;
         bank_count[bank]++;
         if (bank_count[bank] % miss_period == 0) begin
