@@ -43,8 +43,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after placement"
 
-# The runs of tb/run.sh beyond the bench's twelve, but for the two listed misses (one miss in 12
-# references, and 120 cycles of shading), which make ci runs on their own (sim)
+# The runs of tb/run.sh beyond the bench's twelve, but for the three listed misses (one miss in 12
+# references, 120 cycles of shading, and the ports fed in cycle order), which make ci runs on
+# their own (sim)
 [[extra_bench]]
 top = "vas_tb"
 files = [

@@ -111,8 +111,9 @@ lef = "build/vas_park/layout/views/vas_park.lef"
 gds = "build/vas_park/layout/final.gds"
 lib = { slow = "build/vas_park/layout/views/vas_park_ss.lib", typical = "build/vas_park/layout/views/vas_park_tt.lib", fast = "build/vas_park/layout/views/vas_park_ff.lib" }
 
-# The runs of tb/run.sh beyond the bench's twelve, but for the two listed misses (one miss in 12
-# references, and 120 cycles of shading), which make ci runs on their own (sim)
+# The runs of tb/run.sh beyond the bench's twelve, but for the three listed misses (one miss in 12
+# references, 120 cycles of shading, and the ports fed in cycle order), which make ci runs on
+# their own (sim)
 [[extra_bench]]
 top = "vas_tb"
 files = [

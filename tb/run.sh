@@ -26,6 +26,7 @@ runs=(
   "+test=reg_reset +seed=1"
   "+test=workload +seed=1 +miss_period=12"
   "+test=workload +seed=1 +shade_min=120 +shade_max=120"
+  "+test=workload +seed=36 +feed=cycle"
 )
 
 # TB_ONLY picks runs by name (test=workload,seed=1), and TB_PENDING names the open items' file.
