@@ -18,17 +18,19 @@ The statuses come from these runs, with SLOTS at 192:
 ============================ ===================================================
 Run                          Result
 ============================ ===================================================
-bash tb/run.sh               at commit 7589b96, 18 of the 19 runs pass, and
-                             test=workload with +miss_period=12 fails as the
-                             listed miss of row 34 (97.00%); CI runs it
-                             (step sim) and the sign-off configurations run
-                             the seven beyond the bench's twelve, but the
-                             listed one, as an extra bench; test=workload,
+bash tb/run.sh               at commit 86c2d63, 18 of the 21 runs pass, and
+                             three fail as the listed misses of row 34:
+                             test=workload at one miss in 12 (97.00%), with
+                             120 cycles of shading (99.63%) and with the ports
+                             fed in cycle order at seed 36 (99.85%); CI runs
+                             them (step sim) and the sign-off configurations
+                             run the six beyond the bench's twelve, but the
+                             listed ones, as an extra bench; test=workload,
                              seed 1, gives bank_cycle_use_pct 99.93 (goal at
                              least 99.9) and hit_latency_cycles 7 (limit 8),
                              with no credit stall, and in every run the
                              returns held at the top stay within the pairing
-                             bound (6 cycles at most, against 33)
+                             bound (7 cycles at most, against 33)
 model/pairing_bound.sby      on the return pairing alone, a return passed over
                              for 27 cycles (the bounded task); the bound of 33
                              is derived in Laitila-VAS plan (Return crossbar)
@@ -195,7 +197,7 @@ runs/wake_registers.rst      the wake register trials and the return-path change
      - reference model self-test for 48 to 64 sets, test=hazards with keys
        that differ only above the set bits
      - Passed: the self-test, and every run of tb/run.sh at SLOTS 192 but
-       the listed miss of row 34.
+       the listed misses of row 34.
    * - 13
      - The next attribute return for a bank overwrites its wake register
        while woken quads of the previous return still read it, and those
@@ -441,30 +443,34 @@ runs/wake_registers.rst      the wake register trials and the return-path change
      - Passed: Murphi, with the counterexample found again without the rule,
        test=hazards and test=parks.
    * - 34
-     - The bank-use goal holds at the workload's mix (one miss and two parks in
-       16 references of a bank), but not at every mix inside the write bound:
-       with seed 1, at one miss in 13 references bank use is 99.60%, at one in
-       12 it is 97.00%.
+     - The bank-use goal is not met at every mix inside the write bound, for
+       either way of feeding the ports after a hold, or at every shading
+       time: with seed 1, at one miss in 13 references bank use is 99.60% and
+       at one in 12 97.00%, and at the workload's own mix and shading it is
+       99.85% at seed 36 with the ports fed in cycle order.
      - high
-     - The specification states the measured limit, one miss in 15 references
-       over seeds 1 to 8, and how bank use is counted (Laitila-VAS interface,
-       Throughput; Laitila-VAS plan, Throughput). The design is not changed
-       for it.
-     - test=workload with +miss_period from 16 to 12, seeds 1 to 8; the run
-       at 12, seed 1, is in tb/run.sh, which CI runs (step sim)
-     - Open: at one miss in 12, seed 1 gives 97.00% and seeds 1 to 8 give
-       95.11% to 97.40% (commit da49053), a listed miss (signoff/pending).
-       At one in 14, seeds 5 to 7 give 99.73% to 99.75%, so the limit
-       stated before (14) was moved to 15, where seeds 1 to 8 give 99.93% at
-       the lowest. At 12, parks (each miss's own quad included) come to 0.90
-       per cycle against 0.71 at the workload's mix, close to the park
-       store's one write per cycle (Laitila-VAS interface, Throughput). The
-       banks' park queues fill, and each bank waits for a park credit in 53
-       to 92 of the 4,498 window cycles. Ports held by a full request queue
-       then leave the other banks idle for 31 to 52 cycles. No bank waits
-       for return places, pending entries, launch credits or records, and no
-       wake is held for hits (counted at commit 1965af5 on the banks'
-       admission in a copy of the bench with monitors added, not committed).
+     - The specification states bounds taken from seeds 1 to 48 in both
+       feed orders and from the shading times measured, and how bank use is
+       counted (Laitila-VAS interface, Throughput; Laitila-VAS plan,
+       Throughput). The design is not changed for it.
+     - test=workload with +miss_period from 16 to 12, +feed=port and
+       +feed=cycle and 17 shading cases, seeds 1 to 48
+       (scripts/bank_use_sweep.py); the runs at one miss in 12 (seed 1), with
+       120 cycles of shading (seed 1) and in cycle order (seed 36) are in
+       tb/run.sh, which CI runs (step sim)
+     - Open: three listed misses (signoff/pending), at commit dd7d8ce:
+       97.00% at one miss in 12 (bound 93.6% over seeds 1 to 48 in both
+       orders), 99.63% with 120 cycles of shading (bound 99.1%) and 99.85%
+       in cycle order at the workload's mix (bound 99.7%). At 12, parks
+       (each miss's own quad included) come to 0.90 per cycle against 0.71
+       at the workload's mix, close to the park store's one write per cycle
+       (Laitila-VAS interface, Throughput). The banks' park queues fill, and
+       each bank waits for a park credit in 53 to 92 of the 4,498 window
+       cycles. Ports held by a full request queue then leave the other banks
+       idle for 31 to 52 cycles. No bank waits for return places, pending
+       entries, launch credits or records, and no wake is held for hits
+       (counted at commit 1965af5 on the banks' admission in a copy of the
+       bench with monitors added, not committed).
    * - 35
      - The pairing logic at the top took the bank's return pins in the same
        cycle, so the route from banks 1 and 3 across the central channel and
@@ -527,10 +533,10 @@ runs/wake_registers.rst      the wake register trials and the return-path change
      - The interface gave no throughput figure that a workload could be held
        to, only a rule that the design enforces itself.
      - medium
-     - Laitila-VAS interface, Throughput, gives the measured share and the
-       miss rate under which it holds.
-     - test=workload
-     - Passed.
+     - Laitila-VAS interface, Throughput, gives bounds on the share, by miss
+       rate and shading time, from seeds 1 to 48 in both feed orders.
+     - test=workload, and the sweep of row 34
+     - Stated. The bounds do not reach the goal (row 34).
    * - 42
      - A port whose return ready stays low fills its banks' return queues and
        hit buffers and then stops those banks' returns to every port and

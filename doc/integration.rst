@@ -420,10 +420,12 @@ give SIGNOFF PASS in one ``make signoff`` on a clean clone of commit 86b0f72
 * Of the mutants that survive the bench, vas_top 29 and vas_bank 0 change
   behaviour that the specification leaves free, and vas_top 30 is undecided
   (``runs/mutants.rst``).
-* The bank-use goal holds up to one miss in 15 references of a bank (seeds 1
-  to 8 of the workload).  At one miss in 12 the listed run (seed 1) reads
-  97.00% and the lowest of seeds 1 to 8 reads 95.11%, a listed miss of the
-  testbench.
+* The bank-use goal is missed for the workload of Laitila-VAS plan
+  (Throughput): its own mix and shading reads 99.85% with the ports fed in
+  cycle order at seed 36, and the bounds over seeds 1 to 48 in both feed
+  orders are 99.7% there, 99.0% with fixed shading of 5 to 160 cycles and
+  93.6% at one miss in 12 references of a bank (Laitila-VAS interface,
+  Throughput).  Three runs are listed misses of the testbench.
 * The drop and power figures of all levels, and the timing of paths through
   an SRAM, rest on the SRAMs' typical view and configured power, so they are
   estimates.

@@ -362,17 +362,20 @@ woken reference in a stream of hits.  A hit that waits behind woken
 references returns after at most eight of them.
 
 Bank use is the number of references accepted plus attribute writes, over
-four bank cycles per cycle, summed over the block.  Measured on the workload
-of Laitila-VAS plan (Throughput), in the lowest of three windows of 1,500
-cycles, it is at least 99.9% while each bank sees at most one miss, with two
-parked references, in every 15 references, and while the shader cores return
-each launch 2 to 10 cycles after it, or a fixed 5 to 32 cycles after it.
-Longer shading misses the goal at some times: at one miss in 16 references,
-99.63% with 120 cycles and 99.85% with 24 to 40 cycles at random; at one in
-15, 99.88% with 40 cycles, 99.82% with 160 cycles and 95.70% with 200 cycles,
-where the misses in flight pass the pending entries' bound.  The other times
-measured from 40 to 200 cycles keep at least 99.92%.  More misses lower it,
-and how far depends on how the parks bunch (Laitila-VAS plan, Throughput).
+four bank cycles per cycle, summed over the block.  It is measured on the
+workload of Laitila-VAS plan (Throughput), with the ports fed in either of
+the two orders that the plan gives after a hold, in the lowest of three
+windows of 1,500 cycles.  The figures here are bounds: the lowest reading of
+seeds 1 to 48 in both orders, less a margin, rounded down to a tenth.  While
+each bank sees at most one miss, with two parked references, in every 15 or
+16 references and the shader cores return each launch 2 to 10 cycles after
+it, bank use is at least 99.7%; at one miss in 14 references, 99.2%; in 13,
+97.2%; in 12, 93.6%.  At one miss in 15 or 16, with shading of a fixed 5 to
+160 cycles or of 24 to 40 cycles at random it is at least 99.0%, and with
+200 cycles 98.1% at one in 16 and 95.6% at one in 15 (where the misses in
+flight pass the pending entries' bound).  None of these reaches the
+bank-use goal of 99.9%: a port held at one bank's full request queue offers nothing to the
+other banks, whose queues drain (Laitila-VAS plan, Throughput).
 
 The four ports' returns share each bank's return queue and hit buffer.  A
 port whose fe_ret ready stays low therefore stops, once those are full, the

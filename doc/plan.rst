@@ -347,29 +347,70 @@ per cycle for lists of one quad.
 The bank-use goal needs fewer misses than that bound.  Bank use is counted
 over the block, as references accepted plus attribute writes over four bank
 cycles per cycle, in the lowest of three windows of 1,500 cycles, each started
-from an idle block after 300 cycles of traffic.  In the workload run the four
-ports step through the banks in turn, so each port feeds a different bank in
-every cycle.  In each bank's stream every Nth reference is a new vertex and
-the next two reference it, and the others hit resident vertices.  The seed
-draws the resident keys and the sets of the new vertices.  The shader model
-returns each launch 2 to 10 cycles after it, at random.  Seeds 1 to 8 of
-test=workload with +miss_period=N give:
+from an idle block after 300 cycles of traffic.  In the workload run every
+port offers a reference in every cycle and takes a new one whenever it has
+room, and the ports step through the banks in turn, so that the four ports
+start on four different banks.  A port that a full request queue holds keeps
+its reference, and the figures below hold for either bank after the hold:
 
-== ============== ==============
-N  lowest window  highest window
-== ============== ==============
-16 99.93%         100.00%
-15 99.93%         100.00%
-14 99.73%         100.00%
-13 97.87%         99.60%
-12 95.11%         97.40%
-== ============== ==============
+* port order (the default): port p's i-th reference is for bank (p + i) mod
+  4, whatever the cycle, so that after a hold two ports can feed one bank
+  until a later hold separates them;
+* cycle order (``+feed=cycle``): the reference that port p takes in cycle n
+  is for bank (p + n) mod 4, so that the references taken in one cycle are
+  for four different banks and a held port leaves out the banks of the
+  cycles it was held.
 
-The goal therefore holds up to one miss in 15 references of a bank with that
-shading.  At one in
-12, parks (each miss's own quad included) come to 0.90 per cycle, close to
-the park store's one write per cycle, so the banks wait for park credits and
-bank use follows how the parks bunch (Laitila-VAS design review, row 34).
+In each bank's stream every Nth reference is a new vertex and the next two
+reference it, and the others hit resident vertices.  The seed draws the
+resident keys and the sets of the new vertices.  The shader model returns
+each launch 2 to 10 cycles after it, at random, unless ``+shade_min`` and
+``+shade_max`` set another time; neither the block nor this plan sets the
+shader cores' time from launch to attribute return.
+
+Each bound below is the lowest window of seeds 1 to 48 in both feed orders,
+less 0.1 percentage point where that case's 96 readings span less than one
+point and 0.5 where they spread wider, rounded down to a tenth
+(``scripts/bank_use_sweep.py``, runs/shading.rst).  It is the lowest that
+was read, with a margin, not a guarantee for a seed that was not run.  With
+2 to 10 cycles of shading at random, test=workload with +miss_period=N gives:
+
+== ============== ============== =======
+N  port order,    cycle order,   bound
+   lowest         lowest
+== ============== ============== =======
+16 99.93%         99.85%         99.7%
+15 99.82%         99.85%         99.7%
+14 99.32%         99.77%         99.2%
+13 97.77%         98.38%         97.2%
+12 94.12%         95.55%         93.6%
+== ============== ============== =======
+
+At other shading times, the bound of the lowest case in each row:
+
+==================== ============== ==============
+Shading (cycles)     one miss in 16 one miss in 15
+==================== ============== ==============
+5 to 100, fixed      99.2%          99.0%
+120                  99.1%          99.3%
+160                  99.2%          99.3%
+200                  98.1%          95.6%
+24 to 40, at random  99.5%          99.6%
+==================== ============== ==============
+
+No bound reaches the goal of 99.9%, so the goal is missed for the workload as
+this plan describes it, its own mix and shading included.  In port order the
+workload's mix and shading reads at least 99.93% at every seed; in cycle
+order it reads 99.85% at seed 36.  Bank use follows how the four banks'
+attribute writes fall against each other and against the ports' holds, which
+the seed, the shading time and the feed order set.  A port held at one bank's
+full request queue offers nothing to the other banks, whose request queues
+of 8 references drain; a bank then has nothing to take in some cycles, and
+the count at the ports takes the drained references as lost as well.  In the
+lowest window of seed 36 in cycle order the ports are held 116 and 117 cycles
+at the full queues of banks 0 and 2.  At one miss in 12 the park store is the
+limit (Laitila-VAS design review, row 34), and at 200 cycles and one miss in
+15 the misses in flight pass the pending entries' bound above.
 
 A hit that gave way to a woken quad leaves the hit buffer in the next cycle
 without a hit at the bank output, which each miss, park and bubble leaves.  A
@@ -378,45 +419,19 @@ such cycles for three woken quads.  A woken quad waits for a hit only while
 the buffer is full, and after WAKE_WAIT_LIMIT (8) such cycles it stops the
 bank's admission until it leaves (Partition interfaces, Wakes).
 
-The workload run (test=workload) stays inside these bounds, with one miss and
-two parks in every 16 references of a bank, and with its 2 to 10 cycles of
-shading meets the bank-use goal: the
-lowest window reaches 99.93% with seed 1, the listed run, and at least 99.93%
-with seeds 1 to 8, the shader model never waits for an attribute credit, and a hit
-reaches the port output register in 7 cycles.  With one wake register, a
-single pairing round and returns that passed only an empty queue, the same
-run reached 98.60% and the shader model waited 1,718 cycles
-(runs/wake_registers.rst).
+The workload run that the sign-off bench reads (test=workload, seed 1, port
+order) stays inside the bounds of the table of resources above, with one
+miss and two parks in every 16
+references of a bank: its lowest window reads 99.93%, the shader model never
+waits for an attribute credit, and a hit reaches the port output register in
+7 cycles.  With one wake register, a single pairing round and returns that
+passed only an empty queue, the same run reached 98.60% and the shader model
+waited 1,718 cycles (runs/wake_registers.rst).
 
-Neither the block nor this plan sets the shader cores' time from launch to
-attribute return.  With +shade_min and +shade_max the workload run takes
-other shading times, and seeds 1 to 8 give for the lowest window, at the
-lowest seed (runs/shading.rst):
-
-==================== ============== ==============
-Shading (cycles)     one miss in 16 one miss in 15
-==================== ============== ==============
-2 to 10, at random   99.93%         99.93%
-5 to 32, fixed       99.93%         99.92%
-40                   99.95%         99.88%
-48 to 100, fixed     99.93%         99.93%
-120                  99.63%         99.95%
-160                  99.93%         99.82%
-200                  99.92%         95.70%
-24 to 40, at random  99.85%         99.90%
-==================== ============== ==============
-
-The bank-use goal therefore holds at both mixes with 2 to 10 cycles of
-shading at random and with fixed times of 5 to 32 cycles, and not at every
-longer time.  Bank use follows how the four banks' attribute writes fall
-against each other, which the shading time sets.  A port held at one bank's
-full request queue offers nothing to the other banks, whose queues drain,
-and the count at the ports takes the drained references as lost as well as
-the few cycles in which a bank has nothing to take (at 120 cycles, seed 1,
-the banks themselves are busy in 99.90% of their cycles).  At 200 cycles and
-one miss in 15 the misses in flight pass the pending entries' bound above.
-This is a shortfall of the design against its goal: the run at 120 cycles,
-seed 1, is a listed miss of the testbench at 99.63%.
+This is a shortfall of the design against its goal, and the design is not
+changed for it.  Three runs of the testbench are listed misses: the
+workload's mix and shading in cycle order at seed 36 (99.85%), one miss in
+12 at seed 1 (97.00%) and 120 cycles of shading at seed 1 (99.63%).
 
 Area
 ----
