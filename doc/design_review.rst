@@ -45,9 +45,9 @@ runs/slots.rst
 runs/route_vas_bank.rst,     clock trees and routes of every level, and the
 runs/route_vas_park.rst,     layout runs of runs/table.rst (B8, P10, T33 and
 runs/route_vas_top.rst       R12 are the final layouts, from make signoff at
-                             86b0f72; the reduced top's runs are in
+                             86c2d63; the reduced top's runs are in
                              runs/route_vas_top_reduced.rst)
-runs/signoff.rst             sign-off of B8, P10, T33 and R12 at 86b0f72 (all
+runs/signoff.rst             sign-off of B8, P10, T33 and R12 at 86c2d63 (all
                              four pass), of the earlier layouts, and the
                              mutation survivors
 runs/wake_registers.rst      the wake register trials and the return-path change

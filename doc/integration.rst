@@ -409,7 +409,7 @@ What stays open
 ---------------
 
 vas_bank (B8), vas_park (P10), the base top (T33) and the reduced top (R12)
-give SIGNOFF PASS in one ``make signoff`` on a clean clone of commit 86b0f72
+give SIGNOFF PASS in one ``make signoff`` on a clean clone of commit 86c2d63
 (``runs/signoff.rst``).  What stays open or rests on estimates:
 
 * ``make compare-views`` fails on both tops: the views read setup through a

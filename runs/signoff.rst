@@ -4,13 +4,51 @@ Sign-off runs
 The final layouts are B8 (vas_bank), P10 (vas_park), T33 (the base top) and
 R12 (the reduced top), on the RTL of commit 7b69829, which changed the
 register port.  All four come from one ``make signoff`` on a clean clone of
-commit f456f02, with build/ empty and the lock folder beside the clone, and
+commit 86c2d63, with build/ empty and the lock folder beside the clone, and
 all four give SIGNOFF PASS.  Their DEFs are those of the run at 86b0f72
-below, byte for byte; f456f02 changes the testbench (the workload run's
-shading time) and documents, not the design or the flow.  What is still open
-is listed in ``signoff/pending`` (the bench's listed misses of bank use at
-one miss in 12 and with 120 cycles of shading) and in the README.  The
-sections after this one record the earlier runs, release 1.0 among them.
+below, byte for byte; the commits since change the testbench (the workload
+run's shading time and feed order), its listed runs and documents, not the
+design or the flow.  What is still open is listed in ``signoff/pending``
+(the bench's three listed misses of bank use: one miss in 12, 120 cycles of
+shading, and the ports fed in cycle order) and in the README.  The sections
+after this one record the earlier runs, release 1.0 among them.
+
+``make signoff`` at 86c2d63
+---------------------------
+
+The run's steps (``build/signoff/summary.txt``), 145 minutes in all::
+
+   synth                  24 s  pass
+   layout-vas_park        85 s  pass
+   layout-vas_bank        85 s  pass
+   layout-vas_top        642 s  pass
+   signoff-vas_park     1101 s  pass
+   scan-shift             98 s  pass
+   signoff-vas_bank     1418 s  pass
+   reset-check            28 s  pass
+   measure              1132 s  pass
+   layout-vas_top-reduced   3598 s  pass
+   signoff-vas_top      3616 s  pass
+   signoff-vas_top-reduced   3287 s  pass
+
+   SIGNOFF PASS vas_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS vas_park: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS vas_top-reduced: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS vas_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The DEFs' sha256 are f8f0cdb8... (B8), a2851e65... (P10), 9537bbee...
+(T33) and aab60b37... (R12), as at 86b0f72, and the figures that the runs
+wrote to ``runs/signoff.csv`` left the file unchanged (setup +26.1 ps on
+T33 and +25.7 ps on R12 at SS, hold +13.0 and +8.4 ps at FF).  The bench's
+figures are bank_cycle_use_pct 99.93 and hit_latency_cycles 7, from the
+workload run in port order at seed 1; the mutant scores are unchanged
+(vas_top 27 of 30 and 20 of 20, vas_bank 29 of 30 and 20 of 20, vas_park
+30 of 30 and 18 of 20).
+
+CI on a clean clone of commit fb4c624 (``.ci/run`` with an empty HOME)
+passed 16 of 16 steps in 1,468 s.  Its sim step ran the three listed misses
+of ``tb/run.sh`` as misses (97.00% at one miss in 12, 99.63% with 120 cycles
+of shading, 99.85% with the ports fed in cycle order at seed 36).
 
 ``make signoff`` at f456f02
 ---------------------------
