@@ -421,10 +421,9 @@ bank's admission until it leaves (Partition interfaces, Wakes).
 
 The workload run that the sign-off bench reads (test=workload, seed 1, port
 order) stays inside the bounds of the table of resources above, with one
-miss and two parks in every 16
-references of a bank: its lowest window reads 99.93%, the shader model never
-waits for an attribute credit, and a hit reaches the port output register in
-7 cycles.  With one wake register, a single pairing round and returns that
+miss and two parks in every 16 references of a bank: its lowest window
+reads 99.93%, the shader model never waits for an attribute credit, and a
+hit reaches the port output register in 7 cycles.  With one wake register, a single pairing round and returns that
 passed only an empty queue, the same run reached 98.60% and the shader model
 waited 1,718 cycles (runs/wake_registers.rst).
 
